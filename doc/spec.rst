@@ -1,0 +1,528 @@
+FM equalizer and stereo decoder specification
+=============================================
+
+``fmeq`` sits behind the two antenna inputs and the digital down-converter of a
+car-radio IF receiver. It removes multipath from the two complex baseband
+streams with a fractionally spaced constant-modulus (CMA) equalizer,
+demodulates FM, blanks ignition spikes, delivers the multiplex (MPX) signal to
+the RDS decoder, decodes stereo and delivers 48 kHz audio. It is one flat block
+in sky130hd, clocked at 75 MHz, with eight 256x32 SRAM macros at the planned
+two equalizer lanes.
+
+Ports, registers and the outcome of colliding requests are in the interface
+specification (doc/interface.rst). The reference model in ``model/`` follows
+this document, and every rule below that a test needs is stated once here.
+
+Data flow and rates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Rate
+     - Memories
+   * - Baseband input, antennas A and B, 16-bit I and Q each
+     - clk_dsp
+     - 937.5 ksps, one pair per 80 cycles
+     -
+   * - Equalizer lanes (``LANES`` = 2)
+     - clk_dsp
+     - one 64-tap pass per lane per pair
+     - weights and history per lane
+   * - Lane combiner and CMA error
+     - clk_dsp
+     - one error per pair
+     -
+   * - FM discriminator (serial CORDIC, vectoring)
+     - clk_dsp
+     - 937.5 ksps
+     -
+   * - Spike detector and linear-interpolation blanker
+     - clk_dsp
+     - 937.5 ksps
+     -
+   * - MPX decimating FIR, decimation 4
+     - clk_dsp
+     - 234.375 ksps, one word per 320 cycles
+     - coefficients, history
+   * - Pilot loop, stereo matrix, blend, soft mute, 15 kHz low-pass with
+       decimation 4, de-emphasis
+     - clk_dsp
+     - 234.375 ksps in, 58.594 ksps out
+     - FIR history in the decimator history macro
+   * - Multipath and level indicator
+     - clk_dsp
+     - per pair, smoothed
+     -
+   * - Audio FIFO, 8 stereo words, Gray pointers
+     - clk_dsp to clk_aud
+     -
+     -
+   * - Sample-rate converter, polyphase FIR with ratio loop
+     - clk_aud
+     - 48 ksps, one word per 1,024 cycles
+     - coefficients, history
+   * - AHB-Lite slave and bridges
+     - hclk
+     -
+     -
+
+The chain up to the MPX output is bit-exact against the reference model. The
+audio passes an asynchronous rate converter, so it is compared with the model
+within the bound given under `Sample-rate converter`_.
+
+Arithmetic conventions
+----------------------
+
+All data are two's complement. ``v >>> s`` is an arithmetic right shift, which
+rounds toward minus infinity. ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s``.
+``sat_N(v)`` clamps v to the range of an N-bit signed word. Angles are unsigned
+words in which 2^16 (or 2^32 for the pilot phase) is one full turn. Sums and
+products are formed at full width unless a width is stated.
+
+Equalizer
+---------
+
+Lanes and taps
+~~~~~~~~~~~~~~
+
+Lane ``l`` (0 to ``LANES``-1) holds the taps for delays ``d = 32 l + k``,
+``k`` = 0 to 31, of both antennas, so each lane has 64 complex taps. At two
+lanes the line spans 64 samples, or 68 us, which covers the 40 us multipath
+delays of the car-radio IF processor paper (Section IV) with margin.
+
+Samples ``x_a(n)`` are 16-bit I and Q in Q1.15. Weights ``w`` are 16-bit I and
+Q in Q2.14, so 1.0 is 0x4000. One complex weight fills a 32-bit word, with I in
+bits 31:16 and Q in bits 15:0. A history word has the same packing.
+
+Pairs are numbered ``n`` = 0, 1, 2 and so on from the first pair accepted after
+initialization.
+
+Frame
+~~~~~
+
+The frame of pair ``n`` updates every tap with the error of the previous pair
+and then uses the new weight, so the update is exact CMA, with no delayed-update
+approximation::
+
+   w'   = w - delta(w, e(n-1), x_a(n-1-d))
+   y(n) = sum over lanes, antennas and k of  w' * x_a(n-d)
+
+Before pair 0, ``e(-1)`` is zero and all history words are zero.
+
+For a tap with weight ``w = (wI, wQ)``, error ``e = (eI, eQ)``, regressor
+``x = (xI, xQ)`` and mu shift ``s`` (register MU)::
+
+   pI = eI*xI + eQ*xQ                   (e times conj(x))
+   pQ = eQ*xI - eI*xQ
+   qI = pI + (leak ? (wI << s) : 0) + DI
+   qQ = pQ + (leak ? (wQ << s) : 0) + DQ
+   w'I = sat_16(wI - (qI >>> (16 + s)))
+   w'Q = sat_16(wQ - (qQ >>> (16 + s)))
+
+When CONTROL.adapt_enable is 0, ``w' = w``. The term ``w << s`` is a leakage of
+``w * 2^-16`` per update, rounded with the same dither, and is present when
+CONTROL.leak_enable is 1. Without it, weight patterns that act only in the empty
+part of the sampled band do not change ``y``, receive no correcting error, and
+random-walk under the dither until they reach the 16-bit limit within an hour
+of operation.
+
+Dither
+~~~~~~
+
+With 16-bit weights, plain rounding sets most small increments to zero and the
+adaptation stalls. Each lane therefore owns a 32-bit Galois LFSR ``L``. It is
+loaded with ``0x9E3779B9 xor l`` at initialization. In each pass cycle of each
+frame, whether or not adaptation is enabled, the lane forms::
+
+   mask = 2^(16 + s) - 1
+   DI = L and mask
+   DQ = rotate_left(L, 16) and mask
+
+and then advances ``L``: if bit 0 of ``L`` is 1, ``L = (L >> 1) xor
+0x80200003``, else ``L = L >> 1`` (logical shift).
+
+Pass order
+~~~~~~~~~~
+
+Pass cycle ``c`` = 0 to 63 handles antenna ``a = c / 32`` (A = 0, B = 1) and tap
+``k = c mod 32`` in every lane at once. The LFSR steps follow this order.
+
+Lane sum, output and error
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each complex product ``w' * x`` is formed at full width (Q3.29). A lane
+accumulates its 64 products in 38 bits, and the combiner adds the lanes in 40
+bits::
+
+   yI = sat_16(rnd(sumI, 14))
+   yQ = sat_16(rnd(sumQ, 14))
+   m  = (yI*yI + yQ*yQ) >>> 15          (17 bits, unsigned)
+   dm = m - R2                          (18 bits, signed; R2 from register R2)
+   eI = sat_16(rnd(yI * dm, 15))
+   eQ = sat_16(rnd(yQ * dm, 15))
+
+``y(n)`` goes to the discriminator. ``min(|dm|, 65535)`` goes to the multipath
+indicator. The error register takes ``e(n)`` when the frame completes.
+
+Schedule and error loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame begins on an accepted pair. Pass cycles 0 to 63 issue one tap read per
+lane per cycle: the weight from the weight macro's read port, ``x_a(n-d)`` from
+the history's read port and ``x_a(n-1-d)`` from the history's read-write port.
+Delay 0 of the new pair comes from the input register instead of the history.
+The new weight is written back through the weight macro's read-write port a few
+cycles after its read. The new pair is written into the history through the
+read-write port after the pass.
+
+From the last tap product of frame ``n`` to ``e(n)`` at every lane's update
+multipliers takes at most 12 cycles: the lane accumulator, the cross-lane sum,
+``|y|^2 - R2``, the product with ``y``, rounding, and the registered fan-out to
+the lanes. The lane sums and the error fan-out cross the macro field, so each
+carries a register at both ends. With a pass of 64 cycles and about three tap
+pipeline stages at each end, the frame fits in 80 cycles, which is the input
+rate.
+
+Pair acceptance
+~~~~~~~~~~~~~~~
+
+A pair is accepted when bb_valid is high at a clk_dsp edge while the equalizer
+is ready (out of reset and initialized) and at least 80 cycles have passed since
+the previous accepted pair. A pair that arrives sooner is dropped, the dropped
+pair counter (DROP_COUNT) increments and saturates at 0xFFFF, and the frame in
+progress is unaffected. A pair presented while the equalizer is not ready is
+ignored and not counted.
+
+History ring
+~~~~~~~~~~~~
+
+Every lane keeps the whole delay line in its own history macro, as two rings of
+128 words, one per antenna. Sample ``x_a(n)`` lies at word ``128 a + (n mod
+128)``. A pass needs ``x(n)`` down to ``x(n-1-(32 LANES - 1))``, which is
+``32 LANES + 1`` samples per antenna, so a ring of exactly ``32 LANES`` words
+would lose the last tap's regressor. 128 words serve every allowed ``LANES``.
+
+Weight memory
+~~~~~~~~~~~~~
+
+The weight of antenna ``a`` and tap ``k`` lies at word ``32 a + k``. Words 64
+to 255 are not used by the datapath but are read and written by the host like
+the others.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After rst_dsp_n is released, and after a write of 1 to CONTROL.restart, a
+hardware sweep of 256 cycles clears every history word of every lane and writes
+every weight word. The weight at the tap selected by CONTROL.spike_tap (bits 7:6
+lane, bit 5 antenna, bits 4:0 k) gets 0x4000_0000 (1.0 + j0), and all others
+zero. A selected lane at or above ``LANES`` loads no spike. The sweep also
+seeds the LFSRs, clears the error and the pair count, and clears the
+decimator's and stereo decoder's histories. The equalizer is ready when the
+sweep ends. Until then bb_valid is ignored and host accesses to clk_dsp
+addresses end with ERROR.
+
+Usable step size
+~~~~~~~~~~~~~~~~
+
+The model's convergence run (``make -C model convergence``) gives the step
+size range for each input level. It is run against a floating-point CMA on a
+two-path channel with a 40 us echo at half amplitude. The table is filled in
+from ``model/convergence.txt`` and names that run.
+
+.. include:: ../model/convergence.rst
+
+FM discriminator
+----------------
+
+A serial CORDIC in vectoring mode turns ``y(n)`` into its phase ``z(n)``, one
+iteration per cycle, with 20-bit internal words::
+
+   x = yI, q = yQ, z = 0
+   if x < 0:  x = -x, q = -q, z = 0x8000
+   for i in 0 .. 13:
+      if q >= 0:  x, q, z = x + (q >>> i), q - (x >>> i), z + A[i]
+      else:       x, q, z = x - (q >>> i), q + (x >>> i), z - A[i]
+
+The angles ``A[i] = floor(atan(2^-i) / (2 pi) * 65536 + 0.5)`` are 8192, 4836,
+2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. ``z`` wraps modulo 2^16.
+The output is the phase step ``f(n) = z(n) - z(n-1)`` modulo 2^16 taken as a
+16-bit signed word, with ``z(-1) = 0``. A deviation of 75 kHz gives a step of
+about 5,243.
+
+Spike blanker
+-------------
+
+Ignition spikes show as large steps of ``f``. With ``h(n) = f(n) - f(n-1)`` (17
+bits, ``f(-1) = 0``), a spike is detected at ``n0`` when CONTROL.blank_enable is
+1, ``|h(n0)| > BLANK_THRESHOLD``, and no window was opened at ``n0-8`` to
+``n0-1``. Each window replaces the seven samples ``n0-2`` to ``n0+4`` by a
+straight line between the untouched neighbours ``f(n0-3)`` and ``f(n0+5)``::
+
+   g(n0-3+j) = f(n0-3) + (((f(n0+5) - f(n0-3)) * j) >>> 3)      j = 1 .. 7
+
+Windows therefore never overlap, and a spike that falls within eight samples of
+an open window is not blanked. The blanker delays the stream by exactly 8
+samples. Output sample ``m`` is ``g(m-8)``, where ``g`` equals ``f`` outside
+windows, and the first 8 outputs after initialization are zero. SPIKE_COUNT
+counts opened windows and saturates at 0xFFFF.
+
+The delay line is 9 samples long, so it is kept in registers.
+
+MPX decimator
+-------------
+
+Blanked samples ``g`` (numbered from 0 after initialization) are written to a
+ring of 128 words in the decimator history macro. After every fourth sample,
+that is after sample ``4 j + 3``, the FIR forms::
+
+   acc = sum over k = 0 .. 63 of  c_k * g(4 j + 3 - k)
+   mpx(j) = sat_18(rnd(acc, 13))
+
+Coefficient ``c_k`` is the signed 16-bit value in bits 15:0 of word ``k`` of
+the coefficient macro (Q1.15), and samples before 0 are zero. The host loads the
+coefficients. With a DC gain of 1.0, the MPX word is four times the phase step,
+so 75 kHz of deviation reads about 20,970. Each ``mpx(j)`` appears on mpx_data
+with a one-cycle mpx_valid pulse. mpx_data holds its value between pulses.
+
+Multipath and level indicator
+-----------------------------
+
+Per accepted pair the indicator takes the input level ``v = |A_I| + |A_Q| +
+|B_I| + |B_Q|`` (18 bits) and the modulus error ``u = min(|dm|, 65535)`` of the
+same frame, and smooths both with a time constant of 256 pairs::
+
+   LA = LA + (((v << 8) - LA) >>> 8)          (27 bits)
+   MA = MA + (((u << 8) - MA) >>> 8)          (25 bits)
+   level     = LA >> 10                       (16 bits)
+   multipath = MA >> 8                        (16 bits)
+   mute  = min(32767, (level * MUTE_GAIN) >> 10)
+   blend = max(0, 32767 - ((multipath * BLEND_GAIN) >> 10))
+
+mute and blend are Q1.15 gains for the stereo decoder.
+
+Pilot loop and stereo decoder
+-----------------------------
+
+At each MPX sample ``mpx`` the decoder works with a 32-bit phase ``phi`` and
+the sine table ``SIN(p) = T(p)`` for 9-bit ``p``, built from the quarter table
+``T[k] = floor(32767 sin(2 pi k / 512) + 0.5)``, ``k`` = 0 to 128::
+
+   SIN(p) = T[p]          0 <= p <= 128
+            T[256-p]    128 <  p <  256
+           -T[p-256]    256 <= p <= 384
+           -T[512-p]    384 <  p <  512
+
+   p    = phi[31:23]
+   S    = SIN(p)
+   C    = SIN((p + 128) mod 512)
+   S2   = SIN(phi[30:22])
+   pd   = (mpx * C) >>> 15                       phase detector
+   iq   = (mpx * S) >>> 15                       in-phase pilot
+   F    = F + (pd >>> KI)                        32 bits, wrapping
+   phi  = phi + F + (pd << KP)                   32 bits, wrapping
+   LK   = LK + (((iq << 4) - LK) >>> 8)          24 bits, signed
+   lock = (LK >>> 4) > 256
+
+``F`` starts at 348,178,682 (19 kHz at 234.375 ksps) and ``phi`` at 0. KP and
+KI come from PILOT_GAIN. A host write to PILOT_FREQUENCY loads ``F``. The
+update of ``F`` and ``phi`` uses ``pd`` of the same sample, and ``S``, ``C``
+and ``S2`` use ``phi`` before the update.
+
+The pilot is removed from the sum path by subtracting its estimate, and the
+difference signal is taken from the 38 kHz subcarrier::
+
+   sum  = sat_18(mpx - ((2 * (LK >>> 4) * S) >>> 15))
+   diff = sat_18((mpx * S2) >>> 14)
+
+Both paths pass the same 64-tap symmetric low-pass filter ``h`` (listed in the
+package ``fmeq_pkg`` as its first 32 taps, DC gain 1.0, -3 dB at 15 kHz, -46 dB
+at 23 kHz), evaluated after every fourth MPX sample ``4 i + 3``::
+
+   s = sat_24(rnd(sum over k of h_k * sum(4 i + 3 - k), 11))
+   t = sat_24(rnd(sum over k of h_k * diff(4 i + 3 - k), 11))
+   t' = (stereo_enable and lock) ? (t * blend) >>> 15 : 0
+   L = sat_24(s + t'),  R = sat_24(s - t')
+   L = (L * mute) >>> 15,  R = (R * mute) >>> 15
+   EL = EL + (((L - EL) * 9476) >>> 15)      de-emphasis, 50 us
+   ER = ER + (((R - ER) * 9476) >>> 15)
+
+The output pair ``(EL, ER)`` goes to the audio FIFO at 58.594 ksps. The filter
+histories (64 words for each path) are kept in words 128 to 255 of the
+decimator history macro.
+
+Audio FIFO
+----------
+
+The FIFO holds 8 stereo words of 48 bits, left in bits 47:24. Its pointers
+cross in Gray code, and the words are held in clk_dsp registers that the
+clk_aud side reads only behind a synchronized pointer. A word offered while the
+FIFO is full is dropped.
+
+Each side's pointer is cleared only by its own reset or by a synchronous clear
+in its own clock. A side that sees, through a synchronizer, that the other side
+is in reset clears its pointer and stays clear until the other side is back.
+The clk_aud side starts reading again only after the clk_dsp side has
+acknowledged the flush, so neither side clears live logic of the other
+asynchronously. ``source_alive`` tells the converter whether the clk_dsp side is
+running.
+
+Sample-rate converter
+---------------------
+
+The converter makes exactly one stereo word every 1,024 clk_aud cycles, counted
+from the release of its reset, for as long as it is out of reset. It pulls FIFO
+words into a history ring of 128 stereo samples (word ``2 i`` left, ``2 i + 1``
+right, 24 bits sign-extended) in its history macro, and interpolates with a
+polyphase FIR of 32 phases and 8 taps. Coefficient ``h[p][t]`` is bits 15:0 of
+word ``8 p + t`` of its coefficient macro (Q1.15), loaded by the host.
+
+A read position ``r`` with a 24-bit fraction ``f`` advances by the ratio
+``rho`` (Q8.24) per output word. The output is::
+
+   p = f[23:19]
+   out = sat_24(rnd(sum over t = 0 .. 7 of h[p][t] * x(r - t), 15))
+
+The lead ``lead = w - 1 - r`` counts the samples written ahead of the newest
+one used. Once per output word the ratio loop updates ``rho`` from the lead
+error ``err = lead - TARGET_LEAD``::
+
+   I   = I + (err << (24 - KI))
+   rho = 0x0138_8000 + I + (err << (24 - KP))
+
+0x0138_8000 is 1.220703125, which is 58.594 kHz over 48 kHz with both clocks at
+their nominal rates. KP, KI and TARGET_LEAD come from the converter CONTROL
+register.
+
+When the needed sample has not arrived (``lead < 0``), or the source is not
+alive, the converter sends a silent word (zero), counts an underrun, freezes
+``I``, and waits until the lead reaches TARGET_LEAD again, then resumes with
+``r = w - 1 - TARGET_LEAD``. The same wait applies after its own reset. An
+audio DSP that takes aud_valid as its sample tick therefore loses no tick while
+the source restarts or pauses.
+
+With both clocks at nominal frequency and a sustained stereo stimulus, the
+converter output matches the model's ideal resampling of the stereo decoder
+output within 1% of full scale (84,000 LSB of the 24-bit word) after the ratio
+loop has settled for 20 ms. The bound is loose because the ratio loop follows
+the real phase of two free-running clocks, which the model does not repeat.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Modes
+   * - clk_dsp
+     - 13.333 ns
+     - 0.4 / 0.05 ns
+     - func, capture
+   * - clk_aud
+     - 20.345 ns
+     - 0.6 / 0.05 ns
+     - func, capture
+   * - hclk
+     - 20.0 ns
+     - 0.6 / 0.05 ns
+     - func
+   * - scan_clk
+     - 50.0 ns
+     - 0.6 / 0.05 ns
+     - shift, capture
+
+The three functional clocks are asynchronous to each other, and no clock is
+divided.
+
+Root clock controllers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_dsp and clk_aud roots each pass one integrated clock gate and then one
+clock mux to scan_clk. The gate is held open in functional mode (test_mode = 0)
+and opens in test mode only for the capture pulse window. Its test enable is
+tied low, because a gate left open in shift would pass a runt edge at the mode
+switch. The functional and capture paths are the same cells, so their insertion
+delays are equal.
+
+Each controller resamples scan_en on the falling edge of scan_clk. The mux
+selects scan_clk while test_mode and the resampled scan_en are both 1. Because
+the select changes only while scan_clk is low, the tester may move scan_en
+anywhere in its 20 ns budget.
+
+When the resampled scan_en falls in test mode and test_occ_sel selects the
+domain (01 for clk_dsp, 10 for clk_aud), the controller synchronizes that event
+into its root clock with two registers, waits two more cycles, and then holds
+the gate enable high for exactly two root cycles. The mux output therefore
+carries exactly two pulses one functional period apart, a launch and a capture.
+The controller arms again when scan_en returns to 1. hclk logic uses scan_clk
+for both shift and capture.
+
+The controller's own registers run on the ungated root clock, are held in their
+idle state while test_mode is 0, and are not scanned, because their state
+decides the number of capture pulses and a scanned value would change it.
+
+Resets
+~~~~~~
+
+rst_dsp_n and rst_aud_n are asynchronous, and each has its own synchronizer
+(asynchronous assertion, release after two edges of its root clock). In test
+mode each domain's reset comes from its pin through a mux after the
+synchronizer, so a 0 shifted through a synchronizer cannot clear its own domain.
+hresetn is released by the fabric on an hclk edge and is timed as an AHB input.
+
+A reset of one domain leaves the other two running. What each reset does at the
+ports is listed in the interface specification.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - don't care
+     - clk_dsp, clk_aud, hclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk everywhere
+   * - capture
+     - 1
+     - 0
+     - two clk_dsp or clk_aud pulses from the controller, scan_clk for hclk logic
+
+Crossings
+~~~~~~~~~
+
+The crossings are the two host bridges (held request data qualified by a
+synchronized request or acknowledge), the audio FIFO (Gray pointers and held
+words) and the resets. Each is bounded in every mode by a maximum delay without
+clock latency and has no hold check. In capture mode they are not timed at
+speed, because each pattern pulses one domain only.
+
+Test
+----
+
+Scan is full. Scan flip-flops replace the plain ones after the floorplan, and
+the chains are stitched by location after global placement, split by domain
+(clk_dsp, clk_aud, hclk), with every chain within 10% of the longest. No chain
+ends on a synchronizer's first stage. Register-bank clock gates are
+``sdlclkp`` cells with scan_en on their test enable, and at most one such gate
+lies between a root controller and any register. scan_out is gated by
+test_mode.
+
+Floorplan
+---------
+
+The floorplan, with its sizes and margins, is in doc/floorplan.rst.
