@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later against the same two documents.
+Each finding below is a failing case worked through the plan. The fixes are in
+the block specification (doc/spec.rst) and the interface specification
+(doc/interface.rst). The last column names the testbench run (``+test=NAME``),
+simulation or flow run that covers the case. Where that run has not been made
+yet, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At two lanes a 64-word ring per antenna holds pair n+1 in the slot of
+       x(n-63), so tap 63 of lane 1 updates with the wrong regressor. At one
+       lane no write time works.
+     - high
+     - Two 128-word rings per history macro, addressed as
+       128 a + (n - d) mod 128.
+     - ``lanes`` run: bit-exact MPX with an echo on the last taps and nonzero
+       mu, and host readback of the last lane's last weights against the
+       model. Only LANES = 2 is simulated, because the bench may not override
+       parameters.
+   * - R2
+     - The fused update reads x_k(n+1) and x_k(n) in each pass cycle, which is
+       128 history reads a frame on one port.
+     - high
+     - Port 1 reads x(n-d), port 0 reads x(n-1-d). The new pair enters delay 0
+       from its input register and is written outside the pass.
+     - ``workload`` run at one pair per 80 cycles (FIGURE pair_cycles). The
+       SRAM-port assertion is not in the bench, because a bench may not reach
+       inside the design.
+   * - R3
+     - rst_dsp_n pulses while a weight write waits. The far half leaves reset,
+       still sees req and writes later, and its stray ack completes the next
+       transfer with wrong data.
+     - high
+     - Each half is reset only by its own domain and learns of the other's
+       reset through a synchronizer. The hclk half answers ERROR while the far
+       side is in reset or initializing. The far half drops a request
+       withdrawn before service and serves nothing until it has seen req low.
+     - ``reset_dsp``, ``reset_aud`` and ``reset_host`` runs: each reset pulsed
+       while a write waits, a read in the first hclk cycle after it, and a
+       later readback showing that the ERRORed write never landed.
+   * - R4
+     - Root gate, mux, three buffers, a unit gate and a bank gate give 2.96 ns
+       at ss for a far lane register, and about 3.3 ns with one more buffer.
+     - high
+     - At most one clock gate between a root controller and any register, a
+       tree budget of about 2.8 ns at ss, and the window read without OCV
+       derates, with the derated figure beside it.
+     - Insertion delay report on the clock-tree run. Not made yet.
+   * - R5
+     - A host write to tap 0 granted in frame cycle 2 is overwritten by the
+       tap's write-back in cycle 5, while the response is OKAY.
+     - medium
+     - The host touches a weight macro only when no tap lies between its pass
+       read and its write-back.
+     - ``host`` run: a weight write stepped one hclk cycle at a time across a
+       frame, checked by readback.
+   * - R6
+     - After rst_dsp_n no frame runs until bb_valid arrives, so a weight write
+       waits forever.
+     - medium
+     - The weight window includes idle time, and the longest wait is one
+       frame.
+     - ``host`` run: weight write and readback with bb_valid held low after
+       reset and in a gap of the stream.
+   * - R7
+     - With 16-bit weights, 98% of increments round to zero at mu = 2^-8 and
+       -6 dBFS, and at mu = 2^-10 the equalizer does nothing. A bit-exact bench
+       cannot see it.
+     - medium
+     - LFSR-dithered rounding of the increment, mirrored in the model, and a
+       usable mu per input level in the specification.
+     - Model convergence run (``make -C model convergence``), then the same
+       stimulus in the ``workload`` run.
+   * - R8
+     - A converter that slips an extra word gives gaps of 1,024 and 512, and
+       the largest gap still reads 1,024.
+     - medium
+     - Figures audio_cycles_min and audio_cycles_max, both held to 1,024.
+     - ``workload`` run.
+   * - R9
+     - A 0 shifted into a reset synchronizer's second stage clears the whole
+       domain during shift.
+     - medium
+     - In test mode each domain's reset comes from its pin through a mux
+       after the synchronizer.
+     - Scan shift simulation through every chain with a pattern that puts 0
+       into each synchronizer stage. Not made yet.
+   * - R10
+     - A root gate enabled by scan_en runs behind the mux in shift and passes
+       a runt edge at the shift-to-capture switch.
+     - medium
+     - The root gate's test enable is tied low, and the gate opens only in
+       functional mode or in the pulse window.
+     - Clock-controller simulation with the scan_en edge swept across one
+       functional period, counting edges.
+   * - R11
+     - The pulse-counting registers on the ungated root clock sit near
+       0.3 ns, against the 2.6 ns floor.
+     - medium
+     - They hang on a tree branch delayed into the window.
+     - Insertion delay report listing every sink. Not made yet.
+   * - R12
+     - scan_en may change while the 50 ns scan_clk is still high, so the mux
+       rises early and every chain shifts one extra bit.
+     - medium
+     - Each controller resamples scan_en on the falling edge of scan_clk.
+     - Clock-controller simulation with scan_en switched 20 ns after a rising
+       and after a falling edge.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Weight patterns that act only in the empty part of the band leave y
+       unchanged and get no correcting error, so the dither walks them. At
+       0.09 LSB^2 per update, one hour of 3.4e9 updates gives about 17,000
+       LSB rms, and some of the 256 weight components reach the 16-bit limit.
+     - medium
+     - A leakage of w 2^-16 per update, rounded with the same dither, in the
+       specification, the model and the RTL (CONTROL.leak_enable).
+     - Model leakage run in ``make -C model convergence``, and bit-exact MPX
+       with leakage on in every bench run.
+   * - S2
+     - Clearing both bridge halves "at once" on either reset clears the
+       clk_dsp half asynchronously while it drives a weight write, and clears
+       request state under the running AHB state machine. The FIFO pointers
+       have the same hazard.
+     - high
+     - No half and no FIFO pointer is cleared by the other domain's reset.
+       Each learns of it through a synchronizer and clears synchronously in
+       its own clock, and the resetting side stays inactive until the other
+       has acknowledged.
+     - ``reset_dsp``, ``reset_aud`` and ``reset_host`` runs. The crossings
+       check of sign-off confirms that no reset reaches another domain's
+       registers. Not run yet.
+   * - S3
+     - Shift holds scan_en at 1 and capture at 0, so no mode times its
+       change. A slow path from the south pin to the north-centre controllers
+       would make the controller see capture one scan period late, after
+       scan_clk has overwritten the loaded pattern.
+     - medium
+     - In shift mode the constant is set on the controllers' mux selects, and
+       scan_en is timed as a switching input (20 ns) to the falling-edge
+       resampling registers.
+     - Shift-mode timing at sign-off. Not run yet.
+   * - S4
+     - With the source in reset or paused, one reading stops aud_valid and
+       another sends silence. An audio DSP that counts aud_valid as its sample
+       tick loses samples under the first.
+     - medium
+     - Once out of reset, the converter sends a word every 1,024 cycles until
+       its own reset, silent while starved, with the ratio loop frozen until
+       the lead is back at its target.
+     - ``reset_dsp`` run (cadence through a clk_dsp reset) and the gap case of
+       the ``review`` run.
