@@ -221,8 +221,11 @@ every weight word. The weight at the tap selected by CONTROL.spike_tap (bits 7:6
 lane, bit 5 antenna, bits 4:0 k) gets 0x4000_0000 (1.0 + j0), and all others
 zero. A selected lane at or above ``LANES`` loads no spike. The sweep also
 seeds the LFSRs, clears the error and the pair count, and clears the
-decimator's and stereo decoder's histories. The equalizer is ready when the
-sweep ends. Until then bb_valid is ignored and host accesses to clk_dsp
+decimator's and stereo decoder's histories. A restart also returns the
+discriminator (``z(-1) = 0``), the blanker, the indicator and the stereo
+decoder (``F``, ``phi``, ``LK`` and the de-emphasis state) to their reset
+state. DROP_COUNT and SPIKE_COUNT are cleared only by rst_dsp_n. The equalizer
+is ready when the sweep ends. Until then bb_valid is ignored and host accesses to clk_dsp
 addresses end with ERROR.
 
 Usable step size
@@ -267,7 +270,9 @@ straight line between the untouched neighbours ``f(n0-3)`` and ``f(n0+5)``::
 Windows therefore never overlap, and a spike that falls within eight samples of
 an open window is not blanked. The blanker delays the stream by exactly 8
 samples. Output sample ``m`` is ``g(m-8)``, where ``g`` equals ``f`` outside
-windows, and the first 8 outputs after initialization are zero. SPIKE_COUNT
+windows, and the first 8 outputs after initialization are zero even where a
+window covers them. Note that ``f(0)`` is the absolute phase of the first
+sample, so sample 0 usually opens a window. SPIKE_COUNT
 counts opened windows and saturates at 0xFFFF.
 
 The delay line is 9 samples long, so it is kept in registers.
@@ -328,9 +333,10 @@ the sine table ``SIN(p) = T(p)`` for 9-bit ``p``, built from the quarter table
    lock = (LK >>> 4) > 256
 
 ``F`` starts at 348,178,682 (19 kHz at 234.375 ksps) and ``phi`` at 0. KP and
-KI come from PILOT_GAIN. A host write to PILOT_FREQUENCY loads ``F``. The
-update of ``F`` and ``phi`` uses ``pd`` of the same sample, and ``S``, ``C``
-and ``S2`` use ``phi`` before the update.
+KI come from PILOT_GAIN. A host write to PILOT_FREQUENCY loads ``F`` before
+the next MPX sample. The lines above run in the order listed: ``S``, ``C`` and
+``S2`` use ``phi`` before the update, ``F`` is updated first and ``phi`` adds
+the new ``F``, and ``LK`` is updated before ``lock`` and the sum path use it.
 
 The pilot is removed from the sum path by subtracting its estimate, and the
 difference signal is taken from the 38 kHz subcarrier::
@@ -339,8 +345,10 @@ difference signal is taken from the 38 kHz subcarrier::
    diff = sat_18((mpx * S2) >>> 14)
 
 Both paths pass the same 64-tap symmetric low-pass filter ``h`` (listed in the
-package ``fmeq_pkg`` as its first 32 taps, DC gain 1.0, -3 dB at 15 kHz, -46 dB
-at 23 kHz), evaluated after every fourth MPX sample ``4 i + 3``::
+package ``fmeq_pkg`` as its first 32 taps, which sum to 32768 over all 64 taps,
+-3 dB at 15 kHz, -46 dB at 23 kHz), evaluated after every fourth MPX sample
+``4 i + 3``. The rounding shift of 11 makes the audio words 16 times the MPX
+scale::
 
    s = sat_24(rnd(sum over k of h_k * sum(4 i + 3 - k), 11))
    t = sat_24(rnd(sum over k of h_k * diff(4 i + 3 - k), 11))
@@ -350,7 +358,9 @@ at 23 kHz), evaluated after every fourth MPX sample ``4 i + 3``::
    EL = EL + (((L - EL) * 9476) >>> 15)      de-emphasis, 50 us
    ER = ER + (((R - ER) * 9476) >>> 15)
 
-The output pair ``(EL, ER)`` goes to the audio FIFO at 58.594 ksps. The filter
+The output pair ``(EL, ER)`` goes to the audio FIFO at 58.594 ksps. The word
+computed after MPX sample ``4 i + 3`` uses the mute and blend gains and the
+settings in force after the pair that completed that MPX sample. The filter
 histories (64 words for each path) are kept in words 128 to 255 of the
 decimator history macro.
 

@@ -179,6 +179,7 @@ module fmeq
   fmeq_discriminator u_discriminator (
     .clk            (dsp_clock),
     .reset_n        (dsp_reset_n),
+    .restart        (dsp_config.restart),
     .in_i           (eq_i),
     .in_q           (eq_q),
     .in_valid       (eq_valid),
@@ -194,6 +195,7 @@ module fmeq
   fmeq_blanker u_blanker (
     .clk            (dsp_clock),
     .reset_n        (dsp_reset_n),
+    .restart        (dsp_config.restart),
     .enable         (dsp_config.blank_enable),
     .threshold      (dsp_config.blank_threshold),
     .in_sample      (frequency),
@@ -207,18 +209,32 @@ module fmeq
   logic signed [17:0] mpx;
   logic               mpx_strobe;
   logic               decimator_ready;
+  logic               stereo_history_request;
+  logic               stereo_history_write;
+  logic [6:0]         stereo_history_address;
+  logic signed [17:0] stereo_history_write_data;
+  logic               stereo_history_grant;
+  logic               stereo_history_read_valid;
+  logic signed [17:0] stereo_history_read_data;
 
   fmeq_decimator u_decimator (
-    .clk              (dsp_clock),
-    .reset_n          (dsp_reset_n),
-    .restart          (dsp_config.restart),
-    .in_sample        (blanked),
-    .in_valid         (blanked_valid),
-    .host_request     (decimator_request),
-    .host_response    (decimator_response),
-    .out_sample       (mpx),
-    .out_valid        (mpx_strobe),
-    .ready            (decimator_ready)
+    .clk                (dsp_clock),
+    .reset_n            (dsp_reset_n),
+    .restart            (dsp_config.restart),
+    .in_sample          (blanked),
+    .in_valid           (blanked_valid),
+    .host_request       (decimator_request),
+    .host_response      (decimator_response),
+    .out_sample         (mpx),
+    .out_valid          (mpx_strobe),
+    .ready              (decimator_ready),
+    .history_request    (stereo_history_request),
+    .history_write      (stereo_history_write),
+    .history_address    (stereo_history_address),
+    .history_write_data (stereo_history_write_data),
+    .history_grant      (stereo_history_grant),
+    .history_read_valid (stereo_history_read_valid),
+    .history_read_data  (stereo_history_read_data)
   );
 
   assign mpx_data = mpx;
@@ -233,6 +249,7 @@ module fmeq
   fmeq_indicator u_indicator (
     .clk             (dsp_clock),
     .reset_n         (dsp_reset_n),
+    .restart         (dsp_config.restart),
     .input_level     (input_level),
     .multipath       (eq_multipath),
     .in_valid        (eq_valid),
@@ -253,18 +270,25 @@ module fmeq
   logic [31:0]        pilot_frequency;
 
   fmeq_stereo_decoder u_stereo (
-    .clk             (dsp_clock),
-    .reset_n         (dsp_reset_n),
-    .config_in       (dsp_config),
-    .blend           (blend),
-    .mute            (mute),
-    .mpx             (mpx),
-    .mpx_valid       (mpx_strobe),
-    .left            (left),
-    .right           (right),
-    .out_valid       (stereo_valid),
-    .pilot_lock      (pilot_lock),
-    .pilot_frequency (pilot_frequency)
+    .clk                (dsp_clock),
+    .reset_n            (dsp_reset_n),
+    .config_in          (dsp_config),
+    .blend              (blend),
+    .mute               (mute),
+    .mpx                (mpx),
+    .mpx_valid          (mpx_strobe),
+    .left               (left),
+    .right              (right),
+    .out_valid          (stereo_valid),
+    .pilot_lock         (pilot_lock),
+    .pilot_frequency    (pilot_frequency),
+    .history_request    (stereo_history_request),
+    .history_write      (stereo_history_write),
+    .history_address    (stereo_history_address),
+    .history_write_data (stereo_history_write_data),
+    .history_grant      (stereo_history_grant),
+    .history_read_valid (stereo_history_read_valid),
+    .history_read_data  (stereo_history_read_data)
   );
 
   // Status

@@ -1,0 +1,104 @@
+// FM discriminator. A serial CORDIC in vectoring mode turns each equalizer
+// output into its phase, one micro-rotation per cycle over 14 cycles, after a
+// half-turn pre-rotation that brings the vector into the right half-plane. The
+// phase step to the previous sample is the instantaneous frequency.
+module fmeq_discriminator
+  import fmeq_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               restart,
+  input  logic signed [15:0] in_i,
+  input  logic signed [15:0] in_q,
+  input  logic               in_valid,
+  output logic signed [15:0] frequency,
+  output logic               out_valid
+);
+
+  logic signed [19:0] x;
+  logic signed [19:0] q;
+  logic [15:0]        z;
+  logic [15:0]        previous_phase;
+  logic [3:0]         step;
+  logic               busy;
+  logic               finish;
+
+  logic signed [19:0] in_x;
+  logic signed [19:0] in_q_wide;
+  logic signed [19:0] x_shifted;
+  logic signed [19:0] q_shifted;
+
+  assign in_x = 20'(in_i);
+  assign in_q_wide = 20'(in_q);
+  assign x_shifted = x >>> step;
+  assign q_shifted = q >>> step;
+
+  // Sequencing
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+      finish <= 1'b0;
+      step <= '0;
+    end else if (restart) begin
+      busy <= 1'b0;
+      finish <= 1'b0;
+      step <= '0;
+    end else begin
+      finish <= busy && step == 4'(CORDIC_STEPS - 1);
+      if (in_valid) begin
+        busy <= 1'b1;
+        step <= '0;
+      end else if (busy) begin
+        if (step == 4'(CORDIC_STEPS - 1)) begin
+          busy <= 1'b0;
+        end
+        step <= step + 4'd1;
+      end
+    end
+  end
+
+  // Rotation
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      if (in_i < 0) begin
+        x <= -in_x;
+        q <= -in_q_wide;
+        z <= 16'h8000;
+      end else begin
+        x <= in_x;
+        q <= in_q_wide;
+        z <= 16'h0000;
+      end
+    end else if (busy) begin
+      if (q >= 0) begin
+        x <= x + q_shifted;
+        q <= q - x_shifted;
+        z <= z + CORDIC_ANGLE[step];
+      end else begin
+        x <= x - q_shifted;
+        q <= q + x_shifted;
+        z <= z - CORDIC_ANGLE[step];
+      end
+    end
+  end
+
+  // Phase step
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      previous_phase <= '0;
+      frequency <= '0;
+      out_valid <= 1'b0;
+    end else if (restart) begin
+      previous_phase <= '0;
+      frequency <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= finish;
+      if (finish) begin
+        frequency <= z - previous_phase;
+        previous_phase <= z;
+      end
+    end
+  end
+
+endmodule
