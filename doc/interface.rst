@@ -169,7 +169,16 @@ Accesses to memory and registers of the clk_dsp and clk_aud domains pass
 through a four-phase bridge and insert wait states. A register access takes
 about 10 hclk cycles. A weight access waits at most one frame (80 clk_dsp
 cycles) for its slot. Undefined offsets within a register page read as zero,
-and writes to them and to read-only registers are ignored with OKAY.
+and writes to them and to read-only registers are ignored with OKAY. The
+ranges 0x0200 to 0x0FFF, 0x2400 to 0x2FFF and 0x3400 to 0x3FFF are unmapped
+and end with ERROR. hrdata holds the last read value during writes and ERROR
+responses.
+
+The decision that a domain is down is taken in the address phase, from the
+synchronized state of the far side. A transfer that is already waiting when the
+far side goes down gets wait states and then the ERROR response. A write that
+completed just before a reset of its far domain may still be answered with
+ERROR, and it never lands after that reset.
 
 Address map
 ~~~~~~~~~~~
@@ -257,7 +266,8 @@ clk_dsp registers
      - STATUS
      - RO
      -
-     - 0 ready, 1 pilot lock
+     - 0 ready (reads 1, because the page ends with ERROR until ready),
+       1 pilot lock
    * - 0x28
      - DROP_COUNT
      - RO
@@ -382,10 +392,12 @@ Resets
        drops audio words until the clk_aud side is back. MPX is unaffected.
    * - hresetn
      - The AHB slave and both host halves of the bridges clear. hreadyout is
-       1 after release.
+       1 after release. The first transfer after release waits about two
+       cycles while the far sides' state is synchronized again.
      - A request not yet served is dropped by the far side. One already served
        completes there, and its response is lost. Processing is unaffected.
 
 A host access in the first hclk cycle after a reset of another domain ends
-with ERROR if that domain is still initializing, and is served normally once it
-is ready. The host can poll STATUS.ready, which returns ERROR until then.
+with ERROR, because the far side reports itself alive only after it has left
+reset, finished its initialization and seen the request line low. Accesses are
+served normally once it is alive. The host can poll STATUS.ready, which returns ERROR until then.
