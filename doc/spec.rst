@@ -90,8 +90,11 @@ Lanes and taps
 
 Lane ``l`` (0 to ``LANES``-1) holds the taps for delays ``d = 32 l + k``,
 ``k`` = 0 to 31, of both antennas, so each lane has 64 complex taps. At two
-lanes the line spans 64 samples, or 68 us, which covers the 40 us multipath
-delays of the car-radio IF processor paper (Section IV) with margin.
+lanes the line spans 64 samples, or 68 us, which covers the multipath delays
+of up to 40 us measured in Design Considerations and Implementation of a
+DSP-Based Car-Radio IF Processor (IEEE Journal of Solid-State Circuits, 2004),
+Section IV, with margin. The constant-modulus error and the blanking by linear
+interpolation follow Section II-A of the same paper.
 
 Samples ``x_a(n)`` are 16-bit I and Q in Q1.15. Weights ``w`` are 16-bit I and
 Q in Q2.14, so 1.0 is 0x4000. One complex weight fills a 32-bit word, with I in

@@ -1,0 +1,1291 @@
+`timescale 1ns/1ps
+
+// Top-level testbench: runs one case script from tests/cases against the model's vectors
+module fmeq_tb;
+  import fmeq_pkg::*;
+
+  // Clock periods (ns)
+  real dsp_period = 13.333;
+  localparam real AUD_PERIOD = 20.345;
+  localparam real HOST_PERIOD = 20.0;
+  localparam real SCAN_PERIOD = 50.0;
+
+  // Inputs change this long after a rising edge, and outputs are sampled at the falling edge
+  localparam real DRIVE_DELAY = 1.0;
+
+  // Limits from the specifications
+  localparam int MPX_LATENCY_LIMIT = 200;
+  localparam int AUDIO_INTERVAL = AUDIO_CYCLES;
+  localparam int AUDIO_RELEASE_SLACK = 6;
+  localparam int AUDIO_BOUND = 84_000;
+
+  // One frame for the weight slot, in hclk cycles, and as much again for the bridge
+  localparam int WEIGHT_WAIT_LIMIT = 2 * FRAME_CYCLES * 13333 / 20000;
+
+  // Bench limits
+  localparam int SCRIPT_DEPTH = 8192;
+  localparam int STIMULUS_DEPTH = 16384;
+  localparam int MPX_DEPTH = 4096;
+  localparam int TONE_DEPTH = 1024;
+  localparam int PROBES = 8;
+  localparam int TRANSFER_LIMIT = 2000;
+  localparam int FAILURE_LIMIT = 40;
+
+  // Script operations
+  localparam logic [7:0] OP_HEADER = 8'h00;
+  localparam logic [7:0] OP_END = 8'h01;
+  localparam logic [7:0] OP_LIMIT = 8'h02;
+  localparam logic [7:0] OP_SCAN_CLOCK = 8'h03;
+  localparam logic [7:0] OP_WRITE = 8'h10;
+  localparam logic [7:0] OP_READ = 8'h11;
+  localparam logic [7:0] OP_MASK = 8'h12;
+  localparam logic [7:0] OP_TOLERANCE = 8'h13;
+  localparam logic [7:0] OP_WRITE_ERROR = 8'h14;
+  localparam logic [7:0] OP_READ_ERROR = 8'h15;
+  localparam logic [7:0] OP_TRANSFER_IDLE = 8'h16;
+  localparam logic [7:0] OP_WRITE_READ = 8'h17;
+  localparam logic [7:0] OP_UNSELECTED = 8'h18;
+  localparam logic [7:0] OP_POLL_DSP = 8'h19;
+  localparam logic [7:0] OP_POLL_AUD = 8'h1A;
+  localparam logic [7:0] OP_ISSUE_WRITE = 8'h1B;
+  localparam logic [7:0] OP_WAIT_ISSUED = 8'h1C;
+  localparam logic [7:0] OP_READ_KEEP = 8'h1D;
+  localparam logic [7:0] OP_READ_SAME = 8'h1E;
+  localparam logic [7:0] OP_SEGMENT = 8'h20;
+  localparam logic [7:0] OP_STREAM = 8'h21;
+  localparam logic [7:0] OP_WAIT_STREAM = 8'h22;
+  localparam logic [7:0] OP_EARLY = 8'h23;
+  localparam logic [7:0] OP_FLOOD = 8'h24;
+  localparam logic [7:0] OP_IGNORED = 8'h25;
+  localparam logic [7:0] OP_SYNC_PAIR = 8'h26;
+  localparam logic [7:0] OP_WAIT_DSP = 8'h30;
+  localparam logic [7:0] OP_WAIT_HCLK = 8'h31;
+  localparam logic [7:0] OP_WAIT_AUDIO = 8'h32;
+  localparam logic [7:0] OP_WAIT_NS = 8'h33;
+  localparam logic [7:0] OP_TEST_MODE = 8'h34;
+  localparam logic [7:0] OP_SCAN_EN = 8'h35;
+  localparam logic [7:0] OP_RESET_ASSERT = 8'h40;
+  localparam logic [7:0] OP_RESET_RELEASE = 8'h41;
+  localparam logic [7:0] OP_RELEASE_READ = 8'h42;
+  localparam logic [7:0] OP_SILENCE_BEGIN = 8'h50;
+  localparam logic [7:0] OP_SILENCE_END = 8'h51;
+  localparam logic [7:0] OP_AUDIO_RETURNS = 8'h52;
+  localparam logic [7:0] OP_PROBE = 8'h53;
+  localparam logic [7:0] OP_PROBE_EXPECT = 8'h54;
+  localparam logic [7:0] OP_RESIDUAL_EXPECT = 8'h55;
+  localparam logic [7:0] OP_TONE_WINDOW = 8'h56;
+  localparam logic [7:0] OP_SEPARATION_EXPECT = 8'h57;
+  localparam logic [7:0] OP_FIGURES = 8'h60;
+
+  // Transfer outcomes
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+  localparam int HUNG = 3;
+
+  // Reset domains
+  localparam int DOMAIN_DSP = 0;
+  localparam int DOMAIN_AUD = 1;
+  localparam int DOMAIN_HOST = 2;
+
+  // AHB encodings
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [2:0] SIZE_WORD = 3'b010;
+
+  // Design ports
+  logic                   clk_dsp = 1'b0;
+  logic                   clk_aud = 1'b0;
+  logic                   hclk = 1'b0;
+  logic                   scan_clk = 1'b0;
+  logic                   rst_dsp_n = 1'b0;
+  logic                   rst_aud_n = 1'b0;
+  logic [63:0]            bb_data = '0;
+  logic                   bb_valid = 1'b0;
+  wire  [17:0]            mpx_data;
+  wire                    mpx_valid;
+  wire  [47:0]            aud_data;
+  wire                    aud_valid;
+  logic                   hsel = 1'b0;
+  logic [13:0]            haddr = '0;
+  logic [1:0]             htrans = TRANS_IDLE;
+  logic                   hwrite = 1'b0;
+  logic [2:0]             hsize = SIZE_WORD;
+  logic [31:0]            hwdata = '0;
+  wire                    hready;
+  logic                   hresetn = 1'b0;
+  wire                    hreadyout;
+  wire                    hresp;
+  wire  [31:0]            hrdata;
+  logic                   scan_en = 1'b0;
+  logic                   test_mode = 1'b0;
+  logic [1:0]             test_occ_sel = 2'b00;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  // One slave on the bus, so the bus ready is its own
+  assign hready = hreadyout;
+
+  fmeq dut (
+    .clk_dsp     (clk_dsp),
+    .clk_aud     (clk_aud),
+    .hclk        (hclk),
+    .scan_clk    (scan_clk),
+    .rst_dsp_n   (rst_dsp_n),
+    .rst_aud_n   (rst_aud_n),
+    .bb_data     (bb_data),
+    .bb_valid    (bb_valid),
+    .mpx_data    (mpx_data),
+    .mpx_valid   (mpx_valid),
+    .aud_data    (aud_data),
+    .aud_valid   (aud_valid),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hresetn     (hresetn),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .hrdata      (hrdata),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .test_occ_sel(test_occ_sel),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Case data
+  string       test_name;
+  logic [63:0] script [SCRIPT_DEPTH];
+  logic [63:0] stimulus [STIMULUS_DEPTH];
+  logic [17:0] expected_mpx [MPX_DEPTH];
+
+  // Failures
+  int failures = 0;
+  bit finished = 1'b0;
+
+  function automatic string now();
+    return $sformatf("%0.1f ns", $realtime);
+  endfunction
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("case %s ends at %0.0f us, longest weight access %0d hclk cycles", test_name,
+               $realtime / 1000.0, longest_weight_wait);
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d checks failed", test_name, failures);
+      end
+      $finish;
+    end
+  endtask
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= FAILURE_LIMIT) begin
+      $display("BENCH FAIL at %s: %s", now(), message);
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", dsp_period));
+    forever begin
+      #(dsp_period / 2.0);
+      clk_dsp = ~clk_dsp;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #(AUD_PERIOD / 2.0);
+      clk_aud = ~clk_aud;
+    end
+  end
+
+  initial begin
+    #5.3;
+    forever begin
+      #(HOST_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // scan_clk only matters in test mode, so it runs only where a case asks for it
+  bit scan_clock_running = 1'b0;
+
+  initial begin
+    #7.7;
+    forever begin
+      wait (scan_clock_running);
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // Cycle counts
+  longint dsp_cycle = 0;
+  longint aud_cycle = 0;
+
+  always @(posedge clk_dsp) begin
+    dsp_cycle = dsp_cycle + 1;
+  end
+
+  always @(posedge clk_aud) begin
+    aud_cycle = aud_cycle + 1;
+  end
+
+  // Watchdog
+  real limit_ns = 2.0e6;
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > limit_ns) begin
+        fail($sformatf("watchdog: case still running after %0.0f us", limit_ns / 1000.0));
+        finish_run();
+      end
+      if (failures >= FAILURE_LIMIT) begin
+        finish_run();
+      end
+    end
+  end
+
+  // Baseband stream
+
+  int     stimulus_pointer = 0;
+  int     stream_remaining = 0;
+  int     stream_spacing = FRAME_CYCLES;
+  int     early_remaining = 0;
+  int     early_offset = 0;
+  longint early_cycle = -1;
+  int     flood_remaining = 0;
+  int     ignored_remaining = 0;
+  int     ignored_spacing = FRAME_CYCLES;
+  longint last_pair_cycle = -1_000_000;
+  longint last_ignored_cycle = -1_000_000;
+  longint segment_pair_cycle [STIMULUS_DEPTH];
+  int     segment_pairs = 0;
+  logic [63:0] filler = 64'h5A5A_C3C3_0F0F_9696;
+  event   pair_event;
+
+  // Words offered outside an accepted slot must never reach the datapath
+  function automatic logic [63:0] filler_pair();
+    filler = {filler[62:0], filler[63] ^ filler[62] ^ filler[60] ^ filler[59]};
+    return filler | 64'h4000_4000_4000_4000;
+  endfunction
+
+  // Outputs are checked before the inputs of the next edge change
+  initial begin : stream_driver
+    longint next_edge;
+    forever begin
+      @(negedge clk_dsp);
+      watch_mpx();
+      next_edge = dsp_cycle + 1;
+      bb_valid = 1'b0;
+      bb_data = filler_pair();
+
+      if ((stream_remaining > 0 || flood_remaining > 0) && next_edge >= last_pair_cycle + stream_spacing) begin
+        bb_valid = 1'b1;
+        bb_data = stimulus[stimulus_pointer];
+        stimulus_pointer++;
+        last_pair_cycle = next_edge;
+        segment_pair_cycle[segment_pairs] = next_edge;
+        segment_pairs++;
+        if (flood_remaining > 0) begin
+          flood_remaining--;
+        end else begin
+          stream_remaining--;
+        end
+        if (early_remaining > 0) begin
+          early_cycle = next_edge + early_offset;
+          early_remaining--;
+        end
+        -> pair_event;
+      end else if (flood_remaining > 0 && next_edge > last_pair_cycle) begin
+        bb_valid = 1'b1;
+      end else if (next_edge == early_cycle) begin
+        bb_valid = 1'b1;
+      end else if (ignored_remaining > 0 && next_edge >= last_ignored_cycle + ignored_spacing) begin
+        bb_valid = 1'b1;
+        last_ignored_cycle = next_edge;
+        ignored_remaining--;
+      end
+    end
+  end
+
+  // MPX checker
+
+  int     segment_base = 0;
+  int     segment_words = 0;
+  int     segment_received = 0;
+  bit     segment_cut = 1'b0;
+  longint segment_cut_cycle = 0;
+  bit     mpx_checking = 1'b0;
+  int     mpx_latency = -1;
+  longint first_word_cycle = -1;
+  longint last_word_cycle = -1;
+  int     timed_words = 0;
+  int     mismatches = 0;
+
+  function automatic void check_mpx_word(input logic [17:0] word);
+    int     index;
+    int     pair;
+    longint latency;
+
+    if (segment_cut) begin
+      fail($sformatf("MPX word %05h while clk_dsp logic is in reset or initializing", word));
+      return;
+    end
+    if (segment_received >= segment_words) begin
+      fail($sformatf("extra MPX word %05h after %0d words of the segment", word, segment_words));
+      return;
+    end
+
+    index = segment_base + segment_received;
+    if (word !== expected_mpx[index]) begin
+      mismatches++;
+      fail($sformatf("MPX word %0d of the segment is %05h, model %05h", segment_received, word,
+                     expected_mpx[index]));
+    end
+
+    // Latency from the fourth pair of the word
+    pair = 4 * segment_received + 3;
+    if (pair >= segment_pairs) begin
+      fail($sformatf("MPX word %0d came before its pair %0d was offered", segment_received, pair));
+    end else begin
+      latency = dsp_cycle - segment_pair_cycle[pair];
+      if (latency >= MPX_LATENCY_LIMIT) begin
+        fail($sformatf("MPX latency %0d cycles is over the limit", latency));
+      end
+      if (mpx_latency < 0) begin
+        mpx_latency = int'(latency);
+      end else if (latency != mpx_latency) begin
+        fail($sformatf("MPX latency moved from %0d to %0d cycles", mpx_latency, latency));
+      end
+    end
+
+    if (first_word_cycle < 0) begin
+      first_word_cycle = dsp_cycle;
+    end
+    last_word_cycle = dsp_cycle;
+    timed_words++;
+    segment_received++;
+  endfunction
+
+  logic [17:0] held_mpx;
+  bit          mpx_held = 1'b0;
+
+  function automatic void watch_mpx();
+    if (mpx_checking && !test_mode) begin
+      if (!rst_dsp_n) begin
+        mpx_held = 1'b0;
+        if (mpx_valid !== 1'b0) begin
+          fail("mpx_valid is not low during rst_dsp_n");
+        end
+      end else if (mpx_valid === 1'b1) begin
+        check_mpx_word(mpx_data);
+        held_mpx = mpx_data;
+        mpx_held = 1'b1;
+      end else if (mpx_valid !== 1'b0) begin
+        fail("mpx_valid is unknown");
+      end else if (mpx_held && mpx_data !== held_mpx) begin
+        fail($sformatf("mpx_data moved from %05h to %05h between strobes", held_mpx, mpx_data));
+        held_mpx = mpx_data;
+      end
+      if (scan_out !== '0) begin
+        fail("scan_out is not 0 in functional mode");
+      end
+    end
+  endfunction
+
+  // A dsp reset may drop the words of pairs that were still in the pipeline
+  task automatic close_segment();
+    int required;
+    if (segment_cut) begin
+      required = 0;
+      for (int pair = 3; pair < segment_pairs; pair += 4) begin
+        if (segment_pair_cycle[pair] + MPX_LATENCY_LIMIT <= segment_cut_cycle) begin
+          required++;
+        end
+      end
+      if (segment_received < required || segment_received > segment_words) begin
+        fail($sformatf("%0d MPX words before the reset, expected %0d to %0d", segment_received,
+                       required, segment_words));
+      end
+    end else if (segment_received != segment_words) begin
+      fail($sformatf("segment ended with %0d of %0d MPX words", segment_received, segment_words));
+    end
+  endtask
+
+  task automatic open_segment(input int words);
+    close_segment();
+    segment_base += segment_words;
+    segment_words = words;
+    segment_received = 0;
+    segment_pairs = 0;
+    segment_cut = 1'b0;
+    mpx_latency = -1;
+  endtask
+
+  // Audio checker
+
+  localparam int AUDIO_RESET = 0;
+  localparam int AUDIO_RELEASED = 1;
+  localparam int AUDIO_RUNNING = 2;
+
+  int     audio_state = AUDIO_RESET;
+  longint audio_mark = 0;
+  bit     audio_late = 1'b0;
+  int     audio_words = 0;
+  int     audio_interval_min = 1 << 30;
+  int     audio_interval_max = 0;
+  int     audio_intervals = 0;
+  bit     silence_active = 1'b0;
+  int     silent_words = 0;
+  int     return_budget = -1;
+
+  logic signed [23:0] tone_left [TONE_DEPTH];
+  logic signed [23:0] tone_right [TONE_DEPTH];
+  int     tone_length = 0;
+  int     tone_fill = 0;
+
+  always @(posedge rst_aud_n) begin
+    audio_state = AUDIO_RELEASED;
+    audio_mark = aud_cycle;
+    audio_late = 1'b0;
+  end
+
+  function automatic void take_audio_word(input logic [47:0] word);
+    audio_words++;
+    if (silence_active) begin
+      if (word != '0) begin
+        fail($sformatf("audio word %012h while the converter should be silent", word));
+      end
+      silent_words++;
+    end
+    if (return_budget > 0) begin
+      if (word != '0) begin
+        return_budget = -1;
+      end else begin
+        return_budget--;
+        if (return_budget == 0) begin
+          fail("audio did not return after the stream resumed");
+        end
+      end
+    end
+    if (tone_fill < tone_length) begin
+      tone_left[tone_fill] = word[47:24];
+      tone_right[tone_fill] = word[23:0];
+      tone_fill++;
+    end
+  endfunction
+
+  logic [47:0] held_audio;
+  bit          audio_held = 1'b0;
+
+  always @(negedge clk_aud) begin
+    int interval;
+    if (test_mode) begin
+      audio_state = AUDIO_RESET;
+      audio_held = 1'b0;
+    end else if (!rst_aud_n) begin
+      audio_state = AUDIO_RESET;
+      audio_held = 1'b0;
+      if (aud_valid !== 1'b0 && audio_words > 0) begin
+        fail("aud_valid is not low during rst_aud_n");
+      end
+    end else if (audio_state != AUDIO_RESET) begin
+      interval = int'(aud_cycle - audio_mark);
+      if (aud_valid === 1'b1) begin
+        if (audio_state == AUDIO_RELEASED) begin
+          if (interval < AUDIO_INTERVAL || interval > AUDIO_INTERVAL + AUDIO_RELEASE_SLACK) begin
+            fail($sformatf("first aud_valid %0d clk_aud cycles after rst_aud_n", interval));
+          end
+        end else begin
+          if (interval != AUDIO_INTERVAL) begin
+            fail($sformatf("aud_valid interval of %0d clk_aud cycles", interval));
+          end
+          audio_interval_min = interval < audio_interval_min ? interval : audio_interval_min;
+          audio_interval_max = interval > audio_interval_max ? interval : audio_interval_max;
+          audio_intervals++;
+        end
+        audio_state = AUDIO_RUNNING;
+        audio_mark = aud_cycle;
+        audio_late = 1'b0;
+        take_audio_word(aud_data);
+        held_audio = aud_data;
+        audio_held = 1'b1;
+      end else if (aud_valid !== 1'b0) begin
+        fail("aud_valid is unknown");
+      end else if (audio_held && aud_data !== held_audio) begin
+        fail($sformatf("aud_data moved from %012h to %012h between strobes", held_audio, aud_data));
+        held_audio = aud_data;
+      end else if (!audio_late && interval > AUDIO_INTERVAL + AUDIO_RELEASE_SLACK) begin
+        fail($sformatf("no aud_valid for %0d clk_aud cycles", interval));
+        audio_late = 1'b1;
+      end
+    end
+  end
+
+  // Tone probes fitted over a window of audio words
+  int  probe_channel [PROBES];
+  real probe_frequency [PROBES];
+  real probe_expected [PROBES];
+  bit  probe_used [PROBES];
+  real residual_expected [2];
+  int  separations = 0;
+  int  separation_main [PROBES];
+  int  separation_cross [PROBES];
+  real separation_expected [PROBES];
+
+  task automatic check_tones();
+    real cosine [PROBES];
+    real sine [PROBES];
+    real amplitudes [PROBES];
+    real difference;
+    real amplitude;
+    real fitted;
+    real residual;
+    real worst [2];
+    real angle;
+    real sample;
+
+    for (int p = 0; p < PROBES; p++) begin
+      cosine[p] = 0.0;
+      sine[p] = 0.0;
+    end
+    worst[0] = 0.0;
+    worst[1] = 0.0;
+
+    for (int n = 0; n < tone_length; n++) begin
+      for (int p = 0; p < PROBES; p++) begin
+        if (probe_used[p]) begin
+          sample = probe_channel[p] == 0 ? real'(tone_left[n]) : real'(tone_right[n]);
+          angle = 2.0 * 3.141592653589793 * probe_frequency[p] * n / 48000.0;
+          cosine[p] += sample * $cos(angle);
+          sine[p] += sample * $sin(angle);
+        end
+      end
+    end
+
+    for (int p = 0; p < PROBES; p++) begin
+      if (probe_used[p]) begin
+        if (probe_frequency[p] == 0.0) begin
+          amplitude = cosine[p] / tone_length;
+        end else begin
+          amplitude = 2.0 * $sqrt(cosine[p] * cosine[p] + sine[p] * sine[p]) / tone_length;
+        end
+        amplitudes[p] = amplitude;
+        $display("tone probe %0d: channel %s, %0.0f Hz, %0.0f LSB, model %0.0f LSB", p,
+                 probe_channel[p] == 0 ? "left" : "right", probe_frequency[p], amplitude,
+                 probe_expected[p]);
+        if (amplitude - probe_expected[p] > AUDIO_BOUND || probe_expected[p] - amplitude > AUDIO_BOUND) begin
+          fail($sformatf("tone probe %0d is %0.0f LSB, model %0.0f LSB", p, amplitude, probe_expected[p]));
+        end
+      end
+    end
+
+    // Left and right kept apart
+    for (int s = 0; s < separations; s++) begin
+      difference = amplitudes[separation_main[s]] - amplitudes[separation_cross[s]];
+      $display("separation of probes %0d and %0d: %0.0f LSB, model %0.0f LSB", separation_main[s],
+               separation_cross[s], difference, separation_expected[s]);
+      if (difference - separation_expected[s] > AUDIO_BOUND || separation_expected[s] - difference > AUDIO_BOUND) begin
+        fail($sformatf("separation of probes %0d and %0d is %0.0f LSB, model %0.0f LSB", separation_main[s],
+                       separation_cross[s], difference, separation_expected[s]));
+      end
+    end
+
+    // Whatever the probes do not explain
+    for (int n = 0; n < tone_length; n++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        residual = channel == 0 ? real'(tone_left[n]) : real'(tone_right[n]);
+        for (int p = 0; p < PROBES; p++) begin
+          if (probe_used[p] && probe_channel[p] == channel) begin
+            angle = 2.0 * 3.141592653589793 * probe_frequency[p] * n / 48000.0;
+            if (probe_frequency[p] == 0.0) begin
+              fitted = cosine[p] / tone_length;
+            end else begin
+              fitted = 2.0 * (cosine[p] * $cos(angle) + sine[p] * $sin(angle)) / tone_length;
+            end
+            residual -= fitted;
+          end
+        end
+        residual = residual < 0.0 ? -residual : residual;
+        worst[channel] = residual > worst[channel] ? residual : worst[channel];
+      end
+    end
+
+    for (int channel = 0; channel < 2; channel++) begin
+      $display("tone residual %s: %0.0f LSB, model %0.0f LSB", channel == 0 ? "left" : "right",
+               worst[channel], residual_expected[channel]);
+      if (worst[channel] > residual_expected[channel] + AUDIO_BOUND) begin
+        fail($sformatf("audio residual %0.0f LSB beyond the model's %0.0f LSB", worst[channel],
+                       residual_expected[channel]));
+      end
+    end
+  endtask
+
+  // AHB master
+
+  task automatic drive_idle();
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    hwrite = 1'b0;
+    haddr = '0;
+    hsize = SIZE_WORD;
+  endtask
+
+  task automatic release_reset(input int domain);
+    case (domain)
+      DOMAIN_DSP: rst_dsp_n = 1'b1;
+      DOMAIN_AUD: rst_aud_n = 1'b1;
+      default: hresetn = 1'b1;
+    endcase
+  endtask
+
+  // hrdata keeps the last read value through writes and ERROR responses
+  logic [31:0] last_read;
+  bit          last_read_known = 1'b0;
+
+  // One transfer from its address phase to the edge that completes it
+  task automatic transfer(input logic selected, input logic [1:0] trans, input logic write,
+                          input logic [2:0] size, input logic [13:0] address, input logic [31:0] data,
+                          input int release_domain, output int outcome, output logic [31:0] read_data,
+                          output int wait_states);
+    int  cycles;
+    bit  error_started;
+
+    outcome = HUNG;
+    read_data = 'x;
+    wait_states = 0;
+
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    if (release_domain >= 0) begin
+      release_reset(release_domain);
+    end
+    hsel = selected;
+    htrans = trans;
+    hwrite = write;
+    hsize = size;
+    haddr = address;
+
+    // Address phase
+    cycles = 0;
+    forever begin
+      @(negedge hclk);
+      if (!hresetn) begin
+        outcome = ABORTED;
+        drive_idle();
+        return;
+      end
+      if (hreadyout === 1'b1) begin
+        break;
+      end
+      if (release_domain == DOMAIN_HOST && cycles == 0) begin
+        fail("hreadyout is low in the first cycle after hresetn");
+      end
+      cycles++;
+      if (cycles > TRANSFER_LIMIT) begin
+        fail($sformatf("address phase to %04h never accepted", address));
+        return;
+      end
+    end
+
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    drive_idle();
+    hwdata = write ? data : 32'h0;
+
+    // Data phase
+    error_started = 1'b0;
+    forever begin
+      @(negedge hclk);
+      if (!hresetn) begin
+        outcome = ABORTED;
+        last_read_known = 1'b0;
+        return;
+      end
+      if (hreadyout === 1'b1) begin
+        if (hresp === 1'b1) begin
+          outcome = ERROR;
+          if (!error_started) begin
+            fail($sformatf("ERROR to %04h without its first cycle", address));
+          end
+        end else if (hresp === 1'b0) begin
+          outcome = OKAY;
+          if (error_started) begin
+            fail($sformatf("OKAY to %04h after the first ERROR cycle", address));
+          end
+        end else begin
+          fail("hresp is unknown");
+        end
+        read_data = hrdata;
+        if (outcome == OKAY && !write) begin
+          last_read = hrdata;
+          last_read_known = 1'b1;
+        end else if (trans == TRANS_NONSEQ && last_read_known && hrdata !== last_read) begin
+          fail($sformatf("hrdata is %08h after a write or ERROR, last read %08h", hrdata, last_read));
+        end
+        break;
+      end
+      if (hreadyout !== 1'b0) begin
+        fail("hreadyout is unknown");
+      end
+      if (hresp === 1'b1) begin
+        if (error_started) begin
+          fail($sformatf("ERROR to %04h held for more than one wait cycle", address));
+        end
+        error_started = 1'b1;
+      end
+      wait_states++;
+      if (wait_states > TRANSFER_LIMIT) begin
+        fail($sformatf("transfer to %04h never completed", address));
+        return;
+      end
+    end
+
+    @(posedge hclk);
+  endtask
+
+  // Background write that a reset may catch while it waits
+  bit          background_busy = 1'b0;
+  logic [13:0] background_address;
+  logic [31:0] background_data;
+  int          background_outcome;
+
+  initial begin : background_host
+    logic [31:0] ignored_data;
+    int          ignored_waits;
+    forever begin
+      wait (background_busy);
+      transfer(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, background_address, background_data, -1,
+               background_outcome, ignored_data, ignored_waits);
+      background_busy = 1'b0;
+    end
+  end
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OKAY: return "OKAY";
+      ERROR: return "ERROR";
+      ABORTED: return "aborted";
+      default: return "hung";
+    endcase
+  endfunction
+
+  int longest_weight_wait = 0;
+
+  function automatic void check_weight_wait(input logic [13:0] address, input int waits);
+    if (address >= WEIGHT_BASE && address < DECIMATOR_COEFFICIENT_BASE) begin
+      longest_weight_wait = waits > longest_weight_wait ? waits : longest_weight_wait;
+      if (waits > WEIGHT_WAIT_LIMIT) begin
+        fail($sformatf("weight access to %04h waited %0d hclk cycles", address, waits));
+      end
+    end
+  endfunction
+
+  task automatic host_write(input logic [13:0] address, input logic [31:0] data);
+    int          outcome;
+    logic [31:0] read_data;
+    int          waits;
+    transfer(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, address, data, -1, outcome, read_data, waits);
+    if (outcome != OKAY) begin
+      fail($sformatf("write %08h to %04h ended %s", data, address, outcome_name(outcome)));
+    end
+    check_weight_wait(address, waits);
+  endtask
+
+  task automatic host_read(input logic [13:0] address, output logic [31:0] data, output int outcome);
+    int waits;
+    transfer(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, address, 32'h0, -1, outcome, data, waits);
+    check_weight_wait(address, waits);
+  endtask
+
+  task automatic poll_ready(input int domain, input int attempts);
+    logic [31:0] data;
+    int          outcome;
+    logic [13:0] address;
+    address = domain == DOMAIN_DSP ? DSP_REGISTER_BASE + 14'h24 : AUD_REGISTER_BASE + 14'h04;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      host_read(address, data, outcome);
+      if (outcome == OKAY && (domain != DOMAIN_DSP || data[0] === 1'b1)) begin
+        return;
+      end
+      if (outcome == OKAY && domain == DOMAIN_DSP) begin
+        fail("STATUS read OKAY while ready is low");
+        return;
+      end
+      if (outcome != ERROR) begin
+        fail($sformatf("STATUS poll ended %s", outcome_name(outcome)));
+        return;
+      end
+    end
+    fail($sformatf("%s domain not ready after %0d polls", domain == DOMAIN_DSP ? "clk_dsp" : "clk_aud",
+                   attempts));
+  endtask
+
+  // Write, then read in the next address phase while the write is in its data phase
+  task automatic write_then_read(input logic [13:0] address, input logic [31:0] data);
+    int cycles;
+
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1'b1;
+    htrans = TRANS_NONSEQ;
+    hwrite = 1'b1;
+    hsize = SIZE_WORD;
+    haddr = address;
+    do begin
+      @(negedge hclk);
+    end while (hreadyout !== 1'b1);
+
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hwrite = 1'b0;
+    hwdata = data;
+    cycles = 0;
+    forever begin
+      @(negedge hclk);
+      if (hreadyout === 1'b1) begin
+        if (hresp !== 1'b0) begin
+          fail($sformatf("back-to-back write to %04h not OKAY", address));
+        end
+        break;
+      end
+      cycles++;
+      if (cycles > TRANSFER_LIMIT) begin
+        fail("back-to-back write never completed");
+        return;
+      end
+    end
+
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    drive_idle();
+    hwdata = 32'h0;
+    cycles = 0;
+    forever begin
+      @(negedge hclk);
+      if (hreadyout === 1'b1) begin
+        if (hresp !== 1'b0 || hrdata !== data) begin
+          fail($sformatf("back-to-back read of %04h gave %08h (hresp %b), expected %08h", address, hrdata,
+                         hresp, data));
+        end
+        last_read = hrdata;
+        last_read_known = 1'b1;
+        break;
+      end
+      cycles++;
+      if (cycles > TRANSFER_LIMIT) begin
+        fail("back-to-back read never completed");
+        return;
+      end
+    end
+    @(posedge hclk);
+  endtask
+
+  // A NONSEQ write with hsel low belongs to another slave
+  task automatic unselected_write(input logic [13:0] address, input logic [31:0] data);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1'b0;
+    htrans = TRANS_NONSEQ;
+    hwrite = 1'b1;
+    hsize = SIZE_WORD;
+    haddr = address;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    drive_idle();
+    hwdata = data;
+    repeat (3) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail("the slave answered a transfer with hsel low");
+      end
+    end
+    hwdata = 32'h0;
+  endtask
+
+  // Script
+
+  function automatic bit agrees(input logic [31:0] value, input logic [31:0] expected,
+                                input logic [31:0] mask, input logic [31:0] tolerance);
+    longint difference;
+    difference = longint'(value & mask) - longint'(expected & mask);
+    if (difference < 0) begin
+      difference = -difference;
+    end
+    return difference <= tolerance;
+  endfunction
+
+  task automatic run_script();
+    int          pc;
+    int          length;
+    logic [7:0]  op;
+    logic [23:0] arg;
+    logic [31:0] data;
+    logic [13:0] address;
+    logic [31:0] read_data;
+    logic [31:0] mask;
+    logic [31:0] tolerance;
+    logic [31:0] kept;
+    int          outcome;
+    int          waits;
+    int          domain;
+    int          probe;
+
+    mask = '1;
+    tolerance = '0;
+    kept = '0;
+
+    if (script[0][63:56] !== OP_HEADER || $isunknown(script[0])) begin
+      fail($sformatf("no case script for test '%s' in tests/cases", test_name));
+      return;
+    end
+    length = int'(script[0][31:0]);
+    if (length < 2 || length > SCRIPT_DEPTH || script[length - 1][63:56] !== OP_END) begin
+      fail("case script is truncated");
+      return;
+    end
+
+    for (pc = 1; pc < length; pc++) begin
+      op = script[pc][63:56];
+      arg = script[pc][55:32];
+      data = script[pc][31:0];
+      address = arg[13:0];
+      domain = int'(arg[21:20]);
+
+      // Only one transfer at a time on the bus
+      if (op[7:4] == 4'h1 && op != OP_WAIT_ISSUED) begin
+        wait (!background_busy);
+      end
+
+      case (op)
+        OP_END: begin
+          break;
+        end
+
+        OP_LIMIT: begin
+          limit_ns = $realtime + real'(data) * 1000.0;
+        end
+
+        OP_SCAN_CLOCK: begin
+          scan_clock_running = data[0];
+        end
+
+        OP_WRITE: begin
+          host_write(address, data);
+        end
+
+        OP_READ: begin
+          host_read(address, read_data, outcome);
+          if (outcome != OKAY) begin
+            fail($sformatf("read of %04h ended %s", address, outcome_name(outcome)));
+          end else if (!agrees(read_data, data, mask, tolerance)) begin
+            fail($sformatf("read of %04h gave %08h, expected %08h (mask %08h, tolerance %0d)", address,
+                           read_data, data, mask, tolerance));
+          end
+          mask = '1;
+          tolerance = '0;
+        end
+
+        OP_MASK: begin
+          mask = data;
+        end
+
+        OP_TOLERANCE: begin
+          tolerance = data;
+        end
+
+        OP_WRITE_ERROR, OP_READ_ERROR: begin
+          transfer(1'b1, TRANS_NONSEQ, op == OP_WRITE_ERROR, arg[16:14], address, data, -1, outcome, read_data,
+                   waits);
+          if (outcome != ERROR) begin
+            fail($sformatf("%s of size %b at %04h ended %s, expected ERROR", op == OP_WRITE_ERROR ? "write" : "read",
+                           arg[16:14], address, outcome_name(outcome)));
+          end
+        end
+
+        OP_TRANSFER_IDLE: begin
+          transfer(1'b1, arg[18:17], arg[19], SIZE_WORD, address, data, -1, outcome, read_data, waits);
+          if (outcome != OKAY || waits != 0) begin
+            fail($sformatf("htrans %b to %04h ended %s after %0d wait states", arg[18:17], address,
+                           outcome_name(outcome), waits));
+          end
+        end
+
+        OP_WRITE_READ: begin
+          write_then_read(address, data);
+        end
+
+        OP_UNSELECTED: begin
+          unselected_write(address, data);
+        end
+
+        OP_POLL_DSP: begin
+          poll_ready(DOMAIN_DSP, int'(data));
+        end
+
+        OP_POLL_AUD: begin
+          poll_ready(DOMAIN_AUD, int'(data));
+        end
+
+        OP_ISSUE_WRITE: begin
+          background_address = address;
+          background_data = data;
+          background_busy = 1'b1;
+          #0;
+        end
+
+        OP_WAIT_ISSUED: begin
+          wait (!background_busy);
+          if (background_outcome != int'(arg[1:0])) begin
+            fail($sformatf("write to %04h that a reset caught ended %s, expected %s", background_address,
+                           outcome_name(background_outcome), outcome_name(int'(arg[1:0]))));
+          end
+        end
+
+        OP_READ_KEEP, OP_READ_SAME: begin
+          host_read(address, read_data, outcome);
+          if (outcome != OKAY) begin
+            fail($sformatf("read of %04h ended %s", address, outcome_name(outcome)));
+          end else if (op == OP_READ_KEEP) begin
+            kept = read_data;
+          end else if ((read_data & mask) !== (kept & mask)) begin
+            fail($sformatf("%04h moved from %08h to %08h", address, kept, read_data));
+          end
+          mask = '1;
+        end
+
+        OP_SEGMENT: begin
+          open_segment(int'(data));
+          stimulus_pointer = int'(arg);
+        end
+
+        OP_STREAM: begin
+          stream_spacing = arg == 0 ? FRAME_CYCLES : int'(arg);
+          stream_remaining = int'(data);
+        end
+
+        OP_WAIT_STREAM: begin
+          wait (stream_remaining == 0 && flood_remaining == 0);
+          repeat (data) @(posedge clk_dsp);
+        end
+
+        OP_EARLY: begin
+          early_offset = int'(arg);
+          early_remaining = int'(data);
+        end
+
+        OP_FLOOD: begin
+          stream_spacing = FRAME_CYCLES;
+          flood_remaining = int'(data);
+        end
+
+        OP_IGNORED: begin
+          ignored_spacing = int'(arg);
+          ignored_remaining = int'(data);
+        end
+
+        OP_SYNC_PAIR: begin
+          if (arg == '1) begin
+            @(pair_event);
+          end else begin
+            wait (segment_pairs > int'(arg));
+          end
+          repeat (data) @(posedge clk_dsp);
+        end
+
+        OP_WAIT_DSP: begin
+          repeat (data) @(posedge clk_dsp);
+        end
+
+        OP_WAIT_HCLK: begin
+          repeat (data) @(posedge hclk);
+        end
+
+        OP_WAIT_AUDIO: begin
+          repeat (data) @(posedge aud_valid);
+        end
+
+        OP_WAIT_NS: begin
+          #(real'(data));
+        end
+
+        OP_RESET_ASSERT: begin
+          case (domain)
+            DOMAIN_DSP: begin
+              rst_dsp_n = 1'b0;
+              stream_remaining = 0;
+              early_remaining = 0;
+              segment_cut = 1'b1;
+              segment_cut_cycle = dsp_cycle;
+            end
+            DOMAIN_AUD: begin
+              rst_aud_n = 1'b0;
+            end
+            default: begin
+              @(posedge hclk);
+              #(DRIVE_DELAY);
+              hresetn = 1'b0;
+              last_read_known = 1'b0;
+            end
+          endcase
+        end
+
+        OP_RESET_RELEASE: begin
+          if (domain == DOMAIN_HOST) begin
+            @(posedge hclk);
+            #(DRIVE_DELAY);
+          end
+          release_reset(domain);
+        end
+
+        OP_RELEASE_READ: begin
+          transfer(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, address, 32'h0, domain, outcome, read_data, waits);
+          if (arg[22]) begin
+            if (outcome != ERROR) begin
+              fail($sformatf("read of %04h in the first cycle after reset ended %s, expected ERROR", address,
+                             outcome_name(outcome)));
+            end
+          end else if (outcome != OKAY || read_data !== data) begin
+            fail($sformatf("read of %04h in the first cycle after reset ended %s with %08h, expected OKAY %08h",
+                           address, outcome_name(outcome), read_data, data));
+          end
+        end
+
+        OP_TEST_MODE: begin
+          if (data[0]) begin
+            stream_remaining = 0;
+            segment_cut = 1'b1;
+            segment_cut_cycle = dsp_cycle;
+            mpx_held = 1'b0;
+            scan_en = 1'b1;
+          end
+          test_occ_sel = data[2:1];
+          test_mode = data[0];
+        end
+
+        OP_SCAN_EN: begin
+          @(posedge scan_clk);
+          #20.0;
+          scan_en = data[0];
+        end
+
+        OP_SILENCE_BEGIN: begin
+          silence_active = 1'b1;
+          silent_words = 0;
+        end
+
+        OP_SILENCE_END: begin
+          silence_active = 1'b0;
+          if (silent_words < int'(data)) begin
+            fail($sformatf("%0d silent audio words, expected at least %0d", silent_words, data));
+          end
+        end
+
+        OP_AUDIO_RETURNS: begin
+          return_budget = int'(data);
+        end
+
+        OP_PROBE: begin
+          probe = int'(arg[3:0]);
+          probe_used[probe] = 1'b1;
+          probe_channel[probe] = int'(arg[4]);
+          probe_frequency[probe] = real'(data);
+        end
+
+        OP_PROBE_EXPECT: begin
+          probe_expected[int'(arg[3:0])] = real'($signed(data));
+        end
+
+        OP_RESIDUAL_EXPECT: begin
+          residual_expected[int'(arg[0])] = real'(data);
+        end
+
+        OP_SEPARATION_EXPECT: begin
+          separation_main[separations] = int'(arg[3:0]);
+          separation_cross[separations] = int'(arg[7:4]);
+          separation_expected[separations] = real'($signed(data));
+          separations++;
+        end
+
+        OP_TONE_WINDOW: begin
+          tone_length = int'(data);
+          tone_fill = 0;
+          wait (tone_fill == tone_length);
+          check_tones();
+          tone_length = 0;
+        end
+
+        OP_FIGURES: begin
+          if (failures == 0 && timed_words > 1) begin
+            $display("FIGURE pair_cycles %0d",
+                     int'(real'(last_word_cycle - first_word_cycle) / (4.0 * (timed_words - 1))));
+          end
+          if (audio_intervals > 0) begin
+            $display("FIGURE audio_cycles_min %0d", audio_interval_min);
+            $display("FIGURE audio_cycles_max %0d", audio_interval_max);
+          end else begin
+            fail("no audio interval was measured");
+          end
+        end
+
+        default: begin
+          fail($sformatf("unknown script operation %02h at line %0d", op, pc));
+        end
+      endcase
+    end
+
+    wait (!background_busy);
+    close_segment();
+    if (tone_length != 0 || return_budget > 0 || silence_active) begin
+      fail("an audio check was left open at the end of the case");
+    end
+  endtask
+
+  // Run
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("case %s, clk_dsp period %0.3f ns", test_name, dsp_period);
+    $readmemh($sformatf("tests/cases/%s/script.hex", test_name), script);
+    $readmemh($sformatf("tests/cases/%s/stimulus.hex", test_name), stimulus);
+    $readmemh($sformatf("tests/cases/%s/mpx.hex", test_name), expected_mpx);
+
+    for (int p = 0; p < PROBES; p++) begin
+      probe_used[p] = 1'b0;
+      probe_expected[p] = 0.0;
+    end
+    residual_expected[0] = 0.0;
+    residual_expected[1] = 0.0;
+
+    // Reset release, one domain after the other
+    repeat (4) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+    repeat (3) @(posedge clk_aud);
+    #(DRIVE_DELAY + 2.5);
+    rst_aud_n = 1'b1;
+    repeat (5) @(posedge clk_dsp);
+    #(DRIVE_DELAY + 1.7);
+    rst_dsp_n = 1'b1;
+    @(negedge clk_dsp);
+    mpx_checking = 1'b1;
+
+    run_script();
+    finish_run();
+  end
+
+endmodule
