@@ -1,0 +1,70 @@
+# Simulation: the top-level testbench in Verilator, the clock controllers in Poppy
+
+BENCH_DIR ?= build/bench
+BENCH_CONFIG ?= design.json
+BENCH_PERIOD ?= 13.333
+BENCH_BUILD_JOBS ?= 4
+BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+PYTHON ?= python3
+
+.PHONY: sim-cases sim-bench sim-bench-build sim-clock-control
+
+# Vectors from the reference model
+sim-cases:
+	$(PYTHON) model/make_cases.py
+
+# Every run of the bench entry, built and judged as sign-off does it. Verilator's
+# own report lines start with a dash and follow the bench's verdict.
+sim-bench-build:
+	@test -f $(BENCH_CONFIG) || { echo "sim-bench: $(BENCH_CONFIG) not found"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	$(PYTHON) -c 'import json; d = json.load(open("$(BENCH_CONFIG)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(BENCH_DIR)/bench.f
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_CONFIG)"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(BENCH_BUILD_JOBS) \
+	  --top-module $$($(PYTHON) -c 'import json; print(json.load(open("$(BENCH_CONFIG)"))["bench"]["top"])') \
+	  -Mdir $(BENCH_DIR)/obj -o bench \
+	  $(BENCH_MODELS) -f $(BENCH_DIR)/bench.f > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+sim-bench: sim-bench-build
+	@failed=0; total=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-'); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_DIR)/obj/bench $$arguments +verilator+rand+reset+2 +verilator+seed+1 +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { printf "%.2f", (b - a) / 1e9 }'); \
+	  total=$$(awk -v a=$$total -v b=$$seconds 'BEGIN { printf "%.2f", a + b }'); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e 'Assertion failed' $$log; then \
+	    printf 'PASS  %-28s %6.2f s\n' "$$arguments" $$seconds; \
+	  else \
+	    printf 'FAIL  %-28s %6.2f s  (%s)\n' "$$arguments" $$seconds $$log; \
+	    grep -m 5 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	printf 'bench: %d runs failed, %.1f s of runs\n' $$failed $$total; \
+	test $$failed -eq 0
+
+# Both root clock controllers; CLOCK_CONTROL_ARGS passes plusargs such as +resample_edge=rising
+CLOCK_CONTROL_FILES := rtl/fmeq_pkg.sv rtl/fmeq_sync.sv rtl/fmeq_clock_gate.sv rtl/fmeq_clock_mux.sv \
+  rtl/fmeq_clock_control.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_fd_sc_hd__mux2_4.v \
+  tb/clock_control_tb.sv
+CLOCK_CONTROL_ARGS ?=
+
+sim-clock-control:
+	mkdir -p $(BENCH_DIR)
+	$(POPPY) sim $(CLOCK_CONTROL_FILES) --top clock_control_tb --timescale 1ns/1ps --seed 1 \
+	  --threads 1 $(CLOCK_CONTROL_ARGS) > $(BENCH_DIR)/clock_control.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(BENCH_DIR)/clock_control.log | head -10; \
+	  grep 'CLOCK CONTROL' $(BENCH_DIR)/clock_control.log; \
+	  grep -q 'CLOCK CONTROL PASS' $(BENCH_DIR)/clock_control.log && exit $$status; exit 1
