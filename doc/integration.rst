@@ -54,8 +54,9 @@ A pattern runs as follows:
    exactly two pulses of its functional clock, one functional period apart,
    while its clock pin keeps running at speed. For hclk logic, the tester
    gives one scan_clk pulse with scan_en low instead.
-4. Wait at least four functional periods after the resampling edge, plus two
-   scan_clk periods, then set scan_en to 1 and shift the result out.
+4. Keep scan_en low for at least four scan_clk periods, then set it to 1 and
+   shift the result out. A controller sends pulses only after it has seen a
+   shift, so every pattern starts with one.
 
 clk_dsp and clk_aud must run at their functional frequency throughout a
 capture, because the controllers count their pulses on the root clock. The

@@ -1,0 +1,107 @@
+// Ratio loop of the sample-rate converter, one update per output word
+module fmeq_converter_loop (
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               start,
+  input  logic signed [11:0] lead,
+  input  logic [3:0]         target_lead,
+  input  logic [3:0]         kp_shift,
+  input  logic [3:0]         ki_shift,
+  output logic [31:0]        ratio
+);
+
+  localparam logic [31:0] NOMINAL_RATIO = 32'h0138_8000;
+  localparam logic signed [34:0] NOMINAL_WIDE = 35'sh0_0138_8000;
+
+  logic [2:0]         stage;
+  logic [12:0]        difference;
+  logic signed [8:0]  error;
+  logic signed [8:0]  error_clamped;
+  logic [4:0]         shift;
+  logic signed [32:0] scaled;
+  logic signed [31:0] integral;
+  logic signed [33:0] integral_sum;
+  logic signed [31:0] integral_clamped;
+  logic signed [34:0] ratio_sum;
+  logic [31:0]        ratio_clamped;
+
+  // Lead error
+  assign difference = {lead[11], lead} - {9'd0, target_lead};
+
+  always_comb begin
+    if (difference[12:8] == 5'b00000 || difference[12:8] == 5'b11111) begin
+      error_clamped = difference[8:0];
+    end else if (difference[12]) begin
+      error_clamped = -9'sd256;
+    end else begin
+      error_clamped = 9'sd255;
+    end
+  end
+
+  // Shared shifter, integral term first
+  assign shift = stage[0] ? 5'd24 - {1'b0, ki_shift} : 5'd24 - {1'b0, kp_shift};
+
+  // Integral with saturation
+  assign integral_sum = 34'(integral) + 34'(scaled);
+
+  always_comb begin
+    if (integral_sum[33:31] == 3'b000 || integral_sum[33:31] == 3'b111) begin
+      integral_clamped = integral_sum[31:0];
+    end else if (integral_sum[33]) begin
+      integral_clamped = 32'sh8000_0000;
+    end else begin
+      integral_clamped = 32'sh7FFF_FFFF;
+    end
+  end
+
+  // Ratio held within an unsigned Q8.24 word
+  assign ratio_sum = NOMINAL_WIDE + 35'(integral) + 35'(scaled);
+
+  always_comb begin
+    if (ratio_sum[34]) begin
+      ratio_clamped = '0;
+    end else if (ratio_sum[33:32] != 2'd0) begin
+      ratio_clamped = '1;
+    end else begin
+      ratio_clamped = ratio_sum[31:0];
+    end
+  end
+
+  // Update sequence
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[1:0], start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      error <= error_clamped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[0] | stage[1]) begin
+      scaled <= 33'(error) <<< shift;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      integral <= '0;
+    end else if (stage[1]) begin
+      integral <= integral_clamped;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ratio <= NOMINAL_RATIO;
+    end else if (stage[2]) begin
+      ratio <= ratio_clamped;
+    end
+  end
+
+endmodule
