@@ -15,7 +15,6 @@
   "rtl/fmeq_combiner.sv",
   "rtl/fmeq_converter.sv",
   "rtl/fmeq_converter_loop.sv",
-  "rtl/fmeq_converter_multiplier.sv",
   "rtl/fmeq_decimator.sv",
   "rtl/fmeq_discriminator.sv",
   "rtl/fmeq_dsp_registers.sv",

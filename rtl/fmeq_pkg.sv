@@ -54,6 +54,7 @@ package fmeq_pkg;
     logic        restart;
     logic [7:0]  spike_tap;
     logic [3:0]  mu_shift;
+    logic [3:0]  leak_shift;
     logic [15:0] r2;
     logic [15:0] blank_threshold;
     logic [3:0]  pilot_kp_shift;
