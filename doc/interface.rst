@@ -224,14 +224,16 @@ clk_dsp registers
    * - 0x04
      - CONTROL
      - RW
-     - 0x0000_000F
+     - 0x0000_100F
      - 0 adapt_enable, 1 leak_enable, 2 blank_enable, 3 stereo_enable,
-       4 restart (write 1, reads 0), 15:8 spike_tap
+       4 restart (write 1, reads 0), 15:8 spike_tap (0x10 is delay 16 of
+       antenna A in lane 0)
    * - 0x08
      - MU
      - RW
-     - 8
-     - 3:0 mu shift s, step size 2^-s
+     - 0x48
+     - 3:0 mu shift s, step size 2^-s; 7:4 leak shift lk, leakage
+       2^-(16 + lk)
    * - 0x0C
      - R2
      - RW

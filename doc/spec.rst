@@ -120,17 +120,20 @@ For a tap with weight ``w = (wI, wQ)``, error ``e = (eI, eQ)``, regressor
 
    pI = eI*xI + eQ*xQ                   (e times conj(x))
    pQ = eQ*xI - eI*xQ
-   qI = pI + (leak ? (wI << s) : 0) + DI
-   qQ = pQ + (leak ? (wQ << s) : 0) + DQ
+   qI = pI + (leak ? ((wI << s) >>> lk) : 0) + DI
+   qQ = pQ + (leak ? ((wQ << s) >>> lk) : 0) + DQ
    w'I = sat_16(wI - (qI >>> (16 + s)))
    w'Q = sat_16(wQ - (qQ >>> (16 + s)))
 
-When CONTROL.adapt_enable is 0, ``w' = w``. The term ``w << s`` is a leakage of
-``w * 2^-16`` per update, rounded with the same dither, and is present when
-CONTROL.leak_enable is 1. Without it, weight patterns that act only in the empty
-part of the sampled band do not change ``y``, receive no correcting error, and
-random-walk under the dither until they reach the 16-bit limit within an hour
-of operation.
+When CONTROL.adapt_enable is 0, ``w' = w``. The leak shift ``lk`` comes from
+MU bits 7:4 (reset value 4). The term ``(w << s) >>> lk`` is a leakage of about
+``w * 2^-(16 + lk)`` per update, 2^-20 at reset, rounded with the same dither,
+and is present when CONTROL.leak_enable is 1. Without leakage, weight patterns
+that act only in the empty part of the sampled band do not change ``y``,
+receive no correcting error, and random-walk under the dither. The model's
+leakage run puts that walk at several thousand LSB rms after an hour, against a
+level value with leakage. A leakage of 2^-16 was found to hold the MPX
+signal-to-noise ratio near 22 dB, so the reset value is 2^-20.
 
 Dither
 ~~~~~~
@@ -350,11 +353,12 @@ difference signal is taken from the 38 kHz subcarrier::
 Both paths pass the same 64-tap symmetric low-pass filter ``h`` (listed in the
 package ``fmeq_pkg`` as its first 32 taps, which sum to 32768 over all 64 taps,
 -3 dB at 15 kHz, -46 dB at 23 kHz), evaluated after every fourth MPX sample
-``4 i + 3``. The rounding shift of 11 makes the audio words 16 times the MPX
-scale::
+``4 i + 3``. The rounding shift of 7 makes the audio words 256 times the MPX
+scale, so 75 kHz of deviation in one channel comes to about 64% of the 24-bit
+range::
 
-   s = sat_24(rnd(sum over k of h_k * sum(4 i + 3 - k), 11))
-   t = sat_24(rnd(sum over k of h_k * diff(4 i + 3 - k), 11))
+   s = sat_24(rnd(sum over k of h_k * sum(4 i + 3 - k), 7))
+   t = sat_24(rnd(sum over k of h_k * diff(4 i + 3 - k), 7))
    t' = (stereo_enable and lock) ? (t * blend) >>> 15 : 0
    L = sat_24(s + t'),  R = sat_24(s - t')
    L = (L * mute) >>> 15,  R = (R * mute) >>> 15
@@ -411,9 +415,12 @@ their nominal rates. KP, KI and TARGET_LEAD come from the converter CONTROL
 register.
 
 When the needed sample has not arrived (``lead < 0``), or the source is not
-alive, the converter sends a silent word (zero), counts an underrun, freezes
-``I``, and waits until the lead reaches TARGET_LEAD again, then resumes with
-``r = w - 1 - TARGET_LEAD``. The same wait applies after its own reset. An
+alive, the converter sends a silent word (zero), freezes ``I``, and waits until
+the lead reaches TARGET_LEAD again, then resumes with ``r = w - 1 -
+TARGET_LEAD``. UNDERRUN_COUNT counts every silent word. The ratio error is
+clamped to -256 to 255 samples and ``I`` saturates at 32 bits. A loss of the
+source between two words is remembered, so even a short clk_dsp reset gives at
+least one silent word and a new start. The same wait applies after its own reset. An
 audio DSP that takes aud_valid as its sample tick therefore loses no tick while
 the source restarts or pauses.
 
@@ -473,7 +480,10 @@ domain (01 for clk_dsp, 10 for clk_aud), the controller synchronizes that event
 into its root clock with two registers, waits two more cycles, and then holds
 the gate enable high for exactly two root cycles. The mux output therefore
 carries exactly two pulses one functional period apart, a launch and a capture.
-The controller arms again when scan_en returns to 1. hclk logic uses scan_clk
+The controller arms only after it has seen shift (the resampled scan_en at 1),
+so entering test mode straight into capture gives no pulses. The pulse window
+closes within seven root cycles of the resampling edge, so scan_en must stay low
+for at least four scan_clk periods. hclk logic uses scan_clk
 for both shift and capture.
 
 The controller's own registers run on the ungated root clock, are held in their

@@ -377,7 +377,7 @@ TONE_PROBES = ((0, 1500.0), (1, 3000.0), (0, 3000.0), (1, 1500.0), (0, 0.0), (1,
 
 def workload():
     case = Case("workload", limit_us=12_000)
-    setup(case, (("MU", 7), ("R2", R2_AT_6_DBFS)))
+    setup(case, (("MU", 0x47), ("R2", R2_AT_6_DBFS)))
 
     # The pilot phase at the first pair is chosen so that the loop locks within 300 pairs
     pairs = stereo_stimulus(seed=11).pairs(4800, start=35)
@@ -407,7 +407,12 @@ def workload():
 def lanes():
     """An echo at the last delay of the last lane, so its taps and their regressors matter."""
     case = Case("lanes", limit_us=4_000)
-    setup(case, (("MU", 5), ("R2", R2_AT_6_DBFS)), converter_too=False)
+
+    # Start spike at delay 0, so that the last tap can cancel an echo at the last delay
+    setup(case, (("CONTROL", 0x0000_001F),), converter_too=False)
+    case.emit("POLL_DSP", data=100)
+    case.write(REGISTER["MU"], 0x45)
+    case.write(REGISTER["R2"], R2_AT_6_DBFS)
 
     last = 32 * fm.LANES - 1
     delay_us = last / fm.PAIR_RATE * 1e6
@@ -438,7 +443,7 @@ def add_spike(pairs, index, height, angle):
 
 def spikes():
     case = Case("spikes", limit_us=5_000)
-    setup(case, (("MU", 8), ("R2", R2_AT_6_DBFS)), converter_too=False)
+    setup(case, (("MU", 0x48), ("R2", R2_AT_6_DBFS)), converter_too=False)
     stimulus = stereo_stimulus(seed=13, spikes_per_second=2500.0, spike_dbfs=-3.0)
     pairs = stimulus.pairs(1920)
 
@@ -476,7 +481,7 @@ def spikes():
 
 def reset_dsp():
     case = Case("reset_dsp", limit_us=6_000)
-    registers = (("MU", 7), ("R2", R2_AT_6_DBFS))
+    registers = (("MU", 0x47), ("R2", R2_AT_6_DBFS))
     setup(case, registers)
     stimulus = stereo_stimulus(seed=14)
     first = stimulus.pairs(800)
@@ -525,7 +530,7 @@ def reset_dsp():
 
 def reset_aud():
     case = Case("reset_aud", limit_us=6_000)
-    setup(case, (("MU", 7), ("R2", R2_AT_6_DBFS)))
+    setup(case, (("MU", 0x47), ("R2", R2_AT_6_DBFS)))
     case.write(CONVERTER_CONTROL, 0x0000_08B6)
     pairs = stereo_stimulus(seed=15).pairs(1800)
     landed = 201
@@ -571,7 +576,7 @@ def reset_aud():
 
 def reset_host():
     case = Case("reset_host", limit_us=4_000)
-    registers = (("MU", 7), ("R2", R2_AT_6_DBFS))
+    registers = (("MU", 0x47), ("R2", R2_AT_6_DBFS))
     setup(case, registers)
     dropped = 202
     case.write(weight(1, dropped), 0x1111_2222)
@@ -694,7 +699,7 @@ def host(saturate=True):
 
     # Working settings, then a restart that rewrites every weight word
     load_coefficients(case)
-    case.write(REGISTER["MU"], 6)
+    case.write(REGISTER["MU"], 0x46)
     case.write(REGISTER["R2"], R2_AT_6_DBFS)
     case.write(REGISTER["PILOT_FREQUENCY"], fm.PILOT_FREQUENCY_RESET)
     case.write(REGISTER["PILOT_GAIN"], 0x19)
@@ -762,7 +767,7 @@ def pattern(seed, word):
 
 def review():
     case = Case("review", limit_us=8_000)
-    setup(case, (("MU", 6), ("R2", R2_AT_6_DBFS)))
+    setup(case, (("MU", 0x46), ("R2", R2_AT_6_DBFS)))
     stimulus = stereo_stimulus(seed=18)
 
     # Dithered rounding: with mu = 2^-6 the weights move, bit for bit as in the model
@@ -813,7 +818,7 @@ def scan():
     """A capture on each root in test mode, then a full reset, after which the block works again."""
     case = Case("scan", limit_us=2_000)
     case.emit("SCAN_CLOCK", data=1)
-    registers = (("MU", 7), ("R2", R2_AT_6_DBFS))
+    registers = (("MU", 0x47), ("R2", R2_AT_6_DBFS))
     setup(case, registers, converter_too=False)
     stimulus = stereo_stimulus(seed=19)
     case.segment()

@@ -75,8 +75,9 @@ module fmeq_dsp_registers
       config_out.leak_enable <= 1'b1;
       config_out.blank_enable <= 1'b1;
       config_out.stereo_enable <= 1'b1;
-      config_out.spike_tap <= '0;
+      config_out.spike_tap <= 8'h10;
       config_out.mu_shift <= 4'd8;
+      config_out.leak_shift <= 4'd4;
       config_out.r2 <= 16'h2000;
       config_out.blank_threshold <= 16'h2000;
       config_out.pilot_frequency <= PILOT_FREQUENCY_RESET;
@@ -93,7 +94,10 @@ module fmeq_dsp_registers
           config_out.stereo_enable <= host_request.write_data[3];
           config_out.spike_tap <= host_request.write_data[15:8];
         end
-        MU_OFFSET: config_out.mu_shift <= host_request.write_data[3:0];
+        MU_OFFSET: begin
+          config_out.mu_shift <= host_request.write_data[3:0];
+          config_out.leak_shift <= host_request.write_data[7:4];
+        end
         R2_OFFSET: config_out.r2 <= host_request.write_data[15:0];
         BLANK_THRESHOLD_OFFSET: config_out.blank_threshold <= host_request.write_data[15:0];
         PILOT_FREQUENCY_OFFSET: config_out.pilot_frequency <= host_request.write_data;
@@ -126,7 +130,7 @@ module fmeq_dsp_registers
       CONTROL_OFFSET: read_value = {16'h0000, config_out.spike_tap, 4'h0,
                                     config_out.stereo_enable, config_out.blank_enable,
                                     config_out.leak_enable, config_out.adapt_enable};
-      MU_OFFSET: read_value = {28'h0, config_out.mu_shift};
+      MU_OFFSET: read_value = {24'h0, config_out.leak_shift, config_out.mu_shift};
       R2_OFFSET: read_value = {16'h0000, config_out.r2};
       BLANK_THRESHOLD_OFFSET: read_value = {16'h0000, config_out.blank_threshold};
       PILOT_FREQUENCY_OFFSET: read_value = status.pilot_frequency;

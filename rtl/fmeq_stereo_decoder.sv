@@ -135,14 +135,14 @@ module fmeq_stereo_decoder
   logic signed [24:0] mix_sum;
   logic signed [24:0] mix_difference;
   logic signed [22:0] pilot_removed;
-  logic signed [26:0] rounded;
+  logic signed [30:0] rounded;
 
   assign product_q15 = 26'(product >>> 15);
   assign product_q14 = 27'(product >>> 14);
   assign mix_sum = 25'(sum_filtered) + 25'(diff_filtered);
   assign mix_difference = 25'(sum_filtered) - 25'(diff_filtered);
   assign pilot_removed = 23'(sample) - 23'(product_q15);
-  assign rounded = 27'((accumulator + 38'sd1024) >>> 11);
+  assign rounded = 31'((accumulator + 38'sd64) >>> 7);
 
   function automatic logic signed [17:0] saturate18(input logic signed [26:0] value);
     if (value > 27'sd131071) begin
@@ -153,10 +153,10 @@ module fmeq_stereo_decoder
     return 18'(value);
   endfunction
 
-  function automatic logic signed [23:0] saturate24(input logic signed [26:0] value);
-    if (value > 27'sd8388607) begin
+  function automatic logic signed [23:0] saturate24(input logic signed [30:0] value);
+    if (value > 31'sd8388607) begin
       return 24'sd8388607;
-    end else if (value < -27'sd8388608) begin
+    end else if (value < -31'sd8388608) begin
       return -24'sd8388608;
     end
     return 24'(value);
@@ -450,8 +450,8 @@ module fmeq_stereo_decoder
       case (step)
         4'd4: diff_filtered <= stereo_enable && pilot_lock ? 24'(product_q15) : 24'sd0;
         4'd5: begin
-          left_mix <= saturate24(27'(mix_sum));
-          right_mix <= saturate24(27'(mix_difference));
+          left_mix <= saturate24(31'(mix_sum));
+          right_mix <= saturate24(31'(mix_difference));
         end
         4'd9: left_mix <= 24'(product_q15);
         4'd10: right_mix <= 24'(product_q15);
