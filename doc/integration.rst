@@ -38,7 +38,7 @@ to the block's, so the chip must budget the two together.
 Scan and tester timing
 ----------------------
 
-The block has 24 scan chains on scan_in and scan_out, split by clock domain
+The block has 40 scan chains on scan_in and scan_out, split by clock domain
 and balanced, shifted by scan_clk at 20 MHz. scan_out is 0 while test_mode is
 0. test_mode and test_occ_sel are static during a pattern.
 

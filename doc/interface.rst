@@ -126,7 +126,7 @@ Ports
      - capture domain: 01 clk_dsp, 10 clk_aud
    * - scan_in, scan_out
      - in, out
-     - 24 each
+     - 40 each
      - scan_clk
      - south
      - scan chains; scan_out is 0 while test_mode is 0

@@ -3,7 +3,7 @@ package fmeq_pkg;
   // Sizing
   localparam int LANES = 2;
   localparam int TAPS_PER_ANTENNA = 32;
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 40;
 
   // Frame
   localparam int FRAME_CYCLES = 80;

@@ -439,15 +439,13 @@ module fmeq_stereo_decoder
     if (path_done && !path_done_diff) begin
       sum_filtered <= saturate24(rounded);
     end
-    if (state == MATRIX && step == 4'd0) begin
-      diff_filtered <= saturate24(rounded);
-    end
   end
 
   // Blend, matrix, mute and de-emphasis
   always_ff @(posedge clk) begin
     if (state == MATRIX) begin
       case (step)
+        4'd0: diff_filtered <= saturate24(rounded);
         4'd4: diff_filtered <= stereo_enable && pilot_lock ? 24'(product_q15) : 24'sd0;
         4'd5: begin
           left_mix <= saturate24(31'(mix_sum));
