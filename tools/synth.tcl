@@ -1,0 +1,39 @@
+# fmeq synthesis in gatesyn
+set output $::env(SYNTH_DIR)
+
+set_thread_count $::env(THREADS)
+
+# Libraries
+# The SRAM view is read last because the first Liberty sets the units.
+read_liberty -dont_use $::env(SYNTH_DONT_USE) $::env(SLOW_LIB)
+read_liberty $::env(SRAM_LIB)
+read_lef -tech $::env(TECH_LEF)
+
+# Registers
+# Registers keep their source names and values, and equal registers of
+# different lanes stay apart because the lane sums and the error fan-out need
+# one copy at each end of the macro field.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Clock gates on register banks
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
+read_rtl -top fmeq {*}$::env(RTL_FILES)
+link_design fmeq
+
+read_sdc -read_dir /opt/signoff -read_dir $::env(CONSTRAINTS_DIR) $::env(SYNTH_SDC)
+
+# The root gates and muxes of the clock controllers are instantiated cells.
+set_dont_touch [get_cells -hierarchical {u_dsp_clock.u_gate.u_cell u_dsp_clock.u_mux.u_cell u_aud_clock.u_gate.u_cell u_aud_clock.u_mux.u_cell u_host_clock.u_cell}]
+
+synthesize -stages $output/stages
+write_hints $output/hints
+write_netlist -flat $output/fmeq.v
+
+# Reports
+report_results > $output/results.txt
+report_cell_usage -flat > $output/cells.txt
+report_checks -path_count 20 > $output/paths.txt
+report_design_area > $output/area.txt
