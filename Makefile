@@ -1,0 +1,17 @@
+# fmeq implementation
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+include tools/simulate.mk
+-include tools/checks.mk
+
+.PHONY: help
+help:
+	@echo "layout:      synth floorplan scan grid place place-reports image"
+	@echo "checks:      check-place check-floorplan equivalence ci-flow check-scan-shift check-four-state"
+	@echo "simulation:  sim-bench sim-clock-control"
+
+# Picture of the placed floorplan, registers coloured by unit
+.PHONY: image
+image: $(PLACE_DB)
+	python3 scripts/placement_image.py $(PLACE_DEF) $(BUILD)/3_place.png

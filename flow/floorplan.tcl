@@ -1,0 +1,152 @@
+# Die, macros, pins, blockages and taps
+source flow/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach library [$db getLibs] {
+  set site_object [$library findSite $site]
+  if {$site_object ne "NULL"} break
+}
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+
+# Core size
+# Scan flops replace the plain ones after this step, and taps come after the
+# die exists, so both are counted ahead to hold the utilization of the
+# scan-inserted netlist.
+proc master_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set twin [$db findMaster [regsub {__(df|edf)} [$master getName] {__s\1}]]
+  if {[regexp {__(dfxtp|dfrtp|dfstp|dfrtn)_} [$master getName]] && $twin ne "NULL"
+      && ![regexp {^u_(dsp|aud)_clock\.} [$inst getName]]} {
+    set cell_area [expr {$cell_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+set and_master [$db findMaster sky130_fd_sc_hd__and2_1]
+set cell_area [expr {$cell_area + $scan_chains * [master_area $and_master]}]
+
+set tap_share [expr {[master_area [$db findMaster $tap_master]] / (2.0 * $tap_distance * $row_height)}]
+set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \
+  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+make_tracks
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Macro placement
+# Data run west to east. Each lane's pair sits at a west corner with the lane
+# band between them, the decimator pair at the north-east corner and the
+# converter pair at the south-east corner. Every unit reads its macros through
+# port 1, whose data pins (dout1) line the top edge in R0, so southern macros
+# stay R0 and northern ones are mirrored (MX) to face the band. Top edges sit
+# 0.8 um above a multiple of 6.9 um, which is known to route cleanly beside
+# these macros on this kit.
+set sram_width [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
+set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
+set core_box [$block getCoreArea]
+set core_left [expr {[$core_box xMin] / double($dbu)}]
+set core_right [expr {[$core_box xMax] / double($dbu)}]
+set core_bottom [expr {[$core_box yMin] / double($dbu)}]
+set core_top [expr {[$core_box yMax] / double($dbu)}]
+
+set west_x [expr {ceil(($core_left + $macro_edge_margin) / $site_width) * $site_width}]
+set east_x [expr {floor(($core_right - $macro_edge_margin - $sram_width) / $site_width) * $site_width}]
+set column_x [list $west_x \
+  [expr {ceil(($west_x + $sram_width + $macro_channel) / $site_width) * $site_width}] \
+  [expr {floor(($east_x - $macro_channel - $sram_width) / $site_width) * $site_width}] \
+  $east_x]
+set row_y(north) [expr {floor(($core_top - $macro_edge_margin - 0.8) / 6.9) * 6.9 + 0.8 - $sram_height}]
+set row_y(south) [expr {ceil(($core_bottom + $macro_edge_margin + $sram_height - 0.8) / 6.9) * 6.9 + 0.8 - $sram_height}]
+
+# Macros are found by their wrapper's place in the hierarchy
+set macro_plan {
+  {u_equalizer.*0*history*}     0 north MX
+  {u_equalizer.*0*weight*}      1 north MX
+  {u_equalizer.*1*history*}     0 south R0
+  {u_equalizer.*1*weight*}      1 south R0
+  {u_decimator.*history*}       2 north MX
+  {u_decimator.*coefficient*}   3 north MX
+  {u_converter.*history*}       2 south R0
+  {u_converter.*coefficient*}   3 south R0
+}
+# With one lane the south-west slots stay empty. A third lane has no slots.
+set placed 0
+foreach {pattern column row orientation} $macro_plan {
+  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $pattern]
+  if {[llength $found] == 0} continue
+  if {[llength $found] > 1} {
+    error "floorplan: $pattern matches [llength $found] macros"
+  }
+  place_macro -macro_name [lindex $found 0] -location [list [lindex $column_x $column] $row_y($row)] \
+    -orientation $orientation
+  incr placed
+}
+if {$placed != [llength $macros]} {
+  error "floorplan: [llength $macros] macros, $placed placed"
+}
+
+# Halos and channels
+# Rows are cut back around every macro by the halo, which keeps cells off its
+# pins and leaves a routing ring. Soft blockages over the channels between
+# the macros of a pair keep the placer from filling them, since global routing
+# overflows at their mouths otherwise.
+foreach row {north south} {
+  foreach {left right} {0 1 2 3} {
+    set channel [odb::dbBlockage_create $block \
+      [expr {round(([lindex $column_x $left] + $sram_width) * $dbu)}] [expr {round($row_y($row) * $dbu)}] \
+      [expr {round([lindex $column_x $right] * $dbu)}] [expr {round(($row_y($row) + $sram_height) * $dbu)}]]
+    $channel setSoft
+  }
+}
+
+# Pins
+# Baseband enters mid-west, MPX leaves in the north half of the east edge and
+# audio in the south half, AHB is on the north edge with the clocks and resets
+# in its middle, and scan and test are on the south edge.
+set die_box [$block getDieArea]
+set die_width [expr {[$die_box xMax] / double($dbu)}]
+set die_height [expr {[$die_box yMax] / double($dbu)}]
+set middle_x [expr {$die_width / 2}]
+set middle_y [expr {$die_height / 2}]
+set clock_pins {clk_dsp clk_aud hclk scan_clk rst_dsp_n rst_aud_n}
+
+set_io_pin_constraint -pin_names [get_ports {bb_data* bb_valid}] \
+  -region left:[expr {$middle_y - 400}]-[expr {$middle_y + 400}]
+set_io_pin_constraint -pin_names [get_ports {mpx_data* mpx_valid}] \
+  -region right:[expr {$middle_y + 100}]-[expr {$die_height - 100}]
+set_io_pin_constraint -pin_names [get_ports {aud_data* aud_valid}] \
+  -region right:100-[expr {$middle_y - 100}]
+set_io_pin_constraint -pin_names [get_ports $clock_pins] -group -order \
+  -region top:[expr {$middle_x - 60}]-[expr {$middle_x + 60}]
+set_io_pin_constraint -pin_names [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn hreadyout hresp hrdata*}] \
+  -region top:100-[expr {$die_width - 100}]
+set_io_pin_constraint -pin_names [get_ports {scan_en test_mode test_occ_sel* scan_in* scan_out*}] \
+  -region bottom:100-[expr {$die_width - 100}]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 4 -min_distance_in_tracks
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $::env(OUTPUT_DB)

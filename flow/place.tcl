@@ -1,0 +1,49 @@
+# Placement with scan stitching and repair
+source flow/setup.tcl
+
+# Global placement
+# The placer keeps the netlist as it is. Its own buffering added about 3,900
+# cells for no gain in slack over the repair below.
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
+
+# Scan chains
+source flow/scan_stitch.tcl
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# Detailed placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Timing repair and legalization leave slew and load misses behind, on the
+# SRAM pins among others, so design repair runs once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog -remove_cells [list $tap_master] $::env(OUTPUT_NETLIST)
+
+# Netlist for the equivalence check
+# The reference has no scan outputs, so a copy is written without them.
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[string match scan_out* [$term getName]]} {
+    odb::dbBTerm_destroy $term
+  }
+}
+write_verilog -remove_cells [list $tap_master] $::env(OUTPUT_EQUIVALENCE_NETLIST)

@@ -1,0 +1,68 @@
+Layout runs
+===========
+
+Each row is one run of the flow that decided something. Slack is at
+ss_100C_1v60 with 5% OCV and the specification's uncertainties, in func mode,
+with ideal clocks at placement. Hold is the worst hold or removal slack of any
+mode at either corner. Overflow is that of a global route of the placed design
+on met1 to met4, and area is the core with the utilization at the start of
+placement (standard cells with taps and macros, scan-inserted netlist). The
+records beside this file give the paths and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS clk_dsp (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core (um), utilization
+     - Record
+   * - P1, 24 chains
+     - placement
+     - +0.918
+     - 0
+     - -0.306
+     - not run
+     - not run
+     - 2372.2 x 1822.4, 46.0%
+     - `place_1_scan.rst`_
+   * - P2, 38 chains
+     - placement
+     - +0.886
+     - 0
+     - -0.284
+     - 0
+     - not run
+     - 2372.2 x 1822.4, 46.1%
+     - `place_2_repair.rst`_
+   * - P3, read port to the band
+     - placement
+     - +0.946
+     - 0
+     - -0.301
+     - 0
+     - not run
+     - 2372.2 x 1822.4, 46.1%
+     - `place_3_orientation.rst`_
+   * - P4, complete RTL, 40 chains
+     - placement
+     - +0.866
+     - 0
+     - -0.259
+     - 0
+     - not run
+     - 2368.5 x 1819.7, 46.0%
+     - `place_4_full_rtl.rst`_
+
+.. _place_1_scan.rst: place_1_scan.rst
+.. _place_2_repair.rst: place_2_repair.rst
+.. _place_3_orientation.rst: place_3_orientation.rst
+.. _place_4_full_rtl.rst: place_4_full_rtl.rst
+
+The hold column is the removal check of the AHB registers against hresetn,
+which arrives with no delay against ideal clocks. It is repaired with the
+clock tree, where the clock latency is known.
