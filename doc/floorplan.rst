@@ -24,17 +24,19 @@ the tap cells' share of the rows.
      - 415,477 um2
    * - Macros, 8 x 479.78 x 397.5 um
      - 1,525,700 um2
-   * - Core (W x H)
-     - 2369.0 x 1822.4 um, 4,317,266 um2, W/H = 1.300
+   * - Core (W x H), after snapping to rows and sites
+     - 2368.5 x 1819.7 um, 4,309,985 um2, W/H = 1.302
    * - Die (W x H), 10 um margin
      - 2389.0 x 1842.4 um, die_area_um2 = 4,401,494
    * - Utilization at the start of placement
      - 46.0%, taps included
 
 Cells and macros alone fill 45.0% of this core. The tap cells, one every 14 um
-of each row, bring it to 46%. The figures above are those of the placement
-run recorded in runs/. They move by a few um when the synthesized area changes,
-because the script derives the core from the netlist each time.
+of each row, bring it to 46%. The figures above are those of the flow through
+placement (``make ci-flow``) at the commit that added this document. They move
+by a few um when the synthesized area changes, because the script derives the
+core from the netlist each time. The script asks for a core of 2369.0 x 1822.4
+um, and the row and site grid trims it to the size above.
 
 Macros
 ------
