@@ -135,8 +135,9 @@ module fmeq_converter
 
   // Read position
   // The position starts seven samples in, so the first word's taps all land
-  // on history that has been written since reset. A lost source discards the
-  // history, so the restart waits for new samples instead of replaying old ones.
+  // on history that has been written since reset. A lost source restarts the
+  // position the same way from the next sample to be written, so neither old
+  // nor unwritten history reaches the taps.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_integer <= START_POSITION;
@@ -144,7 +145,7 @@ module fmeq_converter
     end else if (step == STEP_DECIDE && resume) begin
       read_integer <= write_snapshot - 12'd1 - {8'd0, target_lead};
     end else if (step == STEP_DECIDE && !alive) begin
-      read_integer <= write_snapshot - 12'd1;
+      read_integer <= write_snapshot + START_POSITION;
     end else if (step == STEP_ADVANCE) begin
       {read_integer, read_fraction} <= {read_integer, read_fraction} + {4'd0, ratio};
     end

@@ -472,6 +472,6 @@ module fmeq_lane
   end
 
   // Port 0 carries one access a cycle
-  assert property (@(posedge clk) !(host_start && (sweep_active || tap_valid[5])));
+  assert property (@(posedge clk) disable iff (!reset_n) !(host_start && (sweep_active || tap_valid[5])));
 
 endmodule
