@@ -98,8 +98,9 @@ First review
      - medium
      - In test mode each domain's reset comes from its pin through a mux
        after the synchronizer.
-     - Scan shift simulation through every chain with a pattern that puts 0
-       into each synchronizer stage. Not made yet.
+     - Scan shift simulation through every chain (``make check-scan-shift``),
+       whose pattern puts 0 into each synchronizer stage. A netlist copy with
+       the test-mode reset mux bypassed fails it.
    * - R10
      - A root gate enabled by scan_en runs behind the mux in shift and passes
        a runt edge at the shift-to-capture switch.
