@@ -230,8 +230,10 @@ seeds the LFSRs, clears the error and the pair count, and clears the
 decimator's and stereo decoder's histories. A restart also returns the
 discriminator (``z(-1) = 0``), the blanker, the indicator and the stereo
 decoder (``F``, ``phi``, ``LK`` and the de-emphasis state) to their reset
-state. DROP_COUNT and SPIKE_COUNT are cleared only by rst_dsp_n. The equalizer
-is ready when the sweep ends. Until then bb_valid is ignored and host accesses to clk_dsp
+state. A frame still in flight when the restart arrives finishes inside the
+equalizer, but its output is dropped, so neither the indicator nor the units
+after the equalizer see it. DROP_COUNT and SPIKE_COUNT are cleared only by
+rst_dsp_n. The equalizer is ready when the sweep ends. Until then bb_valid is ignored and host accesses to clk_dsp
 addresses end with ERROR.
 
 Usable step size

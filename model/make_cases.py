@@ -34,6 +34,7 @@ OPERATIONS = {
     "WAIT_ISSUED": 0x1C,
     "READ_KEEP": 0x1D,
     "READ_SAME": 0x1E,
+    "READ_GROWTH": 0x1F,
     "SEGMENT": 0x20,
     "STREAM": 0x21,
     "WAIT_STREAM": 0x22,
@@ -58,6 +59,7 @@ OPERATIONS = {
     "RESIDUAL_EXPECT": 0x55,
     "TONE_WINDOW": 0x56,
     "SEPARATION_EXPECT": 0x57,
+    "AUDIO_TRACK": 0x58,
     "FIGURES": 0x60,
 }
 
@@ -131,6 +133,7 @@ class Case:
         self.segment_pairs = 0
         self.stream_start = 0
         self.stereo = []
+        self.locked = []
         self.streaming = False
         self.emit("HEADER")
         self.emit("LIMIT", data=limit_us)
@@ -242,6 +245,7 @@ class Case:
             self.mpx.extend(result.mpx)
             self.segment_words += len(result.mpx)
             self.stereo.extend(result.stereo)
+            self.locked.append(self.model.stereo.lock)
 
     def stream(self, pairs):
         self.emit("STREAM", 0, len(pairs))
@@ -274,6 +278,7 @@ class Case:
     def finish(self):
         self.close_segment()
         self.emit("END")
+        self.lines[0][1] = len(self.stereo)
         self.lines[0][2] = len(self.lines)
 
     def save(self, folder):
@@ -282,6 +287,8 @@ class Case:
         write_hex(folder / "script.hex", script, 16)
         write_hex(folder / "stimulus.hex", self.stimulus, 16)
         write_hex(folder / "mpx.hex", self.mpx, 5)
+        stereo = [(left & 0xFF_FFFF) << 24 | (right & 0xFF_FFFF) for left, right in self.stereo]
+        write_hex(folder / "stereo.hex", stereo, 12)
 
     # Audio
 
@@ -307,6 +314,18 @@ class Case:
 
     def separation(self, main, cross, amplitudes):
         self.emit("SEPARATION_EXPECT", main | cross << 4, int(round(amplitudes[main] - amplitudes[cross])))
+
+    def track_audio(self, words, step_word=None, control=None):
+        """Every audio word of the window against the model's stereo words, with the ratio loop polled."""
+        if None in self.converter_memory:
+            raise ValueError(f"{self.name}: audio tracking needs every converter coefficient written")
+        arg = 0
+        if step_word is not None:
+            if not 0 <= step_word < words:
+                raise ValueError(f"{self.name}: the control step must come inside the window")
+            arg = 1 << 23 | step_word << 12 | (control & CONVERTER_CONTROL_MASK)
+            self.converter_control = control & CONVERTER_CONTROL_MASK
+        self.emit("AUDIO_TRACK", arg, words)
 
 
 def fit_tones(window, probes):
@@ -380,9 +399,13 @@ def workload():
     setup(case, (("MU", 0x47), ("R2", R2_AT_6_DBFS)))
 
     # The pilot phase at the first pair is chosen so that the loop locks within 300 pairs
-    pairs = stereo_stimulus(seed=11).pairs(4800, start=35)
+    pairs = stereo_stimulus(seed=11).pairs(4800, start=6)
     case.segment()
     case.stream(pairs)
+
+    # Every word of the settled stream against the model, with the ratio loop polled
+    case.sync_pair(1100)
+    case.track_audio(60)
 
     # Separation settled and ratio loop running for 2.5 ms by then
     start = 2600
@@ -397,8 +420,8 @@ def workload():
     case.read(CONVERTER_RATIO, fm.NOMINAL_RATIO, tolerance=1 << 21)
 
     case.wait_stream()
-    if not case.model.stereo.lock:
-        raise ValueError("workload: the pilot loop never locked")
+    if not all(case.locked[300:]):
+        raise ValueError("workload: the pilot loop is not locked from pair 300 on")
     final_reads(case, [(lane, word) for lane in range(fm.LANES) for word in range(64)])
     case.emit("FIGURES")
     return case
@@ -443,7 +466,8 @@ def add_spike(pairs, index, height, angle):
 
 def spikes():
     case = Case("spikes", limit_us=5_000)
-    setup(case, (("MU", 0x48), ("R2", R2_AT_6_DBFS)), converter_too=False)
+    # KI = 5 sets bit 2 of the pilot loop's integral shift
+    setup(case, (("MU", 0x48), ("R2", R2_AT_6_DBFS), ("PILOT_GAIN", 0x59)), converter_too=False)
     stimulus = stereo_stimulus(seed=13, spikes_per_second=2500.0, spike_dbfs=-3.0)
     pairs = stimulus.pairs(1920)
 
@@ -547,6 +571,7 @@ def reset_aud():
     case.wait_issued(OKAY)
     case.write_error(converter(250), 0x0000_7777)
     case.read_error(CONVERTER_CONTROL)
+    case.read(REGISTER["MU"])
     case.emit("WAIT_NS", 0, 300)
     case.release_read(AUD, converter(250), error=True)
     case.converter_control = CONVERTER_CONTROL_RESET
@@ -596,6 +621,9 @@ def reset_host():
     case.read(REGISTER["MU"])
     case.read(CONVERTER_CONTROL)
     case.read(converter(17))
+
+    # TARGET_LEAD steps from 8 to 12, so the ratio loop works through a lead error
+    case.track_audio(26, step_word=3, control=0x0000_0CC6)
 
     case.wait_stream()
     final_reads(case, [(1, dropped)])
@@ -750,6 +778,23 @@ def host(saturate=True):
     case.wait_stream()
     case.read(REGISTER["DROP_COUNT"])
 
+    # A restart while the frame of the last pair is in flight, with pairs offered
+    # until the sweep is over, none of them accepted or counted. The last pair
+    # does not complete an MPX word, so the restart cuts none.
+    last = stimulus.pairs(10, start=1675)
+    case.stream(last)
+    case.sync_pair(len(last) - 1, 2)
+    case.streaming = False
+    restart = control | fm.CONTROL_RESTART
+    case.apply_write(REGISTER["CONTROL"], restart)
+    case.emit("WRITE", REGISTER["CONTROL"], restart)
+    case.emit("IGNORED", 20, 8)
+    case.emit("POLL_DSP", data=100)
+    case.read(REGISTER["DROP_COUNT"])
+    for name in ("LEVEL", "MULTIPATH", "GAINS"):
+        case.read(REGISTER[name])
+    case.segment()
+
     if saturate:
         case.flood(stimulus.pairs(835, start=840))
         case.wait_stream()
@@ -782,10 +827,12 @@ def review():
         case.read(weight(lane, word))
 
     # Gap in the baseband stream: the converter drains, stays silent, then comes back
+    case.emit("READ_KEEP", CONVERTER_UNDERRUNS)
     case.emit("WAIT_AUDIO", 0, 16)
     case.emit("SILENCE_BEGIN")
     case.emit("WAIT_AUDIO", 0, 12)
     case.emit("SILENCE_END", 0, 12)
+    case.emit("READ_GROWTH", CONVERTER_UNDERRUNS, 12)
     case.stream(stimulus.pairs(560, start=1200))
     case.emit("AUDIO_RETURNS", 0, 20)
     case.wait_stream()
@@ -795,6 +842,7 @@ def review():
     control = fm.CONTROL_ADAPT | fm.CONTROL_LEAK | fm.CONTROL_BLANK | fm.CONTROL_STEREO
     case.write(REGISTER["CONTROL"], control | fm.CONTROL_RESTART | 0xC0 << 8)
     case.read(REGISTER["CONTROL"])
+    case.read(REGISTER["ERROR"])
     for lane in range(fm.LANES):
         case.read(weight(lane, 0))
     case.segment()

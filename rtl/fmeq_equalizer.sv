@@ -102,6 +102,12 @@ module fmeq_equalizer
     );
   end
 
+  // A frame still in flight when a restart arrives is dropped here, so that
+  // the restarted units downstream never see it
+  logic frame_done;
+
+  assign out_valid = frame_done & ready;
+
   // Lanes run in lockstep, so lane 0 marks the end of every pass
   fmeq_combiner u_combiner (
     .clk          (clk),
@@ -113,7 +119,7 @@ module fmeq_equalizer
     .sum_valid    (sum_valid[0]),
     .out_i        (out_i),
     .out_q        (out_q),
-    .out_valid    (out_valid),
+    .out_valid    (frame_done),
     .multipath    (multipath),
     .error        (error),
     .error_out    (lane_error),

@@ -18,6 +18,10 @@ module fmeq_tb;
   localparam int AUDIO_INTERVAL = AUDIO_CYCLES;
   localparam int AUDIO_RELEASE_SLACK = 6;
   localparam int AUDIO_BOUND = 84_000;
+  localparam logic [31:0] NOMINAL_RATIO = 32'h0138_8000;
+  localparam logic [11:0] CONVERTER_CONTROL_RESET = 12'h8C6;
+  localparam int CONVERTER_PHASES = 32;
+  localparam int CONVERTER_TAPS = 8;
 
   // One frame for the weight slot, in hclk cycles, and as much again for the bridge
   localparam int WEIGHT_WAIT_LIMIT = 2 * FRAME_CYCLES * 13333 / 20000;
@@ -27,6 +31,8 @@ module fmeq_tb;
   localparam int STIMULUS_DEPTH = 16384;
   localparam int MPX_DEPTH = 4096;
   localparam int TONE_DEPTH = 1024;
+  localparam int STEREO_DEPTH = 4096;
+  localparam int TRACK_DEPTH = 1024;
   localparam int PROBES = 8;
   localparam int TRANSFER_LIMIT = 2000;
   localparam int FAILURE_LIMIT = 40;
@@ -51,6 +57,7 @@ module fmeq_tb;
   localparam logic [7:0] OP_WAIT_ISSUED = 8'h1C;
   localparam logic [7:0] OP_READ_KEEP = 8'h1D;
   localparam logic [7:0] OP_READ_SAME = 8'h1E;
+  localparam logic [7:0] OP_READ_GROWTH = 8'h1F;
   localparam logic [7:0] OP_SEGMENT = 8'h20;
   localparam logic [7:0] OP_STREAM = 8'h21;
   localparam logic [7:0] OP_WAIT_STREAM = 8'h22;
@@ -75,6 +82,7 @@ module fmeq_tb;
   localparam logic [7:0] OP_RESIDUAL_EXPECT = 8'h55;
   localparam logic [7:0] OP_TONE_WINDOW = 8'h56;
   localparam logic [7:0] OP_SEPARATION_EXPECT = 8'h57;
+  localparam logic [7:0] OP_AUDIO_TRACK = 8'h58;
   localparam logic [7:0] OP_FIGURES = 8'h60;
 
   // Transfer outcomes
@@ -162,6 +170,8 @@ module fmeq_tb;
   logic [63:0] script [SCRIPT_DEPTH];
   logic [63:0] stimulus [STIMULUS_DEPTH];
   logic [17:0] expected_mpx [MPX_DEPTH];
+  logic [47:0] expected_stereo [STEREO_DEPTH];
+  int          stereo_words = 0;
 
   // Failures
   int failures = 0;
@@ -462,8 +472,11 @@ module fmeq_tb;
     audio_late = 1'b0;
   end
 
+  logic [47:0] last_audio_word = '0;
+
   function automatic void take_audio_word(input logic [47:0] word);
     audio_words++;
+    last_audio_word = word;
     if (silence_active) begin
       if (word != '0) begin
         fail($sformatf("audio word %012h while the converter should be silent", word));
@@ -633,6 +646,221 @@ module fmeq_tb;
     end
   endtask
 
+  // Converter settings as the host wrote them
+  logic [15:0] converter_coefficient [256];
+  logic [11:0] converter_control = CONVERTER_CONTROL_RESET;
+
+  always @(negedge rst_aud_n) begin
+    converter_control = CONVERTER_CONTROL_RESET;
+  end
+
+  function automatic void note_write(input logic [13:0] address, input logic [31:0] data);
+    if (address == AUD_REGISTER_BASE) begin
+      converter_control = data[11:0];
+    end else if (address[13:10] == CONVERTER_COEFFICIENT_BASE[13:10]) begin
+      converter_coefficient[address[9:2]] = data[15:0];
+    end
+  endfunction
+
+  // Converter output at place 32 k + p, with model stereo word k as the newest tap and phase p
+  function automatic logic [47:0] resampled(input int place);
+    int          position;
+    int          phase;
+    logic [47:0] word;
+    logic [47:0] result;
+    longint      sample;
+    longint      sum;
+
+    position = place / CONVERTER_PHASES;
+    phase = place % CONVERTER_PHASES;
+    for (int channel = 0; channel < 2; channel++) begin
+      sum = 64'sd16384;
+      for (int tap = 0; tap < CONVERTER_TAPS; tap++) begin
+        word = expected_stereo[position - tap];
+        sample = channel == 0 ? longint'($signed(word[47:24])) : longint'($signed(word[23:0]));
+        sum += longint'($signed(converter_coefficient[CONVERTER_TAPS * phase + tap])) * sample;
+      end
+      sum = sum >>> 15;
+      if (sum > 64'sd8388607) begin
+        sum = 64'sd8388607;
+      end else if (sum < -64'sd8388608) begin
+        sum = -64'sd8388608;
+      end
+      if (channel == 0) begin
+        result[47:24] = sum[23:0];
+      end else begin
+        result[23:0] = sum[23:0];
+      end
+    end
+    return result;
+  endfunction
+
+  // Place of a word among all the model's stereo words, and how many places give it
+  function automatic int find_place(input logic [47:0] word, output int hits);
+    int found;
+    found = -1;
+    hits = 0;
+    for (int place = CONVERTER_PHASES * (CONVERTER_TAPS - 1); place < CONVERTER_PHASES * stereo_words; place++) begin
+      if (resampled(place) == word) begin
+        found = place;
+        hits++;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic longint saturate32(input longint value);
+    if (value > 64'sd2147483647) begin
+      return 64'sd2147483647;
+    end else if (value < -64'sd2147483648) begin
+      return -64'sd2147483648;
+    end
+    return value;
+  endfunction
+
+  // Each audio word must be the model's resampling at a place that the polled
+  // ratios carry from word to word, and each polled ratio must follow the loop
+  // from the polled lead. The read position is kept as an interval in units of
+  // 2^-24 model stereo words, so a place spans 2^19 units. The word sent at one
+  // strobe was computed in the period before it, from a position that the ratio
+  // of the period before that one had moved on.
+  task automatic track_audio(input int words, input bit step, input int step_word,
+                             input logic [11:0] step_control);
+    logic [47:0] word;
+    logic [31:0] status;
+    logic [31:0] ratio;
+    logic [11:0] control;
+    int          status_outcome;
+    int          ratio_outcome;
+    int          seen;
+    int          place;
+    int          hits;
+    int          first_place;
+    int          last_place;
+    bit          matched;
+    longint      low;
+    longint      high;
+    longint      new_low;
+    longint      new_high;
+    longint      polled_ratio [TRACK_DEPTH];
+    longint      lead_error;
+    longint      integral;
+    longint      previous_integral;
+    longint      expected_integral;
+    bit          integral_known;
+    int          track_failures;
+    int          first_word;
+    int          lowest_lead;
+    int          highest_lead;
+
+    if (words > TRACK_DEPTH) begin
+      fail("audio tracking window is longer than the bench allows");
+      return;
+    end
+    if (stereo_words < CONVERTER_TAPS) begin
+      fail("audio tracking without model stereo words");
+      return;
+    end
+
+    integral_known = 1'b0;
+    track_failures = 0;
+    first_word = 0;
+    lowest_lead = 255;
+    highest_lead = 0;
+    for (int n = 0; n < words && track_failures < 4; n++) begin
+      seen = audio_words;
+      wait (audio_words != seen);
+      seen = audio_words;
+      word = last_audio_word;
+      control = converter_control;
+
+      // Polls after the period's ratio update, well before the next word
+      repeat (64) @(posedge clk_aud);
+      host_read(AUD_REGISTER_BASE + 14'h04, status, status_outcome);
+      host_read(AUD_REGISTER_BASE + 14'h08, ratio, ratio_outcome);
+      if (step && n == step_word) begin
+        host_write(AUD_REGISTER_BASE, {20'h0, step_control});
+      end
+      if (audio_words != seen) begin
+        fail("converter polls ran into the next audio word");
+        return;
+      end
+      if (status_outcome != OKAY || ratio_outcome != OKAY) begin
+        fail("converter poll not OKAY");
+        return;
+      end
+      polled_ratio[n] = longint'(ratio);
+      lowest_lead = int'(status[15:8]) < lowest_lead ? int'(status[15:8]) : lowest_lead;
+      highest_lead = int'(status[15:8]) > highest_lead ? int'(status[15:8]) : highest_lead;
+
+      // I = I + (err << (24 - KI)), rho = nominal + I + (err << (24 - KP))
+      lead_error = longint'(status[15:8]) - longint'(control[11:8]);
+      integral = longint'(ratio) - longint'(NOMINAL_RATIO) - (lead_error <<< (24 - int'(control[3:0])));
+      if (integral_known) begin
+        expected_integral = saturate32(previous_integral + (lead_error <<< (24 - int'(control[7:4]))));
+        if (integral != expected_integral) begin
+          fail($sformatf("RATIO %08h at lead %0d gives an integral of %0d, the loop %0d", ratio, status[15:8],
+                         integral, expected_integral));
+          track_failures++;
+        end
+      end
+      previous_integral = integral;
+      integral_known = 1'b1;
+
+      // Word against the model
+      if (word == '0 || status[0] !== 1'b1) begin
+        fail($sformatf("tracked audio word %0d is %012h with the converter %s", n, word,
+                       status[0] ? "running" : "stopped"));
+        track_failures++;
+        continue;
+      end
+      if (n < 2) begin
+        place = find_place(word, hits);
+        if (hits != 1) begin
+          fail($sformatf("tracked audio word %0d is %012h, found at %0d model positions", n, word, hits));
+          track_failures++;
+          continue;
+        end
+        low = longint'(place) <<< 19;
+        high = low + (64'sd1 <<< 19) - 1;
+      end else begin
+        low += polled_ratio[n - 2];
+        high += polled_ratio[n - 2];
+        first_place = int'(low >>> 19);
+        last_place = int'(high >>> 19);
+        matched = 1'b0;
+        new_low = high;
+        new_high = low;
+        for (int candidate = first_place; candidate <= last_place; candidate++) begin
+          if (candidate >= CONVERTER_PHASES * (CONVERTER_TAPS - 1) && candidate < CONVERTER_PHASES * stereo_words
+              && resampled(candidate) == word) begin
+            matched = 1'b1;
+            new_low = (longint'(candidate) <<< 19) > low ? longint'(candidate) <<< 19 : low;
+            new_high = ((longint'(candidate + 1) <<< 19) - 1) < high ? (longint'(candidate + 1) <<< 19) - 1 : high;
+          end
+        end
+        if (!matched) begin
+          fail($sformatf("tracked audio word %0d is %012h, model %012h at stereo word %0d phase %0d", n, word,
+                         resampled(first_place), first_place / CONVERTER_PHASES, first_place % CONVERTER_PHASES));
+          track_failures++;
+          place = find_place(word, hits);
+          if (hits != 1) begin
+            return;
+          end
+          new_low = longint'(place) <<< 19;
+          new_high = new_low + (64'sd1 <<< 19) - 1;
+        end
+        low = new_low;
+        high = new_high;
+      end
+      if (n == 0) begin
+        first_word = int'(low >>> 24);
+      end
+    end
+    $display("audio tracked for %0d words from model stereo word %0d to %0d, lead %0d to %0d", words,
+             first_word, int'(high >>> 24), lowest_lead, highest_lead);
+  endtask
+
   // AHB master
 
   task automatic drive_idle();
@@ -769,6 +997,9 @@ module fmeq_tb;
       wait (background_busy);
       transfer(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, background_address, background_data, -1,
                background_outcome, ignored_data, ignored_waits);
+      if (background_outcome == OKAY) begin
+        note_write(background_address, background_data);
+      end
       background_busy = 1'b0;
     end
   end
@@ -800,6 +1031,8 @@ module fmeq_tb;
     transfer(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, address, data, -1, outcome, read_data, waits);
     if (outcome != OKAY) begin
       fail($sformatf("write %08h to %04h ended %s", data, address, outcome_name(outcome)));
+    end else begin
+      note_write(address, data);
     end
     check_weight_wait(address, waits);
   endtask
@@ -879,6 +1112,8 @@ module fmeq_tb;
         if (hresp !== 1'b0 || hrdata !== data) begin
           fail($sformatf("back-to-back read of %04h gave %08h (hresp %b), expected %08h", address, hrdata,
                          hresp, data));
+        end else begin
+          note_write(address, data);
         end
         last_read = hrdata;
         last_read_known = 1'b1;
@@ -954,6 +1189,11 @@ module fmeq_tb;
     length = int'(script[0][31:0]);
     if (length < 2 || length > SCRIPT_DEPTH || script[length - 1][63:56] !== OP_END) begin
       fail("case script is truncated");
+      return;
+    end
+    stereo_words = int'(script[0][55:32]);
+    if (stereo_words > STEREO_DEPTH) begin
+      fail("more model stereo words than the bench holds");
       return;
     end
 
@@ -1064,6 +1304,16 @@ module fmeq_tb;
             fail($sformatf("%04h moved from %08h to %08h", address, kept, read_data));
           end
           mask = '1;
+        end
+
+        OP_READ_GROWTH: begin
+          host_read(address, read_data, outcome);
+          if (outcome != OKAY) begin
+            fail($sformatf("read of %04h ended %s", address, outcome_name(outcome)));
+          end else if (read_data - kept < data) begin
+            fail($sformatf("%04h grew from %08h to %08h, expected at least %0d more", address, kept, read_data,
+                           data));
+          end
         end
 
         OP_SEGMENT: begin
@@ -1227,6 +1477,11 @@ module fmeq_tb;
           tone_length = 0;
         end
 
+        OP_AUDIO_TRACK: begin
+          wait (!background_busy);
+          track_audio(int'(data), arg[23], int'(arg[22:12]), arg[11:0]);
+        end
+
         OP_FIGURES: begin
           if (failures == 0 && timed_words > 1) begin
             $display("FIGURE pair_cycles %0d",
@@ -1263,6 +1518,7 @@ module fmeq_tb;
     $readmemh($sformatf("tests/cases/%s/script.hex", test_name), script);
     $readmemh($sformatf("tests/cases/%s/stimulus.hex", test_name), stimulus);
     $readmemh($sformatf("tests/cases/%s/mpx.hex", test_name), expected_mpx);
+    $readmemh($sformatf("tests/cases/%s/stereo.hex", test_name), expected_stereo);
 
     for (int p = 0; p < PROBES; p++) begin
       probe_used[p] = 1'b0;
