@@ -67,7 +67,7 @@
   {
    "port": "hresetn",
    "active": "low",
-   "sync": true
+   "sync": false
   }
  ],
  "bench": {

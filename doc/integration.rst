@@ -57,6 +57,9 @@ A pattern runs as follows:
 4. Keep scan_en low for at least four scan_clk periods, then set it to 1 and
    shift the result out. A controller sends pulses only after it has seen a
    shift, so every pattern starts with one.
+5. After the last pattern, set test_occ_sel to 00, then scan_en to 0, and only
+   then test_mode to 0. scan_en drives every scan multiplexer directly, so it
+   must stay at 0 in functional operation.
 
 clk_dsp and clk_aud must run at their functional frequency throughout a
 capture, because the controllers count their pulses on the root clock. The

@@ -111,7 +111,7 @@ Ports
      - 1
      - scan_clk
      - south
-     - shift enable
+     - shift enable, held at 0 in functional operation
    * - test_mode
      - in
      - 1

@@ -516,7 +516,7 @@ Modes
      - Clocks
    * - func
      - 0
-     - don't care
+     - 0
      - clk_dsp, clk_aud, hclk
    * - shift
      - 1
@@ -526,6 +526,9 @@ Modes
      - 1
      - 0
      - two clk_dsp or clk_aud pulses from the controller, scan_clk for hclk logic
+
+scan_en drives the scan multiplexer of every register directly, so it must be
+held at 0 in functional operation.
 
 Crossings
 ~~~~~~~~~

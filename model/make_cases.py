@@ -881,6 +881,12 @@ def scan():
         case.emit("WAIT_NS", data=400)
         case.emit("SCAN_EN", data=1)
         case.emit("WAIT_NS", data=200)
+
+    # scan_en drives every scan mux, so it returns to 0 before functional mode,
+    # with no domain selected so that no capture pulses follow
+    case.emit("TEST_MODE", data=1)
+    case.emit("SCAN_EN", data=0)
+    case.emit("WAIT_NS", data=200)
     case.emit("TEST_MODE", data=0)
     case.streaming = False
 
