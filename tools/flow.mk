@@ -7,13 +7,23 @@ PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+# The platform's LEFs, which sign-off reads too. The kit's own cell LEF gives
+# other gate areas, and the router's antenna repair passed 14 nets that
+# sign-off's check then failed on met4.
+FLOW_HOME ?= /opt/orfs/flow
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_KIT_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_GDS := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
 SRAM_KIT_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD)/lib/$(SRAM).lef
+corner_lib = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 
 RTL_FILES ?= rtl/fmeq_pkg.sv $(filter-out rtl/fmeq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -27,22 +37,47 @@ SYNTH_DONT_USE ?= sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_s
 
 CLOCK_GATE_MIN_BITS ?= 8
 
-export THREADS PDK_ROOT SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB SYNTH_DONT_USE \
+export THREADS PDK_ROOT SLOW_LIB TYPICAL_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB SYNTH_DONT_USE \
   RTL_FILES CLOCK_GATE_MIN_BITS
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/fmeq.v
 
-# Run-time SRAM view
-$(SRAM_LIB): $(SRAM_KIT_LIB) scripts/sram_liberty.py
+# Content stamps
+# A stage depends on the stamp of its own sources and settings, not on their
+# dates. The stamp holds their checksums and is rewritten only when these
+# change, so a new checkout over a kept build folder redoes only the stages
+# whose sources differ.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	python3 scripts/sram_liberty.py $< $@
+	@{ sha256sum $(sort $(SOURCES_$*)) || echo missing; echo '$(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: sources changed"; fi
+
+SOURCES_sram := scripts/sram_liberty.py scripts/sram_lef.py
+SOURCES_synth := $(RTL_FILES) tools/synth.tcl constraints/fmeq_func.sdc constraints/fmeq_common.sdc
+SETTINGS_synth := $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN_BITS)
+
+# Run-time SRAM views
+# The Liberty copy has no 0.04 ns pin slew limit, and the LEF copy gives each
+# input pin a gate area for the antenna check.
+$(SRAM_LIB): $(STAMPS)/sram.sha
+	@mkdir -p $(@D)
+	python3 scripts/sram_liberty.py $(SRAM_KIT_LIB) $@
+
+$(SRAM_LEF): $(STAMPS)/sram.sha
+	@mkdir -p $(@D)
+	python3 scripts/sram_lef.py $(SRAM_KIT_LEF) $@
 
 # Synthesis
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/fmeq_func.sdc constraints/fmeq_common.sdc $(SRAM_LIB)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha $(SRAM_LIB)
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=constraints/fmeq_func.sdc CONSTRAINTS_DIR=constraints \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -50,18 +85,24 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/fmeq_func.sdc constra
 
 # Layout stages
 # Each stage reads the database of the one before and saves its own.
-FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_DONT_USE ?= sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+# The _0 cells are kept out of the layout as well. Repair sized gates down to
+# and2_0, which broke npc.2 beside fillers and other cells in eight places.
+LAYOUT_DONT_USE ?= sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__*_0
 export FLOW_HOME LAYOUT_DONT_USE
-LAYPNR = laypnr -exit -no_splash -threads $(THREADS)
+# Layout runs are pinned to THREADS cores, and the reports to CHECK_THREADS
+PIN_CPUS ?= 0-$(shell expr $(THREADS) - 1)
+LAYPNR = taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(THREADS)
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
 
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
+SOURCES_floorplan := flow/floorplan.tcl $(FLOW_SCRIPTS) $(TECH_LEF) $(CELL_LEF)
+SETTINGS_floorplan := $(LAYOUT_DONT_USE)
 
 .PHONY: floorplan
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SRAM_LEF) $(STAMPS)/floorplan.sha
 	@mkdir -p $(BUILD)/logs
 	NETLIST=$< OUTPUT_DB=$@ $(LAYPNR) -log $(BUILD)/logs/2_1_floorplan.log flow/floorplan.tcl
 
@@ -70,7 +111,9 @@ SCAN_DB := $(BUILD)/2_2_scan.odb
 .PHONY: scan
 scan: $(SCAN_DB)
 
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_insert.tcl
+SOURCES_scan := flow/scan_insert.tcl $(FLOW_SCRIPTS)
+
+$(SCAN_DB): $(FLOORPLAN_DB) $(STAMPS)/scan.sha
 	INPUT_DB=$< OUTPUT_DB=$@ $(LAYPNR) -log $(BUILD)/logs/2_2_scan.log flow/scan_insert.tcl
 
 GRID_DB := $(BUILD)/2_3_grid.odb
@@ -79,7 +122,9 @@ GRID_DEF := $(BUILD)/2_3_grid.def
 .PHONY: grid
 grid: $(GRID_DB)
 
-$(GRID_DB): $(SCAN_DB) flow/power.tcl
+SOURCES_grid := flow/power.tcl $(FLOW_SCRIPTS)
+
+$(GRID_DB): $(SCAN_DB) $(STAMPS)/grid.sha
 	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(GRID_DEF) OUTPUT_FEEDS=$(BUILD)/supply_feeds.txt \
 	  $(LAYPNR) -log $(BUILD)/logs/2_3_grid.log flow/power.tcl
 
@@ -91,7 +136,9 @@ EQ_DIR := $(BUILD)/equivalence
 .PHONY: place
 place: $(PLACE_DB)
 
-$(PLACE_DB): $(GRID_DB) flow/place.tcl flow/scan_stitch.tcl
+SOURCES_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+
+$(PLACE_DB): $(GRID_DB) $(STAMPS)/place.sha
 	@mkdir -p $(EQ_DIR)/netlist
 	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE_DEF) OUTPUT_NETLIST=$(PLACE_NETLIST) \
 	  OUTPUT_EQUIVALENCE_NETLIST=$(EQ_DIR)/netlist/fmeq.v \
@@ -107,7 +154,9 @@ PLACE_REPORTS := $(foreach mode,$(MODES),$(REPORTS)/place_$(mode).txt)
 place-reports: $(PLACE_REPORTS)
 	@grep -h "^summary" $(PLACE_REPORTS)
 
-$(REPORTS)/place_%.txt: $(PLACE_DB) flow/report.tcl $(FLOW_SCRIPTS)
+SOURCES_reports := flow/report.tcl $(FLOW_SCRIPTS)
+
+$(REPORTS)/place_%.txt: $(PLACE_DB) $(STAMPS)/reports.sha
 	@mkdir -p $(REPORTS)
 	INPUT_DB=$< MODE=$* REPORTS=$(REPORTS) SUPPLY_FEEDS=$(BUILD)/supply_feeds.txt \
 	  laypnr -exit -no_splash -threads $(CHECK_THREADS) flow/report.tcl > $@ 2>&1
@@ -151,7 +200,9 @@ check-place-bad: $(PLACE_DB) flow/report.tcl
 EQ_REFERENCE := $(EQ_DIR)/reference/fmeq.v
 EQ_CLOCKS := clk_dsp, clk_aud, hclk, scan_clk
 
-$(EQ_REFERENCE): $(RTL_FILES) $(SRAM_LIB)
+SOURCES_reference := $(RTL_FILES)
+
+$(EQ_REFERENCE): $(STAMPS)/reference.sha $(SRAM_LIB)
 	@mkdir -p $(@D)
 	gatesyn ref --top fmeq --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
 	  --findings $(EQ_DIR)/reference/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/reference/ref.log 2>&1 \
@@ -222,3 +273,236 @@ check-floorplan-bad:
 ci-flow: check-place check-place-bad check-floorplan check-floorplan-bad equivalence equivalence-bad
 	@grep -h "^summary" $(PLACE_REPORTS)
 	@echo "placed DEF: $(PLACE_DEF)"
+
+# Clock trees
+# The tree builder's options are laypnr's own: a bound on skew, the slew aim
+# at register pins, leaf clusters, double-spaced wires on every level and
+# the cells to use. Its latencies moved by 0.3 ns from one placement of the
+# same RTL to the next, so the stage builds a tree with each candidate below
+# and keeps the one that cts.tcl scores closest to the insertion window.
+# With buffers in the list it picked buf_16 and clkbuf_16 stages of 0.4 to
+# 0.48 ns at the slow corner, and the latest clk_dsp sinks came 0.2 to 0.4 ns
+# past the window, hence two candidates of clock inverters alone.
+CLOCK_INVERTERS := {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+CTS_ARGS_1 ?= -max_skew 0.45 -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_slew 0.2 \
+  -apply_ndr full -buf_list $(CLOCK_INVERTERS)
+CTS_ARGS_2 ?= -max_skew 0.45 -sink_clustering_size 20 -sink_clustering_max_diameter 100 -max_slew 0.18 \
+  -apply_ndr full -buf_list $(CLOCK_INVERTERS)
+CTS_ARGS_3 ?= -max_skew 0.45 -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_slew 0.2 -apply_ndr full
+CTS_CANDIDATES := 1 2 3
+
+CTS_DB := $(BUILD)/4_cts.odb
+TREE_DB := $(BUILD)/4_1_tree.odb
+CTS_TRIES := $(BUILD)/cts
+SOURCES_cts := flow/cts.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+SETTINGS_cts := $(foreach candidate,$(CTS_CANDIDATES),$(CTS_ARGS_$(candidate)))
+SOURCES_shift_hold := flow/shift_hold.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+$(CTS_TRIES)/candidate_%.odb: $(PLACE_DB) $(STAMPS)/cts.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_DB=$@ CTS_ARGS='$(CTS_ARGS_$*)' $(LAYPNR) -log $(@:.odb=.log) flow/cts.tcl > /dev/null
+
+$(TREE_DB): $(foreach candidate,$(CTS_CANDIDATES),$(CTS_TRIES)/candidate_$(candidate).odb)
+	@grep -H "^insertion score" $(CTS_TRIES)/candidate_*.log
+	@best=$$(grep -H "^insertion score" $(CTS_TRIES)/candidate_*.log | sort -t' ' -k3 -g | head -1 | cut -d: -f1); \
+	  echo "clock trees: $$best kept"; grep -h "^insertion clk" $$best; \
+	  cp $${best%.log}.odb $@; cp $$best $(BUILD)/logs/4_1_tree.log
+
+# Hold of the scan ports in shift mode, which the functional repair leaves out
+$(CTS_DB): $(TREE_DB) $(STAMPS)/shift_hold.sha
+	INPUT_DB=$< OUTPUT_DB=$@ $(LAYPNR) -log $(BUILD)/logs/4_2_shift_hold.log flow/shift_hold.tcl
+
+# Routing
+ROUTE_DB := $(BUILD)/5_route.odb
+ROUTE_DEF := $(BUILD)/5_route.def
+SOURCES_route := flow/route.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+
+.PHONY: route
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(CTS_DB) $(STAMPS)/route.sha
+	@mkdir -p $(REPORTS)
+	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE_DEF) REPORTS=$(REPORTS) \
+	  $(LAYPNR) -log $(BUILD)/logs/5_route.log flow/route.tcl
+
+# Parasitics, one SPEF per corner, of the routed and the final design
+SOURCES_extract := flow/extract.tcl $(FLOW_SCRIPTS)
+ROUTE_SPEF := $(BUILD)/spef_route
+
+$(ROUTE_SPEF)/ss_100C_1v60.spef: $(ROUTE_DB) $(STAMPS)/extract.sha
+	INPUT_DB=$< SPEF_DIR=$(@D) $(LAYPNR) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
+
+# Engineering changes on the routed design
+# With no setup or hold miss on the extracted route, the stage keeps the
+# routed database as it is.
+ECO_DB := $(BUILD)/6_eco.odb
+SOURCES_eco := flow/eco.tcl $(FLOW_SCRIPTS)
+
+.PHONY: eco
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) $(ROUTE_SPEF)/ss_100C_1v60.spef $(STAMPS)/eco.sha
+	INPUT_DB=$< OUTPUT_DB=$@ SPEF_DIR=$(ROUTE_SPEF) REPORTS=$(REPORTS) \
+	  $(LAYPNR) -log $(BUILD)/logs/6_eco.log flow/eco.tcl
+
+# Final database and hand-off views
+FINAL := $(BUILD)/final
+FINAL_DB := $(FINAL)/fmeq.odb
+FINAL_DEF := $(FINAL)/fmeq.def
+FINAL_NETLIST := $(FINAL)/fmeq.v
+FINAL_SDC := $(FINAL)/fmeq.sdc
+FINAL_LEF := $(FINAL)/fmeq.lef
+FINAL_GDS := $(FINAL)/fmeq.gds
+FINAL_SPEF := $(FINAL)/spef
+SOURCES_final := flow/final.tcl $(FLOW_SCRIPTS)
+
+.PHONY: final
+final: $(FINAL_DB)
+
+$(FINAL_DB): $(ECO_DB) $(STAMPS)/final.sha
+	@mkdir -p $(FINAL)
+	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	  OUTPUT_SDC=$(FINAL_SDC) OUTPUT_LEF=$(FINAL_LEF) \
+	  $(LAYPNR) -log $(BUILD)/logs/7_final.log flow/final.tcl
+
+$(FINAL_SPEF)/ss_100C_1v60.spef: $(FINAL_DB) $(STAMPS)/extract.sha
+	INPUT_DB=$< SPEF_DIR=$(@D) $(LAYPNR) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts
+SOURCES_gds := scripts/gds_merge.py
+
+$(FINAL_GDS): $(FINAL_DB) $(SRAM_LEF) $(STAMPS)/gds.sha
+	taskset -c $(PIN_CPUS) klayout -zz -r scripts/gds_merge.py -rd design=$(FINAL_DEF) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd output=$@ > $(BUILD)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/7_gds.log; exit 1; }
+	@tail -3 $(BUILD)/logs/7_gds.log
+
+# Liberty of the block, each corner in a session of its own, from the
+# final constraints without their driving cells
+VIEW_SDC := $(FINAL)/fmeq_view.sdc
+FINAL_LIBS := $(foreach corner,$(CORNERS),$(FINAL)/lib/fmeq_$(corner).lib)
+SOURCES_liberty := flow/views.tcl flow/settings.tcl
+
+$(VIEW_SDC): $(FINAL_DB)
+	grep -v "^set_driving_cell" $(FINAL_SDC) > $@
+
+$(FINAL)/lib/fmeq_%.lib: $(FINAL_DB) $(VIEW_SDC) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/liberty.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$< CORNER=$* CELL_LIB=$(call corner_lib,$*) VIEW_SDC=$(VIEW_SDC) SPEF=$(FINAL_SPEF)/$*.spef \
+	  OUTPUT=$@ $(LAYPNR) -log $(BUILD)/logs/8_liberty_$*.log flow/views.tcl
+
+.PHONY: gds lef liberty netlist spef sdc views
+gds: $(FINAL_GDS)
+lef netlist sdc: $(FINAL_DB)
+spef: $(FINAL_SPEF)/ss_100C_1v60.spef
+liberty: $(FINAL_LIBS)
+views: gds lef liberty netlist spef sdc
+	@ls -1 $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(FINAL_SDC) $(FINAL_LIBS) $(FINAL_SPEF)/*.spef
+
+# Picture of the layout
+LAYOUT_IMAGE := runs/fmeq_layout.png
+
+.PHONY: layout-image
+layout-image: $(FINAL_GDS)
+	taskset -c $(PIN_CPUS) klayout -zz -r scripts/layout_image.py -rd gds=$< \
+	  -rd output=$(LAYOUT_IMAGE) -rd width=1000 > $(BUILD)/logs/layout_image.log 2>&1 \
+	  || { tail $(BUILD)/logs/layout_image.log; exit 1; }
+	@ls -l $(LAYOUT_IMAGE)
+
+# Routed timing, one session per mode on the final SPEF files
+ROUTE_REPORTS := $(foreach mode,$(MODES),$(REPORTS)/final_$(mode).txt)
+
+.PHONY: route-reports
+route-reports: $(ROUTE_REPORTS)
+	@grep -h "^summary" $(ROUTE_REPORTS)
+
+$(REPORTS)/final_%.txt: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/reports.sha
+	@mkdir -p $(REPORTS)
+	INPUT_DB=$< MODE=$* REPORTS=$(REPORTS) SUPPLY_FEEDS=$(BUILD)/supply_feeds.txt \
+	  SPEF_SLOW=$(FINAL_SPEF)/ss_100C_1v60.spef SPEF_FAST=$(FINAL_SPEF)/ff_n40C_1v95.spef \
+	  taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(CHECK_THREADS) flow/report.tcl > $@ 2>&1
+
+# Routing gate
+# No router violation may be left, and OpenROAD's own antenna check of the
+# final DEF must be clean. laypnr's check passed 14 nets on the kit's cell LEF
+# that this one failed, so it does not stand in for it.
+ANTENNA_REPORT := $(REPORTS)/final_antennas.rpt
+
+$(ANTENNA_REPORT): $(FINAL_DB) flow/check_antennas.tcl
+	@mkdir -p $(REPORTS)
+	INPUT_DEF=$(FINAL_DEF) REPORT=$@ taskset -c $(PIN_CPUS) openroad -exit -no_splash flow/check_antennas.tcl \
+	  > $(BUILD)/logs/7_antennas.log 2>&1 || { tail $(BUILD)/logs/7_antennas.log; rm -f $@; exit 1; }
+
+.PHONY: check-route
+check-route: $(FINAL_DB) $(ANTENNA_REPORT)
+	@grep -h "Number of violations" $(BUILD)/logs/5_route.log | tail -1
+	@test ! -s $(REPORTS)/route_drc.rpt || { echo "router violations: $(REPORTS)/route_drc.rpt"; exit 1; }
+	@grep -h "ANT-000[12]" $(BUILD)/logs/7_antennas.log
+	@grep -q "ANT-0002\] Found 0 net violations" $(BUILD)/logs/7_antennas.log || { echo "antenna violations: $(ANTENNA_REPORT)"; exit 1; }
+
+# Clock insertion delays
+# One session per mode and corner collects each sink's arrival, and the
+# report holds them to the window at the slow corner.
+INSERTION_DIR := $(REPORTS)/insertion
+INSERTION_MODES := func capture shift
+INSERTION_WINDOW ?= --window clk_dsp=2.6:3.2:0.6 --window clk_aud=0:3.5:0.7
+INSERTION_TABLES := $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(CORNERS),$(INSERTION_DIR)/$(mode)_$(corner).tsv))
+SOURCES_insertion := scripts/insertion_delays.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+
+$(INSERTION_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/insertion.sha
+	@mkdir -p $(@D)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	INPUT_DB=$< MODE=$$mode CORNER=$$corner CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	  SPEF=$(FINAL_SPEF)/$$corner.spef OUTPUT=$@ \
+	  taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(CHECK_THREADS) scripts/insertion_delays.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail $(@:.tsv=.log); exit 1; }
+
+.PHONY: insertion-report insertion-report-bad
+insertion-report: $(INSERTION_TABLES)
+	python3 scripts/insertion_report.py $(INSERTION_WINDOW) --judge ss_100C_1v60 \
+	  --modes func,capture $(INSERTION_TABLES) | tee $(REPORTS)/insertion.txt
+
+# The report must fail a window that the design cannot meet
+insertion-report-bad: $(INSERTION_TABLES)
+	@if python3 scripts/insertion_report.py --window clk_dsp=2.0:2.4:0.2 --judge ss_100C_1v60 \
+	    --modes func,capture $(INSERTION_TABLES) > $(REPORTS)/insertion_bad.txt 2>&1; then \
+	  echo "the insertion report passed a window of 2.0 to 2.4 ns"; exit 1; fi
+	@grep "^FAIL" $(REPORTS)/insertion_bad.txt | head -5
+	@echo "the insertion report failed the narrow window, as it must"
+
+SIGNOFF_CONFIG := signoff/fmeq.toml
+
+# Floorplan and utilization on the final layout
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FINAL_DB)
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(GRID_DEF) \
+	  --package $(filter %fmeq_pkg.sv,$(RTL_FILES))
+
+# Supply sources of the sign-off configuration against the grid's feed points.
+# The points move with the core, so a new floorplan needs a new list.
+.PHONY: check-feeds check-feeds-bad
+check-feeds: $(GRID_DB)
+	python3 scripts/check_feeds.py $(BUILD)/supply_feeds.txt $(SIGNOFF_CONFIG)
+
+# The check must fail a feed list with one point moved
+check-feeds-bad: $(GRID_DB)
+	@sed '1s/ [0-9.]*$$/ 1.000/' $(BUILD)/supply_feeds.txt > $(BUILD)/supply_feeds_bad.txt
+	@if python3 scripts/check_feeds.py $(BUILD)/supply_feeds_bad.txt $(SIGNOFF_CONFIG); then \
+	  echo "the supply source check passed a moved feed point"; exit 1; fi
+	@echo "the supply source check failed the moved feed point, as it must"
+
+# Sign-off
+# The whole run takes most of an hour and up to 30 GB, so nothing heavy
+# should run beside it. SIGNOFF_ONLY narrows it while iterating.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-run signoff
+signoff-run: $(FINAL_GDS) $(FINAL_DB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out $(SIGNOFF_OUT))
+
+signoff: signoff-run insertion-report check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
+  sim-clock-control
