@@ -11,6 +11,14 @@ global_placement -timing_driven -density $placement_density -keep_resize_below_o
 # Scan chains
 source flow/scan_stitch.tcl
 
+# Port buffers
+# Every port that switches meets a buffer of its own, so that the block's
+# pins see one known load and drive. The functional constraints hold
+# test_mode, which would leave it and the gated scan outputs without one.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
+read_sdc $constraints(func)
+
 # Repair
 estimate_parasitics -placement
 repair_design

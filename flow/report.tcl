@@ -8,15 +8,30 @@ read_liberty -corner fast $::env(FAST_LIB)
 read_liberty -corner slow $::env(SRAM_LIB)
 read_liberty -corner fast $::env(SRAM_LIB)
 read_db $::env(INPUT_DB)
+
+# A routed stage has its trees, so its clocks are propagated and the port
+# budgets count from their mean arrival.
+set routed [info exists ::env(SPEF_SLOW)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 if {[info exists ::env(SDC_FILE)]} {
   read_sdc $::env(SDC_FILE)
 } else {
   read_sdc $constraints($mode)
 }
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
-estimate_parasitics -placement
+# Parasitics
+# A routed stage is timed on its extracted SPEF files, a placed one on
+# estimates.
+if {$routed} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+} else {
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+  estimate_parasitics -placement
+}
 
 # Constraints
 # check_setup also lists endpoints bounded only by a set_max_delay from an
@@ -88,8 +103,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$mode eq "func"} {
   check_power_grid -net VDD
   check_power_grid -net VSS
-  set_routing_layers -signal $signal_layers -clock $signal_layers
-  global_route -allow_congestion -verbose
+  if {!$routed} {
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+    global_route -allow_congestion -verbose
+  }
 }
 
 # Static IR drop

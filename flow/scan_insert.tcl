@@ -85,7 +85,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
   }
-  set gate [odb::dbInst_create $block $and_master "scan_out_gate\[$chain\]"]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $test_mode
   [$gate findITerm X] connect $net
 }

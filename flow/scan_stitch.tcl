@@ -114,7 +114,7 @@ foreach domain $scan_domains chains $best {
       }
       set previous [$output getNet]
     }
-    set gate [$block findInst "scan_out_gate\[$chain\]"]
+    set gate [$block findInst "scan_out_gate_$chain"]
     [$gate findITerm B] connect $previous
     puts "scan: chain $chain in $domain, [llength $members] flops"
     incr chain

@@ -19,8 +19,12 @@ set macro_halo 15.0
 set tap_distance 14
 
 # Routing layers
+# Global routing keeps part of met1 and met2 back for pin access, which
+# shortens detailed routing. There is room, since a route of the placed
+# design used 13% of the tracks.
 set signal_layers met1-met4
 set supply_layer met5
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # Power grid
 set rail_width 0.48
@@ -40,3 +44,48 @@ set scan_balance 0.10
 
 # Placement
 set placement_density 0.60
+
+# Clock trees
+set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set strong_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set root_mux_cell sky130_fd_sc_hd__mux2_8
+# Slew at the slow corner is about 1.5 times that at typical, so the 150 ps
+# clock-pin limit at typical is held as 220 ps at the slow corner.
+set clock_slew_limit 0.22
+
+# The shift_select flops are brought within this of scan_clk's mean arrival,
+# well inside the 1.5 ns that port budgets allow.
+set resample_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set resample_tolerance 0.5
+set resample_rounds 8
+
+# Insertion window of each clock at the slow corner: earliest, latest, skew
+set insertion_window {clk_dsp {2.6 3.2 0.6} clk_aud {0.0 3.5 0.7}}
+
+# A branch this far from the mean of its domain's flops is brought closer,
+# one stage a round.
+set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+set branch_tolerance 0.2
+set branch_rounds 4
+
+# Repair
+# Design repair keeps a tenth of each slew and load limit in hand, since
+# extraction read slews up to 2% over the estimate of the global route.
+set setup_margin 0.1
+set hold_margin 0.1
+set slew_margin 10
+set cap_margin 10
+
+# Routing
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction
+# Each corner takes the kit's rules of its own interconnect corner.
+set extraction_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+
+# Engineering changes
+set eco_setup_target 0.0
+set eco_hold_target 0.02

@@ -17,6 +17,10 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $design
 }
 
-read_sdc $constraints(func)
+# The constraints of the functional mode, unless a script sets flow_mode
+if {![info exists flow_mode]} {
+  set flow_mode func
+}
+read_sdc $constraints($flow_mode)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)

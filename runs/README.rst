@@ -3,11 +3,14 @@ Layout runs
 
 Each row is one run of the flow that decided something. Slack is at
 ss_100C_1v60 with 5% OCV and the specification's uncertainties, in func mode,
-with ideal clocks at placement. Hold is the worst hold or removal slack of any
-mode at either corner. Overflow is that of a global route of the placed design
-on met1 to met4, and area is the core with the utilization at the start of
-placement (standard cells with taps and macros, scan-inserted netlist). The
-records beside this file give the paths and the reasons.
+with ideal clocks at placement and with the built trees and extracted
+parasitics after routing. Hold is the worst hold or removal slack of any mode
+at either corner. Overflow is that of a global route on met1 to met4, of the
+placed design or ahead of detailed routing. DRC is the count of the router's
+checker and, from R1 on, of the kit's deck in the sign-off run. Area is the
+core with the utilization at the start of placement (standard cells with taps
+and macros, scan-inserted netlist), and the final utilization once routed.
+The records beside this file give the paths and the reasons.
 
 .. list-table::
    :header-rows: 1

@@ -289,7 +289,7 @@ def check_chains(check, design, settings):
             for inst, pin in loads(current):
                 if pin == "SCD" or inst.startswith("scan_out_gate"):
                     return inst, pin
-                if pin == "A" and re.search(r"__(clk)?(buf|inv|dlygate)", masters.get(inst, "")):
+                if pin == "A" and re.search(r"__(clk)?(buf|inv|dlygate|dlybuf|dlymetal)", masters.get(inst, "")):
                     frontier.append(pin_to_net.get((inst, "X")) or pin_to_net.get((inst, "Y")))
         return None
 

@@ -1,0 +1,296 @@
+# Clock trees and the repair behind them
+source flow/setup.tcl
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Trees
+# The builder's own options (skew bound, slew aim, cluster size) come from the
+# make include, as CTS_ARGS.
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+set_propagated_clock [all_clocks]
+
+# Clock gates and root muxes
+# The builder sizes the clock gates down to the smallest cell, which made the
+# gated registers the latest sinks of clk_dsp. Every gate and root mux goes
+# back to full size. Taking out the buffer behind a bank gate as well gained
+# another 0.1 ns, but left the gate's registers over the clock-pin slew limit.
+foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
+  replace_cell $gate $clock_gate_cell
+}
+# The select pin of the larger mux loads its driver past the slew limit, and
+# design repair leaves that net alone because case analysis holds it in
+# every mode, so the driver goes to size 4 by hand.
+foreach mux [get_cells {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell u_host_clock.u_cell}] {
+  replace_cell $mux $root_mux_cell
+  set select_driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $mux]/S]] -filter "direction == output"]
+  if {[llength $select_driver]} {
+    set driver_cell [get_cells -of_objects $select_driver]
+    regexp {^(.*)_[0-9]+$} [get_property $driver_cell ref_name] -> function
+    if {[llength [get_lib_cells -quiet */${function}_4]]} {
+      replace_cell $driver_cell ${function}_4
+    }
+  }
+}
+
+# scan_clk branches
+# scan_clk is held in the functional constraints, so it gets no tree. Its net
+# runs from the north edge to the root muxes and the two resampling flops, so
+# each of these gets a buffer beside it to keep its slew within the clock-pin
+# limit.
+set index 0
+foreach pin [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] {
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+  insert_buffer -buffer_cell $scan_clock_buffer -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name scan_clk_buffer_$index -net_name scan_clk_branch_$index
+  incr index
+}
+
+detailed_placement
+
+# Constraints behind the tree
+# The port budgets count from the mean clock arrival, which only the built
+# tree gives, so the constraints are read again. scan_en is left free here so
+# that the shift paths between chain neighbours get hold repair too.
+set ::clock_tree_built 1
+read_sdc $constraints(func)
+unset_case_analysis [get_ports scan_en]
+
+# Global route for parasitics
+source flow/route_layers.tcl
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Late and early branches
+# The controller registers and the SRAM clock pins sit on short branches of
+# their own, which the builder pads to the rest of the tree and sometimes
+# well past it. A branch that arrives more than branch_tolerance after its
+# domain's flops loses its last buffer or pair of inverters, and one that
+# arrives that much ahead gets a delay cell. Each round is timed again on a
+# new global route.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+    }
+  }
+  odb::dbNet_destroy $from
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Register and macro pins at or below a clock net, through buffers and
+# inverters
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(clk)?(buf|inv)_[0-9]+$|__clkdlybuf} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[sinks_below [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# Takes out one stage ahead of a branch: a buffer, or two inverters in a row
+# so that the edge keeps its sense. Where the last stage cannot go, the search
+# goes up the tree as long as everything below is on the branches. Returns
+# the sinks that moved.
+proc drop_stage {net branch_sinks} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set last [clock_driver $net]
+    if {$last eq "NULL"} {
+      return {}
+    }
+    set master [[$last getMaster] getName]
+    set upstream [[$last findITerm A] getNet]
+    if {![regexp {__(clk)?(buf|inv)_[0-9]+$|__clkdlybuf} $master] || $upstream eq "NULL"} {
+      return {}
+    }
+    set moved [sinks_below $net]
+    if {[regexp {__(clk)?buf_|__clkdlybuf} $master]} {
+      move_loads $net $upstream
+      odb::dbInst_destroy $last
+      return $moved
+    }
+    set first [clock_driver $upstream]
+    if {$first ne "NULL" && [regexp {__(clk)?inv_[0-9]+$} [[$first getMaster] getName]] &&
+        [llength [$upstream getITerms]] == 2 && [[$first findITerm A] getNet] ne "NULL"} {
+      move_loads $net [[$first findITerm A] getNet]
+      odb::dbInst_destroy $last
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $upstream
+      return $moved
+    }
+    foreach sink [sinks_below $upstream] {
+      if {$sink ni $branch_sinks} {
+        return {}
+      }
+    }
+    set net $upstream
+  }
+  return {}
+}
+
+set delay_count 0
+for {set round 0} {$round < $branch_rounds} {incr round} {
+  set changed 0
+  foreach clock_name {clk_dsp clk_aud} {
+    set flops {}
+    set branch_pins {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+      set name [get_full_name $pin]
+      if {[regexp {^u_(dsp|aud)_clock\.} $name] || [string match */clk0 $name] || [string match */clk1 $name]} {
+        dict lappend branch_pins [get_full_name [get_nets -of_objects $pin]] $pin
+      } else {
+        lappend flops $pin
+      }
+    }
+    set branch_sinks {}
+    dict for {net_name pins} $branch_pins {
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend branch_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set target [mean_arrival $flops]
+    set moved {}
+    dict for {net_name pins} $branch_pins {
+      set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $moved} continue
+      set lag [expr {[mean_arrival $pins] - $target}]
+      if {$lag > $branch_tolerance} {
+        set dropped [drop_stage [$block findNet $net_name] $branch_sinks]
+        if {[llength $dropped]} {
+          lappend moved {*}$dropped
+          puts [format "clock branch %s: %.3f ns behind the flops, one stage taken out" $net_name $lag]
+          set changed 1
+        }
+      } elseif {$lag < -$branch_tolerance} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+          -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+        incr delay_count
+        puts [format "clock branch %s: %.3f ns ahead of the flops, one delay cell" $net_name [expr {-$lag}]]
+        set changed 1
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Clock-pin slew
+# The slow corner's clock_slew_limit stands for the 150 ps limit at typical.
+# Leaf buffers and inverters above it go up one size. Going straight to the
+# strongest cell loaded the levels above so much that the whole tree came
+# 0.3 ns later.
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} continue
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {__(clk)?(buf|inv)_([0-9]+)$} [get_property $cell ref_name] -> clk kind size]} continue
+  foreach larger {2 4 8 16} {
+    if {$larger > $size} {
+      dict set slow_leaves [get_full_name $cell] sky130_fd_sc_hd__clk${kind}_$larger
+      break
+    }
+  }
+}
+dict for {name master} $slow_leaves {
+  replace_cell [get_cells $name] $master
+}
+puts "clock-pin slew: [dict size $slow_leaves] leaf drivers one size up"
+
+# Each SRAM clock pin hangs on a leaf of its own, which the builder may put
+# 200 um from the macro. Where that wire alone breaks the limit, a buffer goes
+# in beside the pin. Moving the leaf there instead made the wire ahead of it
+# the slow one, and those pins up to 0.7 ns later.
+set index 0
+foreach sram [get_cells -filter "ref_name == $sram_master" *] {
+  foreach port {clk0 clk1} {
+    set pin [get_pins [get_full_name $sram]/$port]
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+    insert_buffer -buffer_cell $strong_clock_buffer -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+    incr index
+  }
+}
+puts "clock-pin slew: $index SRAM clock pins buffered"
+
+detailed_placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Setup and hold repair
+# Hold is repaired at both corners with a margin for what routing changes.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(OUTPUT_DB)
+
+# Insertion delays against the window
+# Plain figures at the slow corner, on the global route. The score adds up
+# how far each clock lies outside its window, and the make include keeps the
+# candidate tree with the lowest.
+unset_timing_derate
+set score 0.0
+dict for {clock_name window} $insertion_window {
+  lassign $window earliest latest skew_limit
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set score [expr {$score + max(0.0, $earliest - $low) + max(0.0, $high - $latest) + max(0.0, $high - $low - $skew_limit)}]
+  puts [format "insertion %s: %.3f to %.3f ns, skew %.3f ns" $clock_name $low $high [expr {$high - $low}]]
+}
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    incr slow_pins
+  }
+}
+puts [format "insertion score %.3f, %d clock pins over the slew limit" [expr {$score + 0.01 * $slow_pins}] $slow_pins]

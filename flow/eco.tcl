@@ -1,0 +1,75 @@
+# Last timing fixes on the routed design
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $constraints(func)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted parasitics of the routed stage
+read_spef -corner slow $::env(SPEF_DIR)/ss_100C_1v60.spef
+read_spef -corner fast $::env(SPEF_DIR)/ff_n40C_1v95.spef
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and load misses" $setup_slack $hold_slack $limit_misses]
+
+if {$setup_slack >= $eco_setup_target && $hold_slack >= $eco_hold_target && $limit_misses == 0} {
+  puts "eco: nothing to mend"
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
+# Cell places before the edits
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Edits
+# Cells that were there keep their places, so that only new and resized
+# cells move in legalization.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_target
+repair_timing -hold -hold_margin $eco_hold_target
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net whose cells changed or moved are taken up and routed anew
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "eco: wires of $touched nets taken up"
+global_route -end_incremental -allow_congestion
+
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+
+write_db $::env(OUTPUT_DB)
