@@ -504,5 +504,7 @@ SIGNOFF_JOBS ?= 8
 signoff-run: $(FINAL_GDS) $(FINAL_DB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out $(SIGNOFF_OUT))
 
+# The scan shift simulation runs on the final netlist, clock trees included
+signoff: SCAN_NETLIST = $(FINAL_NETLIST)
 signoff: signoff-run insertion-report check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
   sim-clock-control
