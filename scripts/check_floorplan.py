@@ -265,15 +265,17 @@ def check_chains(check, design, settings):
             source = driver(net) if net else None
             if source is None or source[0] == "PIN":
                 return None
-            name = source[0]
+            # Repair may clone a root mux (clone_N_u_host_clock...), which
+            # still belongs to the same clock
+            name = re.sub(r"^clone_\d+_", "", source[0])
             for prefix, clock in (("u_dsp_clock.u_mux", "clk_dsp"), ("u_aud_clock.u_mux", "clk_aud"), ("u_host_clock", "hclk")):
                 if name.startswith(prefix):
                     return clock
-            master = masters.get(name, "")
+            master = masters.get(source[0], "")
             if "sdlclkp" in master:
-                net = pin_to_net.get((name, "CLK"))
+                net = pin_to_net.get((source[0], "CLK"))
             elif re.search(r"__(clk)?(buf|inv)", master):
-                net = pin_to_net.get((name, "A"))
+                net = pin_to_net.get((source[0], "A"))
             else:
                 return None
         return None
@@ -310,9 +312,11 @@ def check_chains(check, design, settings):
             net = pin_to_net.get((stage[0], "Q"))
         lengths.append(len(members))
         domains = {domain(inst) for inst in members}
+        unknown = [inst for inst in members if domain(inst) is None]
         check.rule("chain", ended and len(domains) == 1 and None not in domains,
                    f"chain {chain}: {len(members)} flops, domain {sorted(str(d) for d in domains)}, "
-                   f"{'ends at scan_out' if ended else 'broken'}")
+                   f"{'ends at scan_out' if ended else 'broken'}"
+                   + (f", no clock domain traced for {', '.join(unknown[:4])}" if unknown else ""))
         if members and re.search(r"\.stage1", members[-1]):
             check.rule("chain end", False, f"chain {chain} ends on synchronizer stage {members[-1]}")
     check.rule("chain count", len(lengths) == count and min(lengths) > 0, f"{count} chains")

@@ -7,6 +7,8 @@ import sys
 
 CELL = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+# The scan output gates are named scan_out_gate_N (scan_out_gate[N] in older netlists)
+GATE = re.compile(r"^\\?scan_out_gate(?:_|\[)(\d+)\]?$")
 
 
 def statements(text):
@@ -58,13 +60,13 @@ def buffer_statement(name, source, sink):
 def swap(text, found, steps):
     # The same depth in the first and the last chain, so the lengths stay
     # balanced and only the data shows the fault.
-    gates = sorted((name for name in found if name.startswith("\\scan_out_gate[")),
-                   key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)))
+    gates = sorted((name for name in found if GATE.match(name)),
+                   key=lambda name: int(GATE.match(name).group(1)))
     driver_of = {}
     for name, (cell, _, _, pins) in found.items():
         if "SCD" in pins and "Q" in pins:
             driver_of[pins["Q"]] = name
-        elif re.match(r"sky130_fd_sc_hd__(clk)?buf_", cell):
+        elif re.match(r"sky130_fd_sc_hd__((clk)?buf_|dlygate|dlymetal|dlybuf)", cell):
             driver_of[pins["X"]] = name
     first = chain_back(found, driver_of, found[gates[0]][3]["B"], steps)
     last = chain_back(found, driver_of, found[gates[-1]][3]["B"], steps)
@@ -81,7 +83,10 @@ def swap(text, found, steps):
 
 
 def ungate(text, found, chain):
-    name = f"\\scan_out_gate[{chain}]"
+    names = [name for name in found if GATE.match(name) and int(GATE.match(name).group(1)) == chain]
+    if not names:
+        raise SystemExit(f"no output gate of chain {chain}")
+    name = names[0]
     if name not in found:
         raise SystemExit(f"no instance {name}")
     pins = found[name][3]
