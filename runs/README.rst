@@ -60,12 +60,44 @@ The records beside this file give the paths and the reasons.
      - not run
      - 2368.5 x 1819.7, 46.0%
      - `place_4_full_rtl.rst`_
+   * - C1 and C2, clock trees
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 2368.5 x 1819.7, 46.0%
+     - `cts_1_window.rst`_
+   * - R1, first pass to GDS
+     - routed, sign-off FAIL
+     - +0.490
+     - 0
+     - +0.067
+     - not recorded
+     - 0 router, 8 deck (npc.2)
+     - 2368.5 x 1819.7, 46.0%
+     - `route_1_first_pass.rst`_
+   * - R2, second pass to GDS
+     - routed, sign-off PASS
+     - +1.240
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 46.0%, 47.7% routed
+     - `route_2_signoff.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
 .. _place_3_orientation.rst: place_3_orientation.rst
 .. _place_4_full_rtl.rst: place_4_full_rtl.rst
+.. _cts_1_window.rst: cts_1_window.rst
+.. _route_1_first_pass.rst: route_1_first_pass.rst
+.. _route_2_signoff.rst: route_2_signoff.rst
 
-The hold column is the removal check of the AHB registers against hresetn,
-which arrives with no delay against ideal clocks. It is repaired with the
-clock tree, where the clock latency is known.
+At placement, the hold column is the removal check of the AHB registers
+against hresetn, which arrives with no delay against ideal clocks. It is
+repaired with the clock tree, where the clock latency is known. The routed
+rows give the sign-off run's figures: the worst setup slack of every mode and
+corner with 5% OCV, and the worst hold slack, which lies at ff_n40C_1v95.
