@@ -240,7 +240,7 @@ def check_floorplan(check, design, settings, sizes, macro_pins, start):
     check.rule("supply layer", not others, f"special nets on {supply}: {sorted(design['special_layers'])}")
 
 
-def check_chains(check, design, settings):
+def check_chains(check, design, settings, max_clock_gates):
     pin_to_net = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -258,9 +258,12 @@ def check_chains(check, design, settings):
                 return (inst, pin)
         return None
 
+    gates_behind = {}
+
     def domain(inst):
         pin = "CLK" if (inst, "CLK") in pin_to_net else "CLK_N"
         net = pin_to_net.get((inst, pin))
+        gates = 0
         for _ in range(64):
             source = driver(net) if net else None
             if source is None or source[0] == "PIN":
@@ -270,9 +273,11 @@ def check_chains(check, design, settings):
             name = re.sub(r"^clone_\d+_", "", source[0])
             for prefix, clock in (("u_dsp_clock.u_mux", "clk_dsp"), ("u_aud_clock.u_mux", "clk_aud"), ("u_host_clock", "hclk")):
                 if name.startswith(prefix):
+                    gates_behind[inst] = gates
                     return clock
             master = masters.get(source[0], "")
             if "sdlclkp" in master:
+                gates += 1
                 net = pin_to_net.get((source[0], "CLK"))
             elif re.search(r"__(clk)?(buf|inv)", master):
                 net = pin_to_net.get((source[0], "A"))
@@ -319,6 +324,14 @@ def check_chains(check, design, settings):
                    + (f", no clock domain traced for {', '.join(unknown[:4])}" if unknown else ""))
         if members and re.search(r"\.stage1", members[-1]):
             check.rule("chain end", False, f"chain {chain} ends on synchronizer stage {members[-1]}")
+    # Clock gates between a root controller's mux and each scanned register
+    if gates_behind:
+        deepest = max(gates_behind, key=gates_behind.get)
+        check.rule("clock gates", gates_behind[deepest] <= max_clock_gates,
+                   f"{gates_behind[deepest]} between the root mux and {deepest}, the most of "
+                   f"{len(gates_behind)} registers traced (at most {max_clock_gates})")
+    else:
+        check.rule("clock gates", False, "no register's clock traced to a root")
     check.rule("chain count", len(lengths) == count and min(lengths) > 0, f"{count} chains")
     if lengths and max(lengths) > 0:
         balance = min(lengths) / max(lengths)
@@ -338,6 +351,8 @@ def main():
         f"{kit}/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef",
         f"{kit}/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef",
         f"{kit}/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"])
+    parser.add_argument("--max-clock-gates", type=int, default=1,
+                        help="clock gates allowed between a root controller and a register")
     parser.add_argument("--verbose", action="store_true", help="print every passed item too")
     args = parser.parse_args()
 
@@ -350,7 +365,7 @@ def main():
     start = read_def(args.start) if args.start else None
     check = Check(args.verbose)
     check_floorplan(check, design, settings, sizes, macro_pins, start)
-    check_chains(check, design, settings)
+    check_chains(check, design, settings, args.max_clock_gates)
     return check.summary()
 
 
