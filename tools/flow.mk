@@ -482,6 +482,15 @@ check-floorplan-final: $(FINAL_DB)
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(GRID_DEF) \
 	  --package $(filter %fmeq_pkg.sv,$(RTL_FILES))
 
+# The clock-gate rule must fail a limit of no gate, which the bank gates break
+.PHONY: check-floorplan-final-bad
+check-floorplan-final-bad: $(FINAL_DB)
+	@if python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(GRID_DEF) --max-clock-gates 0 \
+	    --package $(filter %fmeq_pkg.sv,$(RTL_FILES)) > $(BUILD)/floorplan_final_bad.txt 2>&1; then \
+	  echo "the floorplan check passed registers behind a clock gate with a limit of none"; exit 1; fi
+	@grep "^FAIL clock gates" $(BUILD)/floorplan_final_bad.txt || { cat $(BUILD)/floorplan_final_bad.txt; exit 1; }
+	@echo "the clock-gate rule failed the limit of none, as it must"
+
 # Supply sources of the sign-off configuration against the grid's feed points.
 # The points move with the core, so a new floorplan needs a new list.
 .PHONY: check-feeds check-feeds-bad
