@@ -42,15 +42,19 @@ OPERATIONS = {
     "FLOOD": 0x24,
     "IGNORED": 0x25,
     "SYNC_PAIR": 0x26,
+    "CAPTURE_DROPS": 0x27,
     "WAIT_DSP": 0x30,
     "WAIT_HCLK": 0x31,
     "WAIT_AUDIO": 0x32,
     "WAIT_NS": 0x33,
     "TEST_MODE": 0x34,
     "SCAN_EN": 0x35,
+    "CAPTURE_RELEASE": 0x36,
+    "CAPTURE_EXIT": 0x37,
     "RESET_ASSERT": 0x40,
     "RESET_RELEASE": 0x41,
     "RELEASE_READ": 0x42,
+    "RELEASE_MARK": 0x43,
     "SILENCE_BEGIN": 0x50,
     "SILENCE_END": 0x51,
     "AUDIO_RETURNS": 0x52,
@@ -863,7 +867,7 @@ def review():
 
 
 def scan():
-    """A capture on each root in test mode, then a full reset, after which the block works again."""
+    """Captures on each root in test mode, the edges each select gives both roots, then a full reset."""
     case = Case("scan", limit_us=2_000)
     case.emit("SCAN_CLOCK", data=1)
     registers = (("MU", 0x47), ("R2", R2_AT_6_DBFS))
@@ -890,6 +894,11 @@ def scan():
     case.emit("TEST_MODE", data=0)
     case.streaming = False
 
+    # Which root takes the capture pulses, against a functional release first
+    marked_release(case)
+    for select in (0b10, 0b01, 0b00):
+        marked_release(case, select)
+
     # Scan leaves every register and memory undefined
     for domain in (DSP, AUD, HOST):
         case.emit("RESET_ASSERT", domain << 20)
@@ -906,6 +915,32 @@ def scan():
     case.wait_stream()
     final_reads(case, [(0, 0), (1, 63)])
     return case
+
+
+def marked_release(case, select=None):
+    """Release clk_dsp and clk_aud logic at a clk_aud edge, or out of a capture, and count their edges."""
+    for domain in (DSP, AUD, HOST):
+        case.emit("RESET_ASSERT", domain << 20)
+    case.emit("WAIT_NS", data=200)
+
+    # The resets hold all three domains through the shift, so shift edges leave
+    # the same state whether they clock the logic or move the chains
+    if select is None:
+        case.emit("RELEASE_MARK")
+    else:
+        case.emit("TEST_MODE", data=1 | select << 1)
+        case.emit("WAIT_NS", data=400)
+        case.emit("CAPTURE_RELEASE")
+        case.emit("WAIT_NS", data=400)
+
+        # Test mode ends after the capture, because a shift out would clock or
+        # move the logic whose edges are counted
+        case.emit("CAPTURE_EXIT", data=select)
+
+    case.emit("RESET_RELEASE", HOST << 20)
+    case.emit("POLL_DSP", data=100)
+    case.emit("WAIT_AUDIO", data=1)
+    case.emit("CAPTURE_DROPS")
 
 
 def overload_pairs(count):

@@ -23,6 +23,10 @@ module fmeq_tb;
   localparam int CONVERTER_PHASES = 32;
   localparam int CONVERTER_TAPS = 8;
 
+  // A domain that took both capture pulses leads one released as test mode ends by the two
+  // pulses and by the two edges that the other's reset synchronizer still needs
+  localparam int CAPTURE_LEAD = 4;
+
   // One frame for the weight slot, in hclk cycles, and as much again for the bridge
   localparam int WEIGHT_WAIT_LIMIT = 2 * FRAME_CYCLES * 13333 / 20000;
 
@@ -65,15 +69,19 @@ module fmeq_tb;
   localparam logic [7:0] OP_FLOOD = 8'h24;
   localparam logic [7:0] OP_IGNORED = 8'h25;
   localparam logic [7:0] OP_SYNC_PAIR = 8'h26;
+  localparam logic [7:0] OP_CAPTURE_DROPS = 8'h27;
   localparam logic [7:0] OP_WAIT_DSP = 8'h30;
   localparam logic [7:0] OP_WAIT_HCLK = 8'h31;
   localparam logic [7:0] OP_WAIT_AUDIO = 8'h32;
   localparam logic [7:0] OP_WAIT_NS = 8'h33;
   localparam logic [7:0] OP_TEST_MODE = 8'h34;
   localparam logic [7:0] OP_SCAN_EN = 8'h35;
+  localparam logic [7:0] OP_CAPTURE_RELEASE = 8'h36;
+  localparam logic [7:0] OP_CAPTURE_EXIT = 8'h37;
   localparam logic [7:0] OP_RESET_ASSERT = 8'h40;
   localparam logic [7:0] OP_RESET_RELEASE = 8'h41;
   localparam logic [7:0] OP_RELEASE_READ = 8'h42;
+  localparam logic [7:0] OP_RELEASE_MARK = 8'h43;
   localparam logic [7:0] OP_SILENCE_BEGIN = 8'h50;
   localparam logic [7:0] OP_SILENCE_END = 8'h51;
   localparam logic [7:0] OP_AUDIO_RETURNS = 8'h52;
@@ -285,6 +293,12 @@ module fmeq_tb;
   logic [63:0] filler = 64'h5A5A_C3C3_0F0F_9696;
   event   pair_event;
 
+  // Filler pairs offered at clk_dsp edges OFFER_FIRST to OFFER_LAST after a marked release
+  localparam int OFFER_FIRST = 8;
+  localparam int OFFER_LAST = 300;
+  bit     offer_active = 1'b0;
+  longint offer_mark = 0;
+
   // Words offered outside an accepted slot must never reach the datapath
   function automatic logic [63:0] filler_pair();
     filler = {filler[62:0], filler[63] ^ filler[62] ^ filler[60] ^ filler[59]};
@@ -326,6 +340,11 @@ module fmeq_tb;
         bb_valid = 1'b1;
         last_ignored_cycle = next_edge;
         ignored_remaining--;
+      end else if (offer_active && next_edge - offer_mark >= OFFER_FIRST) begin
+        bb_valid = 1'b1;
+        if (next_edge - offer_mark >= OFFER_LAST) begin
+          offer_active = 1'b0;
+        end
       end
     end
   end
@@ -500,6 +519,48 @@ module fmeq_tb;
     end
   endfunction
 
+  // Marked releases, each from a clk_aud edge: the functional reference (select -1) or a capture
+  int capture_select = -1;
+  int reference_audio = -1;
+  int reference_drops = -1;
+  bit first_audio_pending = 1'b0;
+  bit drops_pending = 1'b0;
+  int first_audio_interval = -1;
+
+  function automatic int capture_lead(input int select, input logic [1:0] domain_select);
+    return select == int'(domain_select) ? CAPTURE_LEAD : 0;
+  endfunction
+
+  function automatic void check_first_audio(input int interval);
+    int lead;
+    first_audio_pending = 1'b0;
+    first_audio_interval = interval;
+    if (capture_select < 0) begin
+      reference_audio = interval;
+      return;
+    end
+    lead = capture_lead(capture_select, 2'b10);
+    if (reference_audio < 0) begin
+      fail("first audio word after test mode without a reference release");
+    end else if (interval != reference_audio - lead) begin
+      fail({$sformatf("first aud_valid %0d clk_aud cycles after test mode, expected %0d: ", interval,
+                      reference_audio - lead),
+            $sformatf("clk_aud logic is %0d edges ahead of a release, not %0d (capture with test_occ_sel %02b)",
+                      reference_audio - interval, lead, capture_select)});
+    end
+  endfunction
+
+  function automatic void mark_release(input int select);
+    if (first_audio_pending || drops_pending) begin
+      fail("release marked before the counts of the last one were checked");
+    end
+    capture_select = select;
+    offer_mark = dsp_cycle;
+    offer_active = 1'b1;
+    first_audio_pending = 1'b1;
+    drops_pending = 1'b1;
+  endfunction
+
   logic [47:0] held_audio;
   bit          audio_held = 1'b0;
 
@@ -518,8 +579,15 @@ module fmeq_tb;
       interval = int'(aud_cycle - audio_mark);
       if (aud_valid === 1'b1) begin
         if (audio_state == AUDIO_RELEASED) begin
-          if (interval < AUDIO_INTERVAL || interval > AUDIO_INTERVAL + AUDIO_RELEASE_SLACK) begin
-            fail($sformatf("first aud_valid %0d clk_aud cycles after rst_aud_n", interval));
+          if (first_audio_pending && capture_select >= 0) begin
+            check_first_audio(interval);
+          end else begin
+            if (interval < AUDIO_INTERVAL || interval > AUDIO_INTERVAL + AUDIO_RELEASE_SLACK) begin
+              fail($sformatf("first aud_valid %0d clk_aud cycles after rst_aud_n", interval));
+            end
+            if (first_audio_pending) begin
+              check_first_audio(interval);
+            end
           end
         end else begin
           if (interval != AUDIO_INTERVAL) begin
@@ -1177,6 +1245,7 @@ module fmeq_tb;
     int          waits;
     int          domain;
     int          probe;
+    int          lead;
 
     mask = '1;
     tolerance = '0;
@@ -1355,6 +1424,38 @@ module fmeq_tb;
           repeat (data) @(posedge clk_dsp);
         end
 
+        OP_CAPTURE_DROPS: begin
+          wait (!offer_active && !background_busy);
+          host_read(DSP_REGISTER_BASE + 14'h28, read_data, outcome);
+          drops_pending = 1'b0;
+          lead = capture_lead(capture_select, 2'b01);
+          if (capture_select < 0) begin
+            $display("reference release: first aud_valid after %0d clk_aud cycles, DROP_COUNT %0d",
+                     first_audio_interval, read_data);
+          end else begin
+            $display("capture with test_occ_sel %02b: first aud_valid after %0d clk_aud cycles, DROP_COUNT %0d",
+                     capture_select, first_audio_interval, read_data);
+          end
+          if (first_audio_pending) begin
+            fail("no audio word after the marked release");
+          end
+          if (outcome != OKAY) begin
+            fail($sformatf("DROP_COUNT read after the marked release ended %s", outcome_name(outcome)));
+          end else if (capture_select < 0) begin
+            if (read_data < CAPTURE_LEAD || read_data > FRAME_CYCLES - 1 - CAPTURE_LEAD) begin
+              fail($sformatf("DROP_COUNT %0d after the reference release cannot show a lead of %0d edges",
+                             read_data, CAPTURE_LEAD));
+            end
+            reference_drops = int'(read_data);
+          end else if (reference_drops < 0) begin
+            fail("DROP_COUNT after test mode without a reference release");
+          end else if (int'(read_data) != reference_drops + lead) begin
+            fail({$sformatf("DROP_COUNT %0d after test mode, expected %0d: ", read_data, reference_drops + lead),
+                  $sformatf("clk_dsp logic is %0d edges ahead of a release, not %0d (capture with test_occ_sel %02b)",
+                            int'(read_data) - reference_drops, lead, capture_select)});
+          end
+        end
+
         OP_WAIT_DSP: begin
           repeat (data) @(posedge clk_dsp);
         end
@@ -1400,6 +1501,14 @@ module fmeq_tb;
           release_reset(domain);
         end
 
+        OP_RELEASE_MARK: begin
+          @(posedge clk_aud);
+          #(DRIVE_DELAY);
+          rst_dsp_n = 1'b1;
+          rst_aud_n = 1'b1;
+          mark_release(-1);
+        end
+
         OP_RELEASE_READ: begin
           transfer(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, address, 32'h0, domain, outcome, read_data, waits);
           if (arg[22]) begin
@@ -1429,6 +1538,32 @@ module fmeq_tb;
           @(posedge scan_clk);
           #20.0;
           scan_en = data[0];
+        end
+
+        // Both resets rise after the last shift edge while scan_clk is high, so the
+        // first edge that either domain sees is a capture pulse
+        OP_CAPTURE_RELEASE: begin
+          @(posedge scan_clk);
+          #10.0;
+          rst_dsp_n = 1'b1;
+          rst_aud_n = 1'b1;
+          #10.0;
+          scan_en = 1'b0;
+        end
+
+        OP_CAPTURE_EXIT: begin
+          if (scan_en !== 1'b0) begin
+            fail("test mode left with scan_en high");
+          end
+          test_occ_sel = 2'b00;
+          @(posedge clk_aud);
+          #(DRIVE_DELAY);
+          test_mode = 1'b0;
+          audio_state = AUDIO_RELEASED;
+          audio_mark = aud_cycle;
+          audio_late = 1'b0;
+          audio_held = 1'b0;
+          mark_release(int'(data[1:0]));
         end
 
         OP_SILENCE_BEGIN: begin
@@ -1505,6 +1640,9 @@ module fmeq_tb;
     close_segment();
     if (tone_length != 0 || return_budget > 0 || silence_active) begin
       fail("an audio check was left open at the end of the case");
+    end
+    if (first_audio_pending || drops_pending) begin
+      fail("a marked release was left without its counts at the end of the case");
     end
   endtask
 
