@@ -496,8 +496,10 @@ Resets
 ~~~~~~
 
 rst_dsp_n and rst_aud_n are asynchronous, and each has its own synchronizer
-(asynchronous assertion, release after two edges of its root clock). In test
-mode each domain's reset comes from its pin through a mux after the
+(asynchronous assertion, release after two edges of its root clock). The
+synchronizer is clocked behind the root controller, like the rest of its
+domain, so it takes the capture pulses and sits in its domain's scan chains.
+In test mode each domain's reset comes from its pin through a mux after the
 synchronizer, so a 0 shifted through a synchronizer cannot clear its own domain.
 hresetn is released by the fabric on an hclk edge and is timed as an AHB input.
 
