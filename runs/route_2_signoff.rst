@@ -93,12 +93,29 @@ had cloned the hclk root mux (``clone_1_u_host_clock_u_cell``) and the
 check's clock trace stopped there. The trace now follows cloned root cells,
 and names any flop whose domain it cannot find.
 
-What stays open
----------------
+Repeat from a clean checkout
+----------------------------
 
-Two mutants survived. Mutant 19 inverts bit 14 of the converter history
+``make signoff`` in a fresh clone of commit 38bddaa rebuilt every stage from
+synthesis to the GDS and ran the sign-off command and the project's own
+checks in 52 minutes. The layout picture came out byte for byte the same,
+and the sign-off run compared its figures with runs/signoff.csv::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fmeq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check had nothing to compare in that clone, which lay outside the
+project's usual place.
+
+Mutants
+-------
+
+Two mutants survived in R2. Mutant 19 inverts bit 14 of the converter history
 register in the cycles where the register is not loaded. The low half of each
 history word is used in the cycle after the load, when that bit is wrong, and
 the high half one cycle later, when the register has toggled back, so no
-output can show it. Mutant 25 selects the clk_aud controller for capture on
-test_occ_sel = 00 instead of 10, which the bench did not observe at the ports.
+output can show it. It stays listed. Mutant 25 selects the clk_aud controller
+for capture on test_occ_sel = 00 instead of 10, which the bench did not
+observe at the ports. The scan run now counts the edges that each domain takes
+in a capture (tb/README.rst, Capture pulses) and fails on that mutant, and the
+gate-level runs of sign-off pass with it on R2's final netlist.
