@@ -36,7 +36,9 @@ of each row, bring it to 46%. The figures above are those of the flow through
 placement (``make ci-flow``) at the commit that added this document. They move
 by a few um when the synthesized area changes, because the script derives the
 core from the netlist each time. The script asks for a core of 2369.0 x 1822.4
-um, and the row and site grid trims it to the size above.
+um, and the row and site grid trims it to the size above. With the RTL frozen,
+the routed run R2 and its repeat from a clean checkout built exactly this
+outline, and it is frozen with the RTL.
 
 Macros
 ------
