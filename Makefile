@@ -12,9 +12,33 @@ help:
 	@echo "checks:      check-place check-floorplan equivalence ci-flow check-scan-shift check-four-state"
 	@echo "             route-reports check-route insertion-report check-floorplan-final"
 	@echo "simulation:  sim-bench sim-clock-control"
+	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
 	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above)"
 
 # Picture of the placed floorplan, registers coloured by unit
 .PHONY: image
 image: $(PLACE_DB)
 	python3 scripts/placement_image.py $(PLACE_DEF) $(BUILD)/3_place.png
+
+# Power breakdown of the last sign-off run
+# The netlist must be the one that the sign-off run read, since every cell of
+# either file must be found in the other.
+SIGNOFF_DIR := build/signoff/fmeq
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_INPUTS := $(SIGNOFF_DIR)/power/instances.tsv $(POWER_NETLIST) $(SIGNOFF_DIR)/report.json
+
+.PHONY: power-report power-report-bad
+power-report:
+	@mkdir -p $(REPORTS)
+	@python3 scripts/power_report.py $(POWER_INPUTS) > $(REPORTS)/power.txt 2>&1; \
+	  status=$$?; cat $(REPORTS)/power.txt; exit $$status
+
+# The report must fail on an instance table cut in the middle of a line
+power-report-bad:
+	@mkdir -p $(REPORTS)
+	@head -c 1000000 $(SIGNOFF_DIR)/power/instances.tsv > $(REPORTS)/power_cut.tsv
+	@if python3 scripts/power_report.py $(REPORTS)/power_cut.tsv $(POWER_NETLIST) $(SIGNOFF_DIR)/report.json \
+	    > $(REPORTS)/power_bad.txt 2>&1; then \
+	  echo "the power report passed a cut instance table"; exit 1; fi
+	@grep "^FAIL" $(REPORTS)/power_bad.txt
+	@echo "the power report failed the cut instance table, as it must"
