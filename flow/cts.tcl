@@ -255,6 +255,48 @@ detailed_placement
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+# Insertion floor
+# The SRAM clock pins hang on short leaves of their own and came 31 ps above
+# the clk_dsp floor after routing, where any later change could take them out
+# of the window. Every leaf whose earliest sink lies within the margin, and a
+# guard for what routing changes, of a window's floor gets a clock buffer
+# ahead of its sinks, a small one for one or two sinks. A delay cell took a
+# single SRAM clock pin 0.55 ns later, well past the latest flops. The
+# window holds plain figures, so the derates are off until the constraints
+# are read again.
+unset_timing_derate
+set floor_count 0
+for {set round 0} {$round < $floor_rounds} {incr round} {
+  set changed 0
+  dict for {clock_name window} $insertion_window {
+    set floor [expr {[lindex $window 0] + $insertion_margin + $insertion_guard}]
+    if {[lindex $window 0] <= 0.0} continue
+    set leaves [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net_name pins} $leaves {
+      set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      if {$earliest >= $floor} continue
+      set cell [expr {[llength $pins] <= 2 ? $floor_small_buffer : $floor_buffer}]
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -buffer_name clock_floor_$floor_count -net_name clock_floor_$floor_count
+      incr floor_count
+      puts [format "insertion floor %s: %d sinks from %.3f ns, one %s" $net_name [llength $pins] $earliest $cell]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+puts "insertion floor: $floor_count cells"
+read_sdc $constraints(func)
+unset_case_analysis [get_ports scan_en]
+
 # Setup and hold repair
 # Hold is repaired at both corners with a margin for what routing changes.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -272,8 +314,8 @@ write_db $::env(OUTPUT_DB)
 
 # Insertion delays against the window
 # Plain figures at the slow corner, on the global route. The score adds up
-# how far each clock lies outside its window, and the make include keeps the
-# candidate tree with the lowest.
+# how far each clock lies outside its window less the margin and guard, and
+# the make include keeps the candidate tree with the lowest.
 unset_timing_derate
 set score 0.0
 dict for {clock_name window} $insertion_window {
@@ -284,7 +326,11 @@ dict for {clock_name window} $insertion_window {
   }
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  set score [expr {$score + max(0.0, $earliest - $low) + max(0.0, $high - $latest) + max(0.0, $high - $low - $skew_limit)}]
+  set keep [expr {$insertion_margin + $insertion_guard}]
+  if {$earliest > 0.0} {
+    set score [expr {$score + max(0.0, $earliest + $keep - $low)}]
+  }
+  set score [expr {$score + max(0.0, $high - $latest + $keep) + max(0.0, $high - $low - $skew_limit)}]
   puts [format "insertion %s: %.3f to %.3f ns, skew %.3f ns" $clock_name $low $high [expr {$high - $low}]]
 }
 set slow_pins 0

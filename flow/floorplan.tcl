@@ -45,8 +45,15 @@ set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_ut
 set core_height [expr {sqrt($core_area / $core_aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um at %.0f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $core_utilization}]]
+
+# Frozen outline
+# Later RTL keeps the outline of the freeze. The rows and sites then trim the
+# core as before, so the die and every row stay where they were.
+lassign $frozen_core core_width core_height
+puts [format "floorplan: frozen core %.1f x %.1f um, %.1f%% utilization at the start" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_width * $core_height) + 100.0 * $tap_share}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \

@@ -13,6 +13,9 @@ set constraints(capture) constraints/fmeq_capture.sdc
 set core_utilization 0.46
 set core_aspect 1.3
 set die_margin 10.0
+# Core asked of initialize_floorplan at the RTL freeze, from the two figures
+# above. The floorplan document derives it.
+set frozen_core {2369.0 1822.4}
 set macro_edge_margin 40.0
 set macro_channel 60.0
 set macro_halo 15.0
@@ -45,6 +48,16 @@ set scan_balance 0.10
 # Placement
 set placement_density 0.60
 
+# Spare cells
+# One group of gates every spare_pitch over the standard-cell area, for fixes
+# in metal alone. Flops are left out, since a spare flop with a tied clock is
+# an unconstrained endpoint.
+set spare_pitch 150.0
+set spare_clearance 20.0
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_cells {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+  sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4}
+
 # Clock trees
 set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set strong_clock_buffer sky130_fd_sc_hd__clkbuf_16
@@ -61,7 +74,15 @@ set resample_tolerance 0.5
 set resample_rounds 8
 
 # Insertion window of each clock at the slow corner: earliest, latest, skew
+# Each sink keeps the margin to the window after routing. The guard covers
+# the move from global-route to extracted parasitics, which was 27 to 34 ps
+# on the trees of run R2.
 set insertion_window {clk_dsp {2.6 3.2 0.6} clk_aud {0.0 3.5 0.7}}
+set insertion_margin 0.1
+set insertion_guard 0.05
+set floor_buffer sky130_fd_sc_hd__clkbuf_4
+set floor_small_buffer sky130_fd_sc_hd__clkbuf_2
+set floor_rounds 3
 
 # A branch this far from the mean of its domain's flops is brought closer,
 # one stage a round.

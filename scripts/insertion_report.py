@@ -18,6 +18,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("tables", nargs="+", help="sink tables written by insertion_delays.tcl")
 parser.add_argument("--window", action="append", type=parse_window, default=[],
                     help="CLOCK=LOW:HIGH:SKEW in ns, judged on plain figures")
+parser.add_argument("--margin", type=float, default=0.0,
+                    help="distance in ns that the earliest and latest sink must keep to the window")
 parser.add_argument("--judge", default="ss_100C_1v60", help="corner that the window applies to")
 parser.add_argument("--modes", default="func,capture", help="modes that the window applies to, comma-separated")
 arguments = parser.parse_args()
@@ -58,10 +60,13 @@ for (mode, corner, clock), sinks in sorted(rows.items()):
         continue
     seen.add((mode, clock))
     low, high, skew_limit = windows[clock]
-    if min(plain) < low:
-        failures.append(f"{mode} {corner} {clock}: earliest sink {min(plain):.3f} ns, under {low} ns")
-    if max(plain) > high:
-        failures.append(f"{mode} {corner} {clock}: latest sink {max(plain):.3f} ns, over {high} ns")
+    margin = arguments.margin
+    if min(plain) < low + margin:
+        failures.append(f"{mode} {corner} {clock}: earliest sink {min(plain):.3f} ns, under {low} ns "
+                        f"plus {margin} ns")
+    if max(plain) > high - margin:
+        failures.append(f"{mode} {corner} {clock}: latest sink {max(plain):.3f} ns, over {high} ns "
+                        f"less {margin} ns")
     if skew > skew_limit:
         failures.append(f"{mode} {corner} {clock}: skew {skew:.3f} ns, over {skew_limit} ns")
 
@@ -76,6 +81,6 @@ for failure in failures:
     print(f"FAIL {failure}")
 for clock, (low, high, skew_limit) in sorted(windows.items()):
     print(f"window {clock}: {low} to {high} ns, skew {skew_limit} ns, at {arguments.judge} "
-          f"in {' and '.join(window_modes)}, without derates")
+          f"in {' and '.join(window_modes)}, without derates, {arguments.margin} ns kept to each bound")
 print("insertion delays " + ("FAIL" if failures else "PASS"))
 sys.exit(1 if failures else 0)
