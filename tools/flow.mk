@@ -315,6 +315,21 @@ $(TREE_DB): $(foreach candidate,$(CTS_CANDIDATES),$(CTS_TRIES)/candidate_$(candi
 $(CTS_DB): $(TREE_DB) $(STAMPS)/shift_hold.sha
 	INPUT_DB=$< OUTPUT_DB=$@ $(LAYPNR) -log $(BUILD)/logs/4_2_shift_hold.log flow/shift_hold.tcl
 
+# Spare-cell groups
+# They go in once the trees are built. Placed ahead of the tree, 96 groups of
+# gates made the tree builder give up its slew and load aims for the whole
+# clk_dsp tree.
+SPARE_DB := $(BUILD)/4_3_spares.odb
+SPARE_DEF := $(BUILD)/4_3_spares.def
+SOURCES_spares := flow/spares.tcl $(FLOW_SCRIPTS)
+
+.PHONY: spares
+spares: $(SPARE_DB)
+
+$(SPARE_DB): $(CTS_DB) $(STAMPS)/spares.sha
+	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(SPARE_DEF) $(LAYPNR) -log $(BUILD)/logs/4_3_spares.log flow/spares.tcl
+	@grep -E "^(spare cells|placed cells|standard-cell area)" $(BUILD)/logs/4_3_spares.log
+
 # Routing
 ROUTE_DB := $(BUILD)/5_route.odb
 ROUTE_DEF := $(BUILD)/5_route.def
@@ -323,7 +338,7 @@ SOURCES_route := flow/route.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
 .PHONY: route
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(CTS_DB) $(STAMPS)/route.sha
+$(ROUTE_DB): $(SPARE_DB) $(STAMPS)/route.sha
 	@mkdir -p $(REPORTS)
 	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE_DEF) REPORTS=$(REPORTS) \
 	  $(LAYPNR) -log $(BUILD)/logs/5_route.log flow/route.tcl
@@ -450,6 +465,7 @@ check-route: $(FINAL_DB) $(ANTENNA_REPORT)
 INSERTION_DIR := $(REPORTS)/insertion
 INSERTION_MODES := func capture shift
 INSERTION_WINDOW ?= --window clk_dsp=2.6:3.2:0.6 --window clk_aud=0:3.5:0.7
+INSERTION_MARGIN ?= 0.1
 INSERTION_TABLES := $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(CORNERS),$(INSERTION_DIR)/$(mode)_$(corner).tsv))
 SOURCES_insertion := scripts/insertion_delays.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
@@ -463,8 +479,9 @@ $(INSERTION_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/in
 
 .PHONY: insertion-report insertion-report-bad
 insertion-report: $(INSERTION_TABLES)
-	python3 scripts/insertion_report.py $(INSERTION_WINDOW) --judge ss_100C_1v60 \
-	  --modes func,capture $(INSERTION_TABLES) | tee $(REPORTS)/insertion.txt
+	@python3 scripts/insertion_report.py $(INSERTION_WINDOW) --margin $(INSERTION_MARGIN) --judge ss_100C_1v60 \
+	  --modes func,capture $(INSERTION_TABLES) > $(REPORTS)/insertion.txt 2>&1; \
+	  status=$$?; cat $(REPORTS)/insertion.txt; exit $$status
 
 # The report must fail a window that the design cannot meet
 insertion-report-bad: $(INSERTION_TABLES)
@@ -473,6 +490,11 @@ insertion-report-bad: $(INSERTION_TABLES)
 	  echo "the insertion report passed a window of 2.0 to 2.4 ns"; exit 1; fi
 	@grep "^FAIL" $(REPORTS)/insertion_bad.txt | head -5
 	@echo "the insertion report failed the narrow window, as it must"
+	@if python3 scripts/insertion_report.py $(INSERTION_WINDOW) --margin $(INSERTION_MARGIN) --judge ss_100C_1v60 \
+	    --modes func,capture tests/cases/insertion_r2/*.tsv > $(REPORTS)/insertion_margin_bad.txt 2>&1; then \
+	  echo "the insertion report passed an SRAM clock pin 31 ps above the floor"; exit 1; fi
+	@grep "^FAIL" $(REPORTS)/insertion_margin_bad.txt
+	@echo "the insertion report failed the sinks of run R2 on the margin, as it must"
 
 SIGNOFF_CONFIG := signoff/fmeq.toml
 
