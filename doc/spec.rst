@@ -549,14 +549,12 @@ the chains are stitched by location after global placement, split by domain
 (clk_dsp, clk_aud, hclk), with every chain within 10% of the longest. No chain
 ends on a synchronizer's first stage. Register-bank clock gates are
 ``sdlclkp`` cells with scan_en on their test enable, and at most one such gate
-lies between a root controller and any register. The RTL writes most banks as
-registers with an enable, and synthesis turns such enables into bank gates (34
-at two lanes). Synthesis left the largest banks that hold their value most
-cycles without a gate, so the RTL gates these itself through the
-``fmeq_clock_gate`` wrapper: each audio FIFO word, the blanker's delay line,
-the clk_dsp configuration registers and the combiner's lane registers (11
-gates). The scan step joins the test enables of every bank gate to scan_en.
-The two root gates keep theirs low. scan_out is gated by test_mode.
+lies between a root controller and any register. The RTL writes every bank as
+registers with an enable, and synthesis turns each enable that serves eight or
+more registers into a bank gate (36 at two lanes). The scan step joins their
+test enables to scan_en. The only clock gates written in the RTL are the two
+root gates, behind the ``fmeq_clock_gate`` wrapper. scan_out is gated by
+test_mode.
 
 Floorplan
 ---------

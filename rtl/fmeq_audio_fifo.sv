@@ -93,20 +93,9 @@ module fmeq_audio_fifo (
   end
 
   // Word registers
-  // A word is written once in eight stereo words, so each has a clock gate
-  // of its own. Scan insertion ties the gates' test enables to scan_en.
-  for (genvar word = 0; word < DEPTH; word++) begin : g_word
-    logic word_clock;
-
-    fmeq_clock_gate u_gate (
-      .clk         (write_clk),
-      .enable      (write_accept && write_binary[2:0] == 3'(word)),
-      .test_enable (1'b0),
-      .clk_out     (word_clock)
-    );
-
-    always_ff @(posedge word_clock) begin
-      words[word] <= write_data;
+  always_ff @(posedge write_clk) begin
+    if (write_accept) begin
+      words[write_binary[2:0]] <= write_data;
     end
   end
 

@@ -40,18 +40,7 @@ module fmeq_blanker (
   logic signed [15:0] ramp_sample;
 
   // Delay line
-  // The line moves once in 80 cycles, so it sits behind a clock gate that
-  // opens for a sample or a restart.
-  logic line_clock;
-
-  fmeq_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (restart || in_valid),
-    .test_enable (1'b0),
-    .clk_out     (line_clock)
-  );
-
-  always_ff @(posedge line_clock or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i <= DELAY; i++) begin
         line[i] <= '0;
@@ -60,7 +49,7 @@ module fmeq_blanker (
       for (int i = 0; i <= DELAY; i++) begin
         line[i] <= '0;
       end
-    end else begin
+    end else if (in_valid) begin
       line[0] <= in_sample;
       for (int i = 1; i <= DELAY; i++) begin
         line[i] <= line[i-1];

@@ -45,20 +45,11 @@ module fmeq_combiner
   (* keep *) logic signed [37:0] lane_i [LANES];
   (* keep *) logic signed [37:0] lane_q [LANES];
 
-  // They load once a pass, behind a clock gate of their own, because
-  // synthesis gives kept registers no gate.
-  logic lane_clock;
-
-  fmeq_clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (sum_valid),
-    .test_enable (1'b0),
-    .clk_out     (lane_clock)
-  );
-
-  always_ff @(posedge lane_clock) begin
-    lane_i <= sum_i;
-    lane_q <= sum_q;
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      lane_i <= sum_i;
+      lane_q <= sum_q;
+    end
   end
 
   // Cross-lane sum with the rounding constant

@@ -69,18 +69,7 @@ module fmeq_dsp_registers
   assign register_access = host_request.request & register_region & ~register_done;
   assign register_write = register_access & host_request.write;
 
-  // The configuration changes only on host writes, so it sits behind a clock
-  // gate that opens for a write to the register page.
-  logic config_clock;
-
-  fmeq_clock_gate u_config_gate (
-    .clk         (clk),
-    .enable      (register_write),
-    .test_enable (1'b0),
-    .clk_out     (config_clock)
-  );
-
-  always_ff @(posedge config_clock or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       config_out.adapt_enable <= 1'b1;
       config_out.leak_enable <= 1'b1;
@@ -96,7 +85,7 @@ module fmeq_dsp_registers
       config_out.pilot_ki_shift <= 4'd1;
       config_out.mute_gain <= 16'h7FFF;
       config_out.blend_gain <= 16'h0400;
-    end else begin
+    end else if (register_write) begin
       case (offset)
         CONTROL_OFFSET: begin
           config_out.adapt_enable <= host_request.write_data[0];
