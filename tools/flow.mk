@@ -305,9 +305,12 @@ $(CTS_TRIES)/candidate_%.odb: $(PLACE_DB) $(STAMPS)/cts.sha
 	@mkdir -p $(@D)
 	INPUT_DB=$< OUTPUT_DB=$@ CTS_ARGS='$(CTS_ARGS_$*)' $(LAYPNR) -log $(@:.odb=.log) flow/cts.tcl > /dev/null
 
+# Only this list's logs count, since the folder may hold candidates of an older list
+CANDIDATE_LOGS := $(foreach candidate,$(CTS_CANDIDATES),$(CTS_TRIES)/candidate_$(candidate).log)
+
 $(TREE_DB): $(foreach candidate,$(CTS_CANDIDATES),$(CTS_TRIES)/candidate_$(candidate).odb)
-	@grep -H "^insertion score" $(CTS_TRIES)/candidate_*.log
-	@best=$$(grep -H "^insertion score" $(CTS_TRIES)/candidate_*.log | sort -t' ' -k3 -g | head -1 | cut -d: -f1); \
+	@grep -H "^insertion score" $(CANDIDATE_LOGS)
+	@best=$$(grep -H "^insertion score" $(CANDIDATE_LOGS) | sort -t' ' -k3 -g | head -1 | cut -d: -f1); \
 	  echo "clock trees: $$best kept"; grep -h "^insertion clk" $$best; \
 	  cp $${best%.log}.odb $@; cp $$best $(BUILD)/logs/4_1_tree.log
 
