@@ -2,15 +2,16 @@
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include tools/views.mk
 include tools/simulate.mk
 -include tools/checks.mk
 
 .PHONY: help
 help:
-	@echo "layout:      synth floorplan scan grid place place-reports image cts route eco final"
-	@echo "views:       gds lef liberty netlist spef sdc views layout-image"
+	@echo "layout:      synth floorplan scan grid place place-reports image cts spares route eco final"
+	@echo "views:       gds lef liberty netlist spef sdc views layout-image views-readback views-readback-bad"
 	@echo "checks:      check-place check-floorplan equivalence ci-flow check-scan-shift check-four-state"
-	@echo "             route-reports check-route insertion-report check-floorplan-final"
+	@echo "             route-reports check-route insertion-report insertion-report-bad check-floorplan-final"
 	@echo "simulation:  sim-bench sim-clock-control"
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
 	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above)"
@@ -24,8 +25,8 @@ image: $(PLACE_DB)
 # The netlist must be the one that the sign-off run read, since every cell of
 # either file must be found in the other.
 SIGNOFF_DIR := build/signoff/fmeq
-POWER_NETLIST ?= $(FINAL_NETLIST)
-POWER_INPUTS := $(SIGNOFF_DIR)/power/instances.tsv $(POWER_NETLIST) $(SIGNOFF_DIR)/report.json
+BREAKDOWN_NETLIST ?= $(FINAL_NETLIST)
+POWER_INPUTS := $(SIGNOFF_DIR)/power/instances.tsv $(BREAKDOWN_NETLIST) $(SIGNOFF_DIR)/report.json
 
 .PHONY: power-report power-report-bad
 power-report:
@@ -37,8 +38,12 @@ power-report:
 power-report-bad:
 	@mkdir -p $(REPORTS)
 	@head -c 1000000 $(SIGNOFF_DIR)/power/instances.tsv > $(REPORTS)/power_cut.tsv
-	@if python3 scripts/power_report.py $(REPORTS)/power_cut.tsv $(POWER_NETLIST) $(SIGNOFF_DIR)/report.json \
+	@if python3 scripts/power_report.py $(REPORTS)/power_cut.tsv $(BREAKDOWN_NETLIST) $(SIGNOFF_DIR)/report.json \
 	    > $(REPORTS)/power_bad.txt 2>&1; then \
 	  echo "the power report passed a cut instance table"; exit 1; fi
 	@grep "^FAIL" $(REPORTS)/power_bad.txt
 	@echo "the power report failed the cut instance table, as it must"
+
+# The breakdown follows the sign-off run that the signoff target makes
+signoff: power-report
+signoff: views-readback
