@@ -389,38 +389,6 @@ $(FINAL_DB): $(ECO_DB) $(STAMPS)/final.sha
 $(FINAL_SPEF)/ss_100C_1v60.spef: $(FINAL_DB) $(STAMPS)/extract.sha
 	INPUT_DB=$< SPEF_DIR=$(@D) $(LAYPNR) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
 
-# GDS from the final DEF, with the kit's cell and SRAM layouts
-SOURCES_gds := scripts/gds_merge.py
-
-$(FINAL_GDS): $(FINAL_DB) $(SRAM_LEF) $(STAMPS)/gds.sha
-	taskset -c $(PIN_CPUS) klayout -zz -r scripts/gds_merge.py -rd design=$(FINAL_DEF) \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
-	  -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd output=$@ > $(BUILD)/logs/7_gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/7_gds.log; exit 1; }
-	@tail -3 $(BUILD)/logs/7_gds.log
-
-# Liberty of the block, each corner in a session of its own, from the
-# final constraints without their driving cells
-VIEW_SDC := $(FINAL)/fmeq_view.sdc
-FINAL_LIBS := $(foreach corner,$(CORNERS),$(FINAL)/lib/fmeq_$(corner).lib)
-SOURCES_liberty := flow/views.tcl flow/settings.tcl
-
-$(VIEW_SDC): $(FINAL_DB)
-	grep -v "^set_driving_cell" $(FINAL_SDC) > $@
-
-$(FINAL)/lib/fmeq_%.lib: $(FINAL_DB) $(VIEW_SDC) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/liberty.sha
-	@mkdir -p $(@D)
-	INPUT_DB=$< CORNER=$* CELL_LIB=$(call corner_lib,$*) VIEW_SDC=$(VIEW_SDC) SPEF=$(FINAL_SPEF)/$*.spef \
-	  OUTPUT=$@ $(LAYPNR) -log $(BUILD)/logs/8_liberty_$*.log flow/views.tcl
-
-.PHONY: gds lef liberty netlist spef sdc views
-gds: $(FINAL_GDS)
-lef netlist sdc: $(FINAL_DB)
-spef: $(FINAL_SPEF)/ss_100C_1v60.spef
-liberty: $(FINAL_LIBS)
-views: gds lef liberty netlist spef sdc
-	@ls -1 $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(FINAL_SDC) $(FINAL_LIBS) $(FINAL_SPEF)/*.spef
-
 # Picture of the layout
 LAYOUT_IMAGE := runs/fmeq_layout.png
 
