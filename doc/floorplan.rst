@@ -10,10 +10,14 @@ settings named below are in flow/settings.tcl.
 Outline
 -------
 
-The core is sized so that standard cells, tap cells and macros fill 46% of it
-in the scan-inserted netlist. The floorplan step runs before scan insertion,
-so it adds the area that the scan flops and the scan_out gates will add, and
-the tap cells' share of the rows.
+The core was sized at the RTL freeze so that standard cells, tap cells and
+macros filled 46% of it in the scan-inserted netlist, at a width of 1.3 times
+its height. The floorplan step runs before scan insertion, so it adds the area
+that the scan flops and the scan_out gates will add, and the tap cells' share
+of the rows. That gave a core of 2369.0 x 1822.4 um, which is now frozen in
+the settings (``frozen_core``), so a later RTL keeps the die and every row. The
+step still prints the size that 46% would give and the utilization of the
+frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -21,24 +25,78 @@ the tap cells' share of the rows.
    * - Item
      - Value
    * - Standard cells, scan-inserted estimate
-     - 415,477 um2
+     - 416,210 um2
    * - Macros, 8 x 479.78 x 397.5 um
      - 1,525,700 um2
-   * - Core (W x H), after snapping to rows and sites
-     - 2368.5 x 1819.7 um, 4,309,985 um2, W/H = 1.302
-   * - Die (W x H), 10 um margin
+   * - Core (W x H), as built
+     - 2368.54 x 1819.68 um, 4,309,985 um2, W/H = 1.302
+   * - Die (W x H)
      - 2389.0 x 1842.4 um, die_area_um2 = 4,401,494
    * - Utilization at the start of placement
      - 46.0%, taps included
 
-Cells and macros alone fill 45.0% of this core. The tap cells, one every 14 um
-of each row, bring it to 46%. The figures above are those of the flow through
-placement (``make ci-flow``) at the commit that added this document. They move
-by a few um when the synthesized area changes, because the script derives the
-core from the netlist each time. The script asks for a core of 2369.0 x 1822.4
-um, and the row and site grid trims it to the size above. With the RTL frozen,
-the routed run R2 and its repeat from a clean checkout built exactly this
-outline, and it is frozen with the RTL.
+The die is the asked core plus 10 um on each side (``die_margin``). The core
+then snaps to the placement grid, whose sites are 0.46 um wide and whose rows
+are 2.72 um high. Its lower-left corner moves up to the next site and row
+(10.12 and 10.88 um), and its width and height drop to whole sites and rows
+(5,149 sites, 669 rows). The margins as built are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Margin
+   * - West
+     - 10.12 um
+   * - East
+     - 10.34 um
+   * - South
+     - 10.88 um
+   * - North
+     - 11.84 um
+
+The specification's limit on die_area_um2 is 4,401,500 um2, which this die
+meets by 6 um2, so the outline cannot grow.
+
+Spare cells
+-----------
+
+After the clock trees, the spare stage (flow/spares.tcl) places one group of
+spare gates every 150 um over the standard-cell area, for fixes made in metal
+alone. The grid is centred in the core, and a group is left out wherever it
+would fall within a macro's halo plus 20 um, so the channels between the
+SRAMs keep their room. Each group holds two ``inv_2``, one ``nand2_2``, one
+``nor2_2``, one ``mux2_2`` and one ``buf_4``, and a ``conb_1`` whose low output
+holds every input of the group. The outputs are left open. There is no spare
+flop, because a flop with a tied clock would be an unconstrained endpoint.
+The spare cells are marked dont_touch, so repair neither removes nor resizes
+them, and they are not scan flops, so the chains never reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Without spare cells
+     - With spare cells
+   * - Groups
+     - 0
+     - 96 (672 cells)
+   * - Area
+     - 0
+     - 4,083.9 um2
+   * - Placed cells at the spare stage, taps excluded
+     - 45,975
+     - 46,647
+   * - Utilization at the start of placement, taps included
+     - 46.0%
+     - 46.1%
+
+Placed before the trees, the same groups made the tree builder give up its
+slew and load aims for the whole clk_dsp tree (683 clock pins over the slew
+limit, against 44 without them), so the stage runs after the trees. The
+figures above come from the flow of commit 6247461. The utilization with
+spare cells counts their 4,083.9 um2 into the start of placement, although
+they are placed after the trees.
 
 Macros
 ------

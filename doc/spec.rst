@@ -550,9 +550,10 @@ the chains are stitched by location after global placement, split by domain
 ends on a synchronizer's first stage. Register-bank clock gates are
 ``sdlclkp`` cells with scan_en on their test enable, and at most one such gate
 lies between a root controller and any register. The RTL writes every bank as
-registers with an enable, and synthesis turns each enable that serves eight or
-more registers into a bank gate (36 at two lanes). The scan step joins their
-test enables to scan_en. The only clock gates written in the RTL are the two
+registers with an enable, and synthesis may turn an enable that serves eight
+or more registers into a bank gate. It gates 514 of the 5,908 registers with
+34 gates at two lanes, and leaves most banks with their multiplexers. The scan
+step joins their test enables to scan_en. The only clock gates written in the RTL are the two
 root gates, behind the ``fmeq_clock_gate`` wrapper. scan_out is gated by
 test_mode.
 

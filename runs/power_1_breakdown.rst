@@ -338,10 +338,38 @@ at a line end, and on a report.json with the power set to 95 mW::
    FAIL  46109 netlist cells are not in the instance table, such as _36582_
    FAIL  the instance table sums to 86.770 mW and report.json gives 95.000 mW
 
+RTL clock gates tried
+---------------------
+
+Commit 593799c put the five groups behind eleven gates of the clock gate
+wrapper in the RTL (one for each FIFO word, one each for the blanker line, the
+clk_dsp configuration and the combiner lane registers), and synthesis kept
+them (47 ``sdlclkp`` in the netlist against 36). Three things went wrong:
+
+- The sign-off testbench failed all nine runs (MPX word 2 of the segment
+  3ffbe against 00000, CONTROL read back as 0). The blanker line and the
+  configuration registers have an asynchronous reset, and their gates were
+  closed in reset, so in a simulation that starts in reset they never took
+  their reset values. Gates held open in reset mended this.
+- The FIFO words written from eight processes became one memory with eight
+  write ports, which sign-off's rtl check could not read (``$mem_v2``). A
+  register of its own in each generate block mended this.
+- On the placement of that RTL, all six candidate clock trees came out 0.15
+  to 0.2 ns late (clk_dsp up to 3.35 ns on the global route), past the
+  insertion window less its 0.1 ns margin, and two ways of pulling late
+  leaves in failed (cts_2_margin.rst).
+
+Commit b53fd89 took the gates out again, so this closure keeps the RTL of the
+freeze and the coverage above. The five groups stay open as clock-gating
+candidates, worth about 2.5 mW (estimate), together with the question why
+synthesis gates so few enables.
+
 Not checked
 -----------
 
-Only R2's copied outputs were read, not the current build folder. The per-pin
-activity was not at hand, so how often a group loads comes from the RTL and the
-specification's rates, not from the workload. The gating cause above rests on
-two scratch syntheses, and no RTL change was tried.
+Only R2's copied outputs were read for the tables above, not a later run. The
+per-pin activity was not at hand, so how often a group loads comes from the
+RTL and the specification's rates, not from the workload. The gating cause
+rests on three scratch syntheses (the audio FIFO alone, the design without
+the register-keeping settings, and the design without the crossing
+exceptions, which also gated 514 bits).
