@@ -70,8 +70,9 @@ Data flow and rates
      -
 
 The chain up to the MPX output is bit-exact against the reference model. The
-audio passes an asynchronous rate converter, so it is compared with the model
-within the bound given under `Sample-rate converter`_.
+audio passes an asynchronous rate converter, whose words are exact for the
+read position and ratio that the converter used, as given under
+`Sample-rate converter`_.
 
 Arithmetic conventions
 ----------------------
@@ -426,11 +427,21 @@ least one silent word and a new start. The same wait applies after its own reset
 audio DSP that takes aud_valid as its sample tick therefore loses no tick while
 the source restarts or pauses.
 
-With both clocks at nominal frequency and a sustained stereo stimulus, the
-converter output matches the model's ideal resampling of the stereo decoder
-output within 1% of full scale (84,000 LSB of the 24-bit word) after the ratio
-loop has settled for 20 ms. The bound is loose because the ratio loop follows
-the real phase of two free-running clocks, which the model does not repeat.
+Every non-silent output word must equal the arithmetic above exactly, for the
+read position and ratio in effect when the word was computed. The ratio loop
+follows the real phase of two free-running clocks, so the model cannot say in
+advance which position and ratio a word will use, but once they are known the
+word is fully determined. A tolerance would therefore only hide faults in the
+low bits of the sum, such as a wrong rounding constant or a lost product bit,
+which move a word by a few LSB. The converter's STATUS and RATIO registers
+show the lead and the ratio, so that a testbench can follow the position word
+by word.
+
+As an accuracy figure, with both clocks at nominal frequency, a sustained
+stereo stimulus and the ratio loop settled for 20 ms, the output matches an
+ideal resampling of the stereo decoder output within 1% of full scale (84,000
+LSB of the 24-bit word). This describes the polyphase filter and the loop, not
+the arithmetic.
 
 Clocks, resets and modes
 ------------------------

@@ -51,6 +51,7 @@ OPERATIONS = {
     "SCAN_EN": 0x35,
     "CAPTURE_RELEASE": 0x36,
     "CAPTURE_EXIT": 0x37,
+    "CAPTURE_RUNNING": 0x38,
     "RESET_ASSERT": 0x40,
     "RESET_RELEASE": 0x41,
     "RELEASE_READ": 0x42,
@@ -63,7 +64,8 @@ OPERATIONS = {
     "RESIDUAL_EXPECT": 0x55,
     "TONE_WINDOW": 0x56,
     "SEPARATION_EXPECT": 0x57,
-    "AUDIO_TRACK": 0x58,
+    "TRACK_BEGIN": 0x59,
+    "TRACK_END": 0x5A,
     "FIGURES": 0x60,
 }
 
@@ -94,6 +96,7 @@ CONVERTER_CONTROL_MASK = 0x0000_0FFF
 AUDIO_RATE = 48_000.0
 AUDIO_WINDOW = 96
 FRAME_NS = fm.FRAME_CYCLES * 13.333
+AUDIO_NS = 1024 * 20.345
 
 
 def weight(lane, word):
@@ -136,6 +139,8 @@ class Case:
         self.segment_words = 0
         self.segment_pairs = 0
         self.stream_start = 0
+        self.stream_first = 0
+        self.track_first = None
         self.stereo = []
         self.locked = []
         self.streaming = False
@@ -242,6 +247,7 @@ class Case:
 
     def push(self, pairs):
         self.stream_start = self.segment_pairs
+        self.stream_first = len(self.stimulus)
         self.segment_pairs += len(pairs)
         self.stimulus.extend(pack_pair(pair) for pair in pairs)
         for pair in pairs.tolist():
@@ -319,17 +325,30 @@ class Case:
     def separation(self, main, cross, amplitudes):
         self.emit("SEPARATION_EXPECT", main | cross << 4, int(round(amplitudes[main] - amplitudes[cross])))
 
-    def track_audio(self, words, step_word=None, control=None):
-        """Every audio word of the window against the model's stereo words, with the ratio loop polled."""
+    def track_begin(self, index, step_word=None, control=None):
+        """From pair index of the latest stream on, every audio word against the model, with the ratio loop polled."""
         if None in self.converter_memory:
             raise ValueError(f"{self.name}: audio tracking needs every converter coefficient written")
+        if self.track_first is not None:
+            raise ValueError(f"{self.name}: audio tracking window already open")
         arg = 0
         if step_word is not None:
-            if not 0 <= step_word < words:
-                raise ValueError(f"{self.name}: the control step must come inside the window")
             arg = 1 << 23 | step_word << 12 | (control & CONVERTER_CONTROL_MASK)
             self.converter_control = control & CONVERTER_CONTROL_MASK
-        self.emit("AUDIO_TRACK", arg, words)
+        self.sync_pair(index)
+        self.track_first = self.stream_first + index
+        self.emit("TRACK_BEGIN", arg)
+
+    def track_end(self, index):
+        """Close the window at pair index of the latest stream. At least the words that
+        the pairs in between take at 80 cycles each must have been tracked."""
+        self.sync_pair(index)
+        pairs = self.stream_first + index - self.track_first
+        least = int(pairs * FRAME_NS / AUDIO_NS) - 2
+        if least < 2:
+            raise ValueError(f"{self.name}: audio tracking window too short")
+        self.emit("TRACK_END", 0, least)
+        self.track_first = None
 
 
 def fit_tones(window, probes):
@@ -407,9 +426,8 @@ def workload():
     case.segment()
     case.stream(pairs)
 
-    # Every word of the settled stream against the model, with the ratio loop polled
-    case.sync_pair(1100)
-    case.track_audio(60)
+    # Every audio word from the first steady one to the end of the stream
+    case.track_begin(400)
 
     # Separation settled and ratio loop running for 2.5 ms by then
     start = 2600
@@ -422,6 +440,7 @@ def workload():
     case.emit("READ_SAME", CONVERTER_UNDERRUNS)
     case.read(CONVERTER_STATUS, 1, mask=0x1)
     case.read(CONVERTER_RATIO, fm.NOMINAL_RATIO, tolerance=1 << 21)
+    case.track_end(4700)
 
     case.wait_stream()
     if not all(case.locked[300:]):
@@ -436,7 +455,7 @@ def lanes():
     case = Case("lanes", limit_us=4_000)
 
     # Start spike at delay 0, so that the last tap can cancel an echo at the last delay
-    setup(case, (("CONTROL", 0x0000_001F),), converter_too=False)
+    setup(case, (("CONTROL", 0x0000_001F),))
     case.emit("POLL_DSP", data=100)
     case.write(REGISTER["MU"], 0x45)
     case.write(REGISTER["R2"], R2_AT_6_DBFS)
@@ -446,6 +465,8 @@ def lanes():
     stimulus = stereo_stimulus(seed=12, echo_a=(delay_us, 0.5, 30.0), echo_b=(delay_us, 0.45, 200.0))
     case.segment()
     case.stream(stimulus.pairs(1600))
+    case.track_begin(400)
+    case.track_end(1580)
     case.wait_stream()
 
     lane = fm.LANES - 1
@@ -471,7 +492,7 @@ def add_spike(pairs, index, height, angle):
 def spikes():
     case = Case("spikes", limit_us=5_000)
     # KI = 5 sets bit 2 of the pilot loop's integral shift
-    setup(case, (("MU", 0x48), ("R2", R2_AT_6_DBFS), ("PILOT_GAIN", 0x59)), converter_too=False)
+    setup(case, (("MU", 0x48), ("R2", R2_AT_6_DBFS), ("PILOT_GAIN", 0x59)))
     stimulus = stereo_stimulus(seed=13, spikes_per_second=2500.0, spike_dbfs=-3.0)
     pairs = stimulus.pairs(1920)
 
@@ -481,6 +502,7 @@ def spikes():
 
     case.segment()
     case.stream(pairs[:640])
+    case.track_begin(400)
     case.wait_stream()
     case.read(REGISTER["SPIKE_COUNT"])
     first = case.model.blanker.spikes
@@ -496,6 +518,7 @@ def spikes():
 
     words = len(case.mpx)
     case.stream(overload_pairs(384))
+    case.track_end(360)
     case.wait_stream()
     if max(abs(word) for word in case.mpx[words:]) < 131071:
         raise ValueError("spikes: the overload burst did not saturate the MPX word")
@@ -518,6 +541,8 @@ def reset_dsp():
 
     case.segment()
     case.stream(first)
+    case.track_begin(400)
+    case.track_end(780)
 
     # Weight write caught waiting behind the pass of the last pair
     case.sync_pair(len(first) - 1, 2)
@@ -551,6 +576,8 @@ def reset_dsp():
     case.segment()
     case.stream(second)
     case.emit("AUDIO_RETURNS", 0, 60)
+    case.track_begin(500)
+    case.track_end(980)
     case.wait_stream()
     final_reads(case, [(0, stray), (0, 0), (1, 31)])
     return case
@@ -584,6 +611,8 @@ def reset_aud():
     case.read(CONVERTER_CONTROL)
     case.read(weight(0, landed))
     case.emit("AUDIO_RETURNS", 0, 60)
+    case.track_begin(800)
+    case.track_end(1090)
 
     # A converter write caught between its address phase and the clk_aud side
     case.sync_pair(1100, 2)
@@ -597,6 +626,8 @@ def reset_aud():
     case.emit("POLL_AUD", 0, 100)
     case.read(converter(251))
     case.emit("AUDIO_RETURNS", 0, 60)
+    case.track_begin(1450)
+    case.track_end(1780)
 
     case.wait_stream()
     final_reads(case, [(0, landed)])
@@ -613,6 +644,8 @@ def reset_host():
 
     case.segment()
     case.stream(pairs)
+    case.track_begin(380)
+    case.track_end(490)
 
     # The fabric resets the AHB side while a weight write waits behind the pass
     case.sync_pair(500, 2)
@@ -627,7 +660,8 @@ def reset_host():
     case.read(converter(17))
 
     # TARGET_LEAD steps from 8 to 12, so the ratio loop works through a lead error
-    case.track_audio(26, step_word=3, control=0x0000_0CC6)
+    case.track_begin(540, step_word=3, control=0x0000_0CC6)
+    case.track_end(1180)
 
     case.wait_stream()
     final_reads(case, [(1, dropped)])
@@ -775,10 +809,12 @@ def host(saturate=True):
     more = stimulus.pairs(400, start=440)
     case.stream(more)
     case.early(1, 10)
+    case.track_begin(20)
     case.sync_pair(40)
     case.early(40, 10)
     case.sync_pair(80)
     case.early(79, 10)
+    case.track_end(380)
     case.wait_stream()
     case.read(REGISTER["DROP_COUNT"])
 
@@ -801,6 +837,8 @@ def host(saturate=True):
 
     if saturate:
         case.flood(stimulus.pairs(835, start=840))
+        case.track_begin(300)
+        case.track_end(800)
         case.wait_stream()
         case.read(REGISTER["DROP_COUNT"], 0xFFFF)
 
@@ -822,6 +860,8 @@ def review():
     # Dithered rounding: with mu = 2^-6 the weights move, bit for bit as in the model
     case.segment()
     case.stream(stimulus.pairs(1200))
+    case.track_begin(400)
+    case.track_end(1150)
     case.wait_stream()
     moved = [(lane, word) for lane in range(fm.LANES) for word in range(64)
              if case.model.host_read_weight(lane, word) != (fm.SPIKE_WEIGHT if lane == 0 and word == 0 else 0)]
@@ -839,6 +879,8 @@ def review():
     case.emit("READ_GROWTH", CONVERTER_UNDERRUNS, 12)
     case.stream(stimulus.pairs(560, start=1200))
     case.emit("AUDIO_RETURNS", 0, 20)
+    case.track_begin(300)
+    case.track_end(540)
     case.wait_stream()
     final_reads(case)
 
@@ -861,6 +903,8 @@ def review():
     case.read(REGISTER["ERROR"])
     case.segment()
     case.stream(stimulus.pairs(600, start=1824))
+    case.track_begin(350)
+    case.track_end(580)
     case.wait_stream()
     final_reads(case, [(fm.LANES - 1, 35), (fm.LANES - 1, 34), (0, 0)])
     return case
@@ -911,14 +955,27 @@ def scan():
 
     case.segment()
     case.stream(stimulus.pairs(640, start=160))
+
+    # Capture with the equalizer mid-frame. Pair 102 does not complete an MPX
+    # word, and the filler pair one edge before the next one is dropped.
+    case.sync_pair(102, 10)
+    case.emit("CAPTURE_RUNNING")
+    case.model.drop_pair()
+    case.sync_pair(103, 4)
+    case.read(REGISTER["DROP_COUNT"])
+
     case.emit("AUDIO_RETURNS", 0, 40)
+    case.track_begin(400)
+    case.track_end(620)
     case.wait_stream()
     final_reads(case, [(0, 0), (1, 63)])
     return case
 
 
 def marked_release(case, select=None):
-    """Release clk_dsp and clk_aud logic at a clk_aud edge, or out of a capture, and count their edges."""
+    """Release clk_dsp and clk_aud logic at a clk_aud edge, or out of a capture, and count their edges.
+    On test_occ_sel 00 hclk logic is released before the capture edge and counts it."""
+    host = select == 0b00
     for domain in (DSP, AUD, HOST):
         case.emit("RESET_ASSERT", domain << 20)
     case.emit("WAIT_NS", data=200)
@@ -930,14 +987,15 @@ def marked_release(case, select=None):
     else:
         case.emit("TEST_MODE", data=1 | select << 1)
         case.emit("WAIT_NS", data=400)
-        case.emit("CAPTURE_RELEASE")
+        case.emit("CAPTURE_RELEASE", data=int(host))
         case.emit("WAIT_NS", data=400)
 
         # Test mode ends after the capture, because a shift out would clock or
         # move the logic whose edges are counted
-        case.emit("CAPTURE_EXIT", data=select)
+        case.emit("CAPTURE_EXIT", data=select | int(host) << 2)
 
-    case.emit("RESET_RELEASE", HOST << 20)
+    if not host:
+        case.emit("RESET_RELEASE", HOST << 20)
     case.emit("POLL_DSP", data=100)
     case.emit("WAIT_AUDIO", data=1)
     case.emit("CAPTURE_DROPS")

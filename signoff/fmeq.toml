@@ -163,3 +163,17 @@ sources.VSS = [
   ["met5", 10.12, 78.88], ["met5", 2378.66, 78.88], ["met5", 10.12, 51.68], ["met5", 2378.66, 51.68],
   ["met5", 10.12, 24.48], ["met5", 2378.66, 24.48],
 ]
+
+# Planted faults of the project
+# The halved rounding constant moves about one audio word in four by one LSB,
+# which the tone fit's 1% bound passes and the exact audio check fails.
+[[fault]]
+patch = "tests/faults/converter_low_bits.patch"
+fails = "bench"
+
+# The hclk mux on test_mode and scan_en lets hclk logic run on hclk through a
+# capture. The pulse counts of the two roots pass it, and the count of the
+# hclk capture edge on test_occ_sel 00 fails it.
+[[fault]]
+patch = "tests/faults/host_capture_clock.patch"
+fails = "bench"

@@ -27,6 +27,15 @@ module fmeq_tb;
   // pulses and by the two edges that the other's reset synchronizer still needs
   localparam int CAPTURE_LEAD = 4;
 
+  // A read whose address phase meets the first hclk edge after a capture with test_occ_sel 00
+  // waits 3 cycles less the edges that the host bridge's alive synchronizer has taken
+  localparam int HOST_CAPTURE_WAITS = 2;
+
+  // Edges of a capture into running logic: the scan_clk edge between the two resampling
+  // edges, and for the selected root its two pulses
+  localparam int RUNNING_DSP_EDGES = 3;
+  localparam int RUNNING_AUD_EDGES = 1;
+
   // One frame for the weight slot, in hclk cycles, and as much again for the bridge
   localparam int WEIGHT_WAIT_LIMIT = 2 * FRAME_CYCLES * 13333 / 20000;
 
@@ -36,7 +45,6 @@ module fmeq_tb;
   localparam int MPX_DEPTH = 4096;
   localparam int TONE_DEPTH = 1024;
   localparam int STEREO_DEPTH = 4096;
-  localparam int TRACK_DEPTH = 1024;
   localparam int PROBES = 8;
   localparam int TRANSFER_LIMIT = 2000;
   localparam int FAILURE_LIMIT = 40;
@@ -78,6 +86,7 @@ module fmeq_tb;
   localparam logic [7:0] OP_SCAN_EN = 8'h35;
   localparam logic [7:0] OP_CAPTURE_RELEASE = 8'h36;
   localparam logic [7:0] OP_CAPTURE_EXIT = 8'h37;
+  localparam logic [7:0] OP_CAPTURE_RUNNING = 8'h38;
   localparam logic [7:0] OP_RESET_ASSERT = 8'h40;
   localparam logic [7:0] OP_RESET_RELEASE = 8'h41;
   localparam logic [7:0] OP_RELEASE_READ = 8'h42;
@@ -90,7 +99,8 @@ module fmeq_tb;
   localparam logic [7:0] OP_RESIDUAL_EXPECT = 8'h55;
   localparam logic [7:0] OP_TONE_WINDOW = 8'h56;
   localparam logic [7:0] OP_SEPARATION_EXPECT = 8'h57;
-  localparam logic [7:0] OP_AUDIO_TRACK = 8'h58;
+  localparam logic [7:0] OP_TRACK_BEGIN = 8'h59;
+  localparam logic [7:0] OP_TRACK_END = 8'h5A;
   localparam logic [7:0] OP_FIGURES = 8'h60;
 
   // Transfer outcomes
@@ -238,26 +248,51 @@ module fmeq_tb;
   // scan_clk only matters in test mode, so it runs only where a case asks for it
   bit scan_clock_running = 1'b0;
 
+  // Stopping it leaves scan_clk low after a whole period
   initial begin
     #7.7;
     forever begin
       wait (scan_clock_running);
       #(SCAN_PERIOD / 2.0);
-      scan_clk = ~scan_clk;
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
     end
   end
 
-  // Cycle counts
+  // Cycle counts, and the last rising edge of each clock so that test mode
+  // can switch clear of every edge
   longint dsp_cycle = 0;
   longint aud_cycle = 0;
+  real    dsp_rise_ns = 0.0;
+  real    aud_rise_ns = 0.0;
+  real    host_rise_ns = 0.0;
 
   always @(posedge clk_dsp) begin
     dsp_cycle = dsp_cycle + 1;
+    dsp_rise_ns = $realtime;
   end
 
   always @(posedge clk_aud) begin
     aud_cycle = aud_cycle + 1;
+    aud_rise_ns = $realtime;
   end
+
+  always @(posedge hclk) begin
+    host_rise_ns = $realtime;
+  end
+
+  function automatic bit clear_of(input real rise_ns, input real period, input real margin);
+    real since;
+    since = $realtime - rise_ns;
+    return since >= margin && (since - period / 2.0 >= margin || period / 2.0 - since >= margin)
+           && period - since >= margin;
+  endfunction
+
+  function automatic bit clear_of_edges(input real host_margin);
+    return clear_of(dsp_rise_ns, dsp_period, 0.5) && clear_of(aud_rise_ns, AUD_PERIOD, 0.5)
+           && clear_of(host_rise_ns, HOST_PERIOD, host_margin);
+  endfunction
 
   // Watchdog
   real limit_ns = 2.0e6;
@@ -283,6 +318,7 @@ module fmeq_tb;
   int     early_remaining = 0;
   int     early_offset = 0;
   longint early_cycle = -1;
+  bit     stream_paused = 1'b0;
   int     flood_remaining = 0;
   int     ignored_remaining = 0;
   int     ignored_spacing = FRAME_CYCLES;
@@ -315,7 +351,8 @@ module fmeq_tb;
       bb_valid = 1'b0;
       bb_data = filler_pair();
 
-      if ((stream_remaining > 0 || flood_remaining > 0) && next_edge >= last_pair_cycle + stream_spacing) begin
+      if ((stream_remaining > 0 || flood_remaining > 0) && !stream_paused
+          && next_edge >= last_pair_cycle + stream_spacing) begin
         bb_valid = 1'b1;
         bb_data = stimulus[stimulus_pointer];
         stimulus_pointer++;
@@ -492,10 +529,12 @@ module fmeq_tb;
   end
 
   logic [47:0] last_audio_word = '0;
+  event        audio_word_event;
 
   function automatic void take_audio_word(input logic [47:0] word);
     audio_words++;
     last_audio_word = word;
+    -> audio_word_event;
     if (silence_active) begin
       if (word != '0) begin
         fail($sformatf("audio word %012h while the converter should be silent", word));
@@ -513,6 +552,9 @@ module fmeq_tb;
       end
     end
     if (tone_fill < tone_length) begin
+      if (!tracking) begin
+        fail("tone window word outside a tracked window");
+      end
       tone_left[tone_fill] = word[47:24];
       tone_right[tone_fill] = word[23:0];
       tone_fill++;
@@ -563,12 +605,16 @@ module fmeq_tb;
 
   logic [47:0] held_audio;
   bit          audio_held = 1'b0;
+  bit          running_capture = 1'b0;
+  bit          running_audio_pending = 1'b0;
 
   always @(negedge clk_aud) begin
     int interval;
     if (test_mode) begin
-      audio_state = AUDIO_RESET;
-      audio_held = 1'b0;
+      if (!running_capture) begin
+        audio_state = AUDIO_RESET;
+        audio_held = 1'b0;
+      end
     end else if (!rst_aud_n) begin
       audio_state = AUDIO_RESET;
       audio_held = 1'b0;
@@ -590,9 +636,13 @@ module fmeq_tb;
             end
           end
         end else begin
-          if (interval != AUDIO_INTERVAL) begin
+          if (interval != AUDIO_INTERVAL && running_audio_pending) begin
+            fail($sformatf("clk_aud logic took %0d edges in the capture into running logic, expected %0d",
+                           AUDIO_INTERVAL - interval + RUNNING_AUD_EDGES, RUNNING_AUD_EDGES));
+          end else if (interval != AUDIO_INTERVAL) begin
             fail($sformatf("aud_valid interval of %0d clk_aud cycles", interval));
           end
+          running_audio_pending = 1'b0;
           audio_interval_min = interval < audio_interval_min ? interval : audio_interval_min;
           audio_interval_max = interval > audio_interval_max ? interval : audio_interval_max;
           audio_intervals++;
@@ -777,6 +827,28 @@ module fmeq_tb;
     return found;
   endfunction
 
+  // Model place closest to a word that matches none, for the failure message
+  function automatic int nearest_place(input logic [47:0] word, output longint distance);
+    int     found;
+    longint left;
+    longint right;
+    logic [47:0] model;
+    found = -1;
+    distance = 64'sd1 <<< 40;
+    for (int place = CONVERTER_PHASES * (CONVERTER_TAPS - 1); place < CONVERTER_PHASES * stereo_words; place++) begin
+      model = resampled(place);
+      left = longint'($signed(word[47:24])) - longint'($signed(model[47:24]));
+      right = longint'($signed(word[23:0])) - longint'($signed(model[23:0]));
+      left = left < 0 ? -left : left;
+      right = right < 0 ? -right : right;
+      if ((left > right ? left : right) < distance) begin
+        distance = left > right ? left : right;
+        found = place;
+      end
+    end
+    return found;
+  endfunction
+
   function automatic longint saturate32(input longint value);
     if (value > 64'sd2147483647) begin
       return 64'sd2147483647;
@@ -792,141 +864,183 @@ module fmeq_tb;
   // 2^-24 model stereo words, so a place spans 2^19 units. The word sent at one
   // strobe was computed in the period before it, from a position that the ratio
   // of the period before that one had moved on.
-  task automatic track_audio(input int words, input bit step, input int step_word,
-                             input logic [11:0] step_control);
-    logic [47:0] word;
+  bit          tracking = 1'b0;
+  bit          tracker_busy = 1'b0;
+  int          tracked_words = 0;
+  int          tracked_total = 0;
+  int          track_failures = 0;
+  bit          track_step = 1'b0;
+  int          track_step_word = 0;
+  logic [11:0] track_step_control;
+  int          track_first_word = 0;
+  int          track_last_word = 0;
+  int          track_lowest_lead = 255;
+  int          track_highest_lead = 0;
+  longint      track_low;
+  longint      track_high;
+  longint      polled_ratio [2];
+  longint      previous_integral;
+
+  task automatic track_word(input int n, input logic [47:0] word, input logic [11:0] control);
     logic [31:0] status;
     logic [31:0] ratio;
-    logic [11:0] control;
     int          status_outcome;
     int          ratio_outcome;
-    int          seen;
     int          place;
     int          hits;
     int          first_place;
     int          last_place;
+    int          lead;
     bit          matched;
     longint      low;
     longint      high;
-    longint      new_low;
-    longint      new_high;
-    longint      polled_ratio [TRACK_DEPTH];
+    longint      moved_low;
+    longint      moved_high;
     longint      lead_error;
     longint      integral;
-    longint      previous_integral;
     longint      expected_integral;
-    bit          integral_known;
-    int          track_failures;
-    int          first_word;
-    int          lowest_lead;
-    int          highest_lead;
+    longint      advance;
+    longint      distance;
+    int          seen;
 
-    if (words > TRACK_DEPTH) begin
-      fail("audio tracking window is longer than the bench allows");
+    // Polls after the period's ratio update, well before the next word
+    advance = polled_ratio[n % 2];
+    seen = audio_words;
+    repeat (64) @(posedge clk_aud);
+    host_read(AUD_REGISTER_BASE + 14'h04, status, status_outcome, 1'b1);
+    host_read(AUD_REGISTER_BASE + 14'h08, ratio, ratio_outcome, 1'b1);
+    if (track_step && n == track_step_word) begin
+      host_write(AUD_REGISTER_BASE, {20'h0, track_step_control}, 1'b1);
+    end
+    if (audio_words != seen) begin
+      fail("converter polls ran into the next audio word");
+      track_failures = 4;
       return;
     end
+    if (status_outcome != OKAY || ratio_outcome != OKAY) begin
+      fail("converter poll not OKAY");
+      track_failures = 4;
+      return;
+    end
+    polled_ratio[n % 2] = longint'(ratio);
+    lead = int'(status[15:8]);
+    track_lowest_lead = lead < track_lowest_lead ? lead : track_lowest_lead;
+    track_highest_lead = lead > track_highest_lead ? lead : track_highest_lead;
+
+    // I = I + (err << (24 - KI)), rho = nominal + I + (err << (24 - KP))
+    lead_error = longint'(lead) - longint'(control[11:8]);
+    integral = longint'(ratio) - longint'(NOMINAL_RATIO) - (lead_error <<< (24 - int'(control[3:0])));
+    if (n > 0) begin
+      expected_integral = saturate32(previous_integral + (lead_error <<< (24 - int'(control[7:4]))));
+      if (integral != expected_integral) begin
+        fail($sformatf("RATIO %08h at lead %0d gives an integral of %0d, the loop %0d", ratio, lead, integral,
+                       expected_integral));
+        track_failures++;
+      end
+    end
+    previous_integral = integral;
+
+    // Word against the model
+    if (word == '0 || status[0] !== 1'b1) begin
+      fail($sformatf("tracked audio word %0d is %012h with the converter %s", n, word,
+                     status[0] ? "running" : "stopped"));
+      track_failures++;
+      return;
+    end
+    if (n < 2) begin
+      place = find_place(word, hits);
+      if (hits == 0) begin
+        place = nearest_place(word, distance);
+        fail({$sformatf("tracked audio word %0d is %012h, found nowhere in the model, ", n, word),
+              $sformatf("nearest %012h at stereo word %0d phase %0d, %0d LSB away", resampled(place),
+                        place / CONVERTER_PHASES, place % CONVERTER_PHASES, distance)});
+        track_failures = 4;
+        return;
+      end else if (hits != 1) begin
+        fail($sformatf("tracked audio word %0d is %012h, found at %0d model positions", n, word, hits));
+        track_failures = 4;
+        return;
+      end
+      low = longint'(place) <<< 19;
+      high = low + (64'sd1 <<< 19) - 1;
+    end else begin
+      moved_low = track_low + advance;
+      moved_high = track_high + advance;
+      first_place = int'(moved_low >>> 19);
+      last_place = int'(moved_high >>> 19);
+      matched = 1'b0;
+      for (int candidate = first_place; candidate <= last_place; candidate++) begin
+        if (candidate >= CONVERTER_PHASES * (CONVERTER_TAPS - 1) && candidate < CONVERTER_PHASES * stereo_words
+            && resampled(candidate) == word) begin
+          matched = 1'b1;
+          low = (longint'(candidate) <<< 19) > moved_low ? longint'(candidate) <<< 19 : moved_low;
+          high = ((longint'(candidate + 1) <<< 19) - 1) < moved_high ? (longint'(candidate + 1) <<< 19) - 1
+                                                                      : moved_high;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("tracked audio word %0d is %012h, model %012h at stereo word %0d phase %0d", n, word,
+                       resampled(first_place), first_place / CONVERTER_PHASES, first_place % CONVERTER_PHASES));
+        track_failures++;
+        place = find_place(word, hits);
+        if (hits != 1) begin
+          track_failures = 4;
+          return;
+        end
+        low = longint'(place) <<< 19;
+        high = low + (64'sd1 <<< 19) - 1;
+      end
+    end
+    track_low = low;
+    track_high = high;
+    if (n == 0) begin
+      track_first_word = int'(low >>> 24);
+    end
+    track_last_word = int'(high >>> 24);
+  endtask
+
+  // Tracks every audio word while a window is open. It waits on an event,
+  // because a wait on a condition is evaluated in every time step.
+  initial begin : audio_tracker
+    logic [47:0] word;
+    logic [11:0] control;
+    forever begin
+      @(audio_word_event);
+      if (tracking && track_failures < 4) begin
+        word = last_audio_word;
+        control = converter_control;
+        tracker_busy = 1'b1;
+        track_word(tracked_words, word, control);
+        tracked_words++;
+        tracker_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic track_begin(input bit step, input int step_word, input logic [11:0] step_control);
     if (stereo_words < CONVERTER_TAPS) begin
       fail("audio tracking without model stereo words");
       return;
     end
-
-    integral_known = 1'b0;
+    track_step = step;
+    track_step_word = step_word;
+    track_step_control = step_control;
+    tracked_words = 0;
     track_failures = 0;
-    first_word = 0;
-    lowest_lead = 255;
-    highest_lead = 0;
-    for (int n = 0; n < words && track_failures < 4; n++) begin
-      seen = audio_words;
-      wait (audio_words != seen);
-      seen = audio_words;
-      word = last_audio_word;
-      control = converter_control;
+    track_lowest_lead = 255;
+    track_highest_lead = 0;
+    tracking = 1'b1;
+  endtask
 
-      // Polls after the period's ratio update, well before the next word
-      repeat (64) @(posedge clk_aud);
-      host_read(AUD_REGISTER_BASE + 14'h04, status, status_outcome);
-      host_read(AUD_REGISTER_BASE + 14'h08, ratio, ratio_outcome);
-      if (step && n == step_word) begin
-        host_write(AUD_REGISTER_BASE, {20'h0, step_control});
-      end
-      if (audio_words != seen) begin
-        fail("converter polls ran into the next audio word");
-        return;
-      end
-      if (status_outcome != OKAY || ratio_outcome != OKAY) begin
-        fail("converter poll not OKAY");
-        return;
-      end
-      polled_ratio[n] = longint'(ratio);
-      lowest_lead = int'(status[15:8]) < lowest_lead ? int'(status[15:8]) : lowest_lead;
-      highest_lead = int'(status[15:8]) > highest_lead ? int'(status[15:8]) : highest_lead;
-
-      // I = I + (err << (24 - KI)), rho = nominal + I + (err << (24 - KP))
-      lead_error = longint'(status[15:8]) - longint'(control[11:8]);
-      integral = longint'(ratio) - longint'(NOMINAL_RATIO) - (lead_error <<< (24 - int'(control[3:0])));
-      if (integral_known) begin
-        expected_integral = saturate32(previous_integral + (lead_error <<< (24 - int'(control[7:4]))));
-        if (integral != expected_integral) begin
-          fail($sformatf("RATIO %08h at lead %0d gives an integral of %0d, the loop %0d", ratio, status[15:8],
-                         integral, expected_integral));
-          track_failures++;
-        end
-      end
-      previous_integral = integral;
-      integral_known = 1'b1;
-
-      // Word against the model
-      if (word == '0 || status[0] !== 1'b1) begin
-        fail($sformatf("tracked audio word %0d is %012h with the converter %s", n, word,
-                       status[0] ? "running" : "stopped"));
-        track_failures++;
-        continue;
-      end
-      if (n < 2) begin
-        place = find_place(word, hits);
-        if (hits != 1) begin
-          fail($sformatf("tracked audio word %0d is %012h, found at %0d model positions", n, word, hits));
-          track_failures++;
-          continue;
-        end
-        low = longint'(place) <<< 19;
-        high = low + (64'sd1 <<< 19) - 1;
-      end else begin
-        low += polled_ratio[n - 2];
-        high += polled_ratio[n - 2];
-        first_place = int'(low >>> 19);
-        last_place = int'(high >>> 19);
-        matched = 1'b0;
-        new_low = high;
-        new_high = low;
-        for (int candidate = first_place; candidate <= last_place; candidate++) begin
-          if (candidate >= CONVERTER_PHASES * (CONVERTER_TAPS - 1) && candidate < CONVERTER_PHASES * stereo_words
-              && resampled(candidate) == word) begin
-            matched = 1'b1;
-            new_low = (longint'(candidate) <<< 19) > low ? longint'(candidate) <<< 19 : low;
-            new_high = ((longint'(candidate + 1) <<< 19) - 1) < high ? (longint'(candidate + 1) <<< 19) - 1 : high;
-          end
-        end
-        if (!matched) begin
-          fail($sformatf("tracked audio word %0d is %012h, model %012h at stereo word %0d phase %0d", n, word,
-                         resampled(first_place), first_place / CONVERTER_PHASES, first_place % CONVERTER_PHASES));
-          track_failures++;
-          place = find_place(word, hits);
-          if (hits != 1) begin
-            return;
-          end
-          new_low = longint'(place) <<< 19;
-          new_high = new_low + (64'sd1 <<< 19) - 1;
-        end
-        low = new_low;
-        high = new_high;
-      end
-      if (n == 0) begin
-        first_word = int'(low >>> 24);
-      end
+  task automatic track_end(input int least);
+    tracking = 1'b0;
+    wait (!tracker_busy);
+    tracked_total += tracked_words;
+    $display("audio tracked for %0d words from model stereo word %0d to %0d, lead %0d to %0d", tracked_words,
+             track_first_word, track_last_word, track_lowest_lead, track_highest_lead);
+    if (tracked_words < least) begin
+      fail($sformatf("%0d audio words tracked in the window, expected at least %0d", tracked_words, least));
     end
-    $display("audio tracked for %0d words from model stereo word %0d to %0d, lead %0d to %0d", words,
-             first_word, int'(high >>> 24), lowest_lead, highest_lead);
   endtask
 
   // AHB master
@@ -951,11 +1065,39 @@ module fmeq_tb;
   logic [31:0] last_read;
   bit          last_read_known = 1'b0;
 
-  // One transfer from its address phase to the edge that completes it
+  // One master at a time on the bus, and a converter poll goes first
+  bit bus_busy = 1'b0;
+  bit poll_waiting = 1'b0;
+
+  task automatic bus_acquire(input bit poll);
+    if (poll) begin
+      poll_waiting = 1'b1;
+    end
+    while (bus_busy || (!poll && poll_waiting)) begin
+      @(bus_busy or poll_waiting);
+    end
+    bus_busy = 1'b1;
+    if (poll) begin
+      poll_waiting = 1'b0;
+    end
+  endtask
+
   task automatic transfer(input logic selected, input logic [1:0] trans, input logic write,
                           input logic [2:0] size, input logic [13:0] address, input logic [31:0] data,
                           input int release_domain, output int outcome, output logic [31:0] read_data,
-                          output int wait_states);
+                          output int wait_states, input bit poll = 1'b0, input bit immediate = 1'b0);
+    bus_acquire(poll);
+    bus_transfer(selected, trans, write, size, address, data, release_domain, outcome, read_data, wait_states,
+                 immediate);
+    bus_busy = 1'b0;
+  endtask
+
+  // One transfer from its address phase to the edge that completes it. An
+  // immediate transfer drives its address phase at once, for the next hclk edge.
+  task automatic bus_transfer(input logic selected, input logic [1:0] trans, input logic write,
+                              input logic [2:0] size, input logic [13:0] address, input logic [31:0] data,
+                              input int release_domain, output int outcome, output logic [31:0] read_data,
+                              output int wait_states, input bit immediate);
     int  cycles;
     bit  error_started;
 
@@ -963,8 +1105,10 @@ module fmeq_tb;
     read_data = 'x;
     wait_states = 0;
 
-    @(posedge hclk);
-    #(DRIVE_DELAY);
+    if (!immediate) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
     if (release_domain >= 0) begin
       release_reset(release_domain);
     end
@@ -976,7 +1120,12 @@ module fmeq_tb;
 
     // Address phase
     cycles = 0;
-    forever begin
+    if (immediate && hreadyout !== 1'b1) begin
+      fail("hreadyout is not high for an immediate transfer");
+      drive_idle();
+      return;
+    end
+    while (!immediate) begin
       @(negedge hclk);
       if (!hresetn) begin
         outcome = ABORTED;
@@ -1092,11 +1241,11 @@ module fmeq_tb;
     end
   endfunction
 
-  task automatic host_write(input logic [13:0] address, input logic [31:0] data);
+  task automatic host_write(input logic [13:0] address, input logic [31:0] data, input bit poll = 1'b0);
     int          outcome;
     logic [31:0] read_data;
     int          waits;
-    transfer(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, address, data, -1, outcome, read_data, waits);
+    transfer(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, address, data, -1, outcome, read_data, waits, poll);
     if (outcome != OKAY) begin
       fail($sformatf("write %08h to %04h ended %s", data, address, outcome_name(outcome)));
     end else begin
@@ -1105,9 +1254,10 @@ module fmeq_tb;
     check_weight_wait(address, waits);
   endtask
 
-  task automatic host_read(input logic [13:0] address, output logic [31:0] data, output int outcome);
+  task automatic host_read(input logic [13:0] address, output logic [31:0] data, output int outcome,
+                          input bit poll = 1'b0);
     int waits;
-    transfer(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, address, 32'h0, -1, outcome, data, waits);
+    transfer(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, address, 32'h0, -1, outcome, data, waits, poll);
     check_weight_wait(address, waits);
   endtask
 
@@ -1134,8 +1284,14 @@ module fmeq_tb;
                    attempts));
   endtask
 
-  // Write, then read in the next address phase while the write is in its data phase
   task automatic write_then_read(input logic [13:0] address, input logic [31:0] data);
+    bus_acquire(1'b0);
+    bus_write_then_read(address, data);
+    bus_busy = 1'b0;
+  endtask
+
+  // Write, then read in the next address phase while the write is in its data phase
+  task automatic bus_write_then_read(input logic [13:0] address, input logic [31:0] data);
     int cycles;
 
     @(posedge hclk);
@@ -1198,6 +1354,7 @@ module fmeq_tb;
 
   // A NONSEQ write with hsel low belongs to another slave
   task automatic unselected_write(input logic [13:0] address, input logic [31:0] data);
+    bus_acquire(1'b0);
     @(posedge hclk);
     #(DRIVE_DELAY);
     hsel = 1'b0;
@@ -1216,6 +1373,134 @@ module fmeq_tb;
       end
     end
     hwdata = 32'h0;
+    bus_busy = 1'b0;
+  endtask
+
+  // Captures
+
+  // hclk logic takes scan_clk in test mode. The bridge's alive synchronizer
+  // resets to 1 and sees the clk_dsp side down after two edges, so a clk_dsp
+  // read at the first hclk edge after test mode waits 3 cycles less the
+  // capture edges that hclk logic took, up to two.
+  task automatic check_host_capture();
+    int          outcome;
+    logic [31:0] read_data;
+    int          waits;
+    string       edges;
+    transfer(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, DSP_REGISTER_BASE, 32'h0, -1, outcome, read_data, waits, 1'b0,
+             1'b1);
+    $display("capture with test_occ_sel 00: clk_dsp read at the first hclk edge ended %s after %0d wait states",
+             outcome_name(outcome), waits);
+    if (outcome != ERROR) begin
+      fail($sformatf("clk_dsp read at the first hclk edge after test mode ended %s, expected ERROR",
+                     outcome_name(outcome)));
+    end else if (waits != HOST_CAPTURE_WAITS) begin
+      edges = $sformatf("%0d", 3 - waits);
+      if (waits <= 1) begin
+        edges = {"at least ", edges};
+      end
+      fail($sformatf("hclk logic took %s scan_clk edges in the capture with test_occ_sel 00, expected 1", edges));
+    end
+  endtask
+
+  // Leaves test mode straight after the capture, 1 ns after a clk_aud edge. A
+  // check of hclk logic also needs hclk low then and its next edge 3 ns away,
+  // because the hclk mux passes a high hclk as an edge.
+  task automatic capture_exit(input logic [1:0] select, input bit host_check);
+    if (scan_en !== 1'b0) begin
+      fail("test mode left with scan_en high");
+    end
+    test_occ_sel = 2'b00;
+    do begin
+      @(posedge clk_aud);
+      #(DRIVE_DELAY);
+    end while (host_check && !(hclk === 1'b0 && clear_of_edges(3.0)));
+    test_mode = 1'b0;
+    audio_state = AUDIO_RELEASED;
+    audio_mark = aud_cycle;
+    audio_late = 1'b0;
+    audio_held = 1'b0;
+    mark_release(int'(select));
+    scan_clock_running = 1'b1;
+    if (host_check) begin
+      check_host_capture();
+    end
+  endtask
+
+  // Capture with test_occ_sel 01 into running logic, for the equalizer
+  // mid-frame. scan_clk is held high on entry and low after the capture, with
+  // hclk high on entry and low on exit, so no mux passes a stray edge. scan_en
+  // falls 10 ns after the falling edge that resamples it high, so the next
+  // rising edge is a functional edge in the RTL and the netlists alike.
+  task automatic capture_running();
+    longint      dsp_entry;
+    longint      aud_entry;
+    int          dsp_missed;
+    int          aud_missed;
+    bit          clock_running;
+    logic [31:0] held_read;
+
+    if (tracking || test_mode) begin
+      fail("capture into running logic while audio is tracked or in test mode");
+      return;
+    end
+    wait (!background_busy);
+    bus_acquire(1'b0);
+    clock_running = scan_clock_running;
+    scan_clock_running = 1'b0;
+    #(SCAN_PERIOD + 1.0);
+    scan_clk = 1'b1;
+
+    do begin
+      @(posedge clk_dsp);
+      #(DRIVE_DELAY);
+    end while (!(hclk === 1'b1 && clear_of_edges(1.0)));
+    held_read = hrdata;
+    stream_paused = 1'b1;
+    running_capture = 1'b1;
+    test_occ_sel = 2'b01;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    dsp_entry = dsp_cycle;
+    aud_entry = aud_cycle;
+
+    // Shift select, then the one scan_clk edge with scan_en low
+    #(SCAN_PERIOD / 2.0 - 5.0);
+    scan_clk = 1'b0;
+    #10.0;
+    scan_en = 1'b0;
+    #(SCAN_PERIOD / 2.0 - 10.0);
+    scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 1'b0;
+
+    // Both pulses come within seven clk_dsp cycles of the resampling edge
+    repeat (20) @(posedge clk_dsp);
+    test_occ_sel = 2'b00;
+    do begin
+      @(posedge clk_dsp);
+      #(DRIVE_DELAY);
+    end while (!(hclk === 1'b0 && clear_of_edges(1.0)));
+    test_mode = 1'b0;
+    dsp_missed = int'(dsp_cycle - dsp_entry);
+    aud_missed = int'(aud_cycle - aud_entry);
+    $display("capture into running logic: %0d clk_dsp and %0d clk_aud edges in test mode", dsp_missed,
+             aud_missed);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== held_read) begin
+      fail({"hclk logic moved in the capture into running logic: ",
+            $sformatf("hreadyout %b, hresp %b, hrdata %08h, before %08h", hreadyout, hresp, hrdata, held_read)});
+    end
+
+    // The next pair is offered on the first edge that clk_dsp logic can take
+    // it, after a filler pair one edge earlier that it must drop
+    last_pair_cycle += dsp_missed - RUNNING_DSP_EDGES;
+    early_cycle = last_pair_cycle + stream_spacing - 1;
+    audio_mark += aud_missed - RUNNING_AUD_EDGES;
+    running_audio_pending = 1'b1;
+    running_capture = 1'b0;
+    stream_paused = 1'b0;
+    scan_clock_running = clock_running;
+    bus_busy = 1'b0;
   endtask
 
   // Script
@@ -1473,6 +1758,9 @@ module fmeq_tb;
         end
 
         OP_RESET_ASSERT: begin
+          if (tracking) begin
+            fail("reset asserted while audio is tracked");
+          end
           case (domain)
             DOMAIN_DSP: begin
               rst_dsp_n = 1'b0;
@@ -1523,6 +1811,9 @@ module fmeq_tb;
         end
 
         OP_TEST_MODE: begin
+          if (tracking) begin
+            fail("test mode while audio is tracked");
+          end
           if (data[0]) begin
             stream_remaining = 0;
             segment_cut = 1'b1;
@@ -1540,30 +1831,30 @@ module fmeq_tb;
           scan_en = data[0];
         end
 
-        // Both resets rise after the last shift edge while scan_clk is high, so the
-        // first edge that either domain sees is a capture pulse
+        // Both resets, and hresetn where asked, rise after the last shift edge
+        // while scan_clk is high, so the first edge that a domain sees is a
+        // capture edge. scan_clk stops after that edge, as on a tester, so hclk
+        // logic takes exactly one edge with scan_en low.
         OP_CAPTURE_RELEASE: begin
           @(posedge scan_clk);
           #10.0;
           rst_dsp_n = 1'b1;
           rst_aud_n = 1'b1;
+          if (data[0]) begin
+            hresetn = 1'b1;
+          end
           #10.0;
           scan_en = 1'b0;
+          @(posedge scan_clk);
+          scan_clock_running = 1'b0;
         end
 
         OP_CAPTURE_EXIT: begin
-          if (scan_en !== 1'b0) begin
-            fail("test mode left with scan_en high");
-          end
-          test_occ_sel = 2'b00;
-          @(posedge clk_aud);
-          #(DRIVE_DELAY);
-          test_mode = 1'b0;
-          audio_state = AUDIO_RELEASED;
-          audio_mark = aud_cycle;
-          audio_late = 1'b0;
-          audio_held = 1'b0;
-          mark_release(int'(data[1:0]));
+          capture_exit(data[1:0], data[2]);
+        end
+
+        OP_CAPTURE_RUNNING: begin
+          capture_running();
         end
 
         OP_SILENCE_BEGIN: begin
@@ -1605,6 +1896,9 @@ module fmeq_tb;
         end
 
         OP_TONE_WINDOW: begin
+          if (!tracking) begin
+            fail("tone window outside a tracked window");
+          end
           tone_length = int'(data);
           tone_fill = 0;
           wait (tone_fill == tone_length);
@@ -1612,9 +1906,12 @@ module fmeq_tb;
           tone_length = 0;
         end
 
-        OP_AUDIO_TRACK: begin
-          wait (!background_busy);
-          track_audio(int'(data), arg[23], int'(arg[22:12]), arg[11:0]);
+        OP_TRACK_BEGIN: begin
+          track_begin(arg[23], int'(arg[22:12]), arg[11:0]);
+        end
+
+        OP_TRACK_END: begin
+          track_end(int'(data));
         end
 
         OP_FIGURES: begin
@@ -1638,6 +1935,10 @@ module fmeq_tb;
 
     wait (!background_busy);
     close_segment();
+    if (tracking) begin
+      fail("audio tracking window left open at the end of the case");
+    end
+    $display("%0d audio words tracked in the case", tracked_total);
     if (tone_length != 0 || return_budget > 0 || silence_active) begin
       fail("an audio check was left open at the end of the case");
     end
