@@ -499,12 +499,13 @@ check-feeds-bad: $(GRID_DB)
 
 # Sign-off
 # The whole run takes most of an hour and up to 30 GB, so nothing heavy
-# should run beside it. SIGNOFF_ONLY narrows it while iterating.
+# should run beside it. SIGNOFF_ONLY narrows it while iterating, and
+# SIGNOFF_FLAGS passes --release or --record.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-run signoff
 signoff-run: $(FINAL_GDS) $(FINAL_DB)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out $(SIGNOFF_OUT))
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out $(SIGNOFF_OUT))
 
 # The scan shift simulation runs on the final netlist, clock trees included
 signoff: SCAN_NETLIST = $(FINAL_NETLIST)
