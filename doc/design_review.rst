@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later against the same two documents.
-Each finding below is a failing case worked through the plan. The fixes are in
-the block specification (doc/spec.rst) and the interface specification
-(doc/interface.rst). The last column names the testbench run (``+test=NAME``),
-simulation or flow run that covers the case. Where that run has not been made
-yet, the row says so.
+The plan was reviewed against the requirements alone, once before design work
+and once later, and the signed-off layout was read once more for closure. Each
+finding below is a failing case worked through the plan or the layout. The
+fixes are in the block specification (doc/spec.rst), the interface
+specification (doc/interface.rst), the flow and the testbench. The last column
+names the testbench run (``+test=NAME``), simulation or flow run that covers
+the case.
 
 First review
 ------------
@@ -184,3 +184,72 @@ Second review
        the lead is back at its target.
      - ``reset_dsp`` run (cadence through a clk_dsp reset) and the gap case of
        the ``review`` run.
+
+Layout review
+-------------
+
+This reading of the project at the commit of run R2's repeat found six cases.
+Run R3 is the sign-off run of commit 6247461's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - L1
+     - The earliest clk_dsp sink (an SRAM clock pin) is 31 ps above the
+       window's floor. Any ECO, reroute or placement change can take it out
+       of the window.
+     - high
+     - The tree stage lifts every leaf within the margin (0.1 ns) and a guard
+       (0.05 ns) of the floor with a clock buffer, and scores candidate trees
+       against the window less margin and guard. The insertion report holds
+       the 0.1 ns margin.
+     - ``make insertion-report`` (clk_dsp 2.738 to 2.990 ns at
+       ss_100C_1v60), and ``insertion-report-bad``, which fails the sinks of
+       R2 on the margin.
+   * - L2
+     - Audio is compared with the model only within 84,000 LSB, so a fault in
+       the converter's low bits passes.
+     - medium
+     - Every audio word in a tracked window must equal the converter
+       arithmetic exactly, and tracked windows cover every case (610 words).
+       The specification states the exact requirement and keeps the 1%
+       figure as accuracy only.
+     - Every bench run, and the planted fault of a halved rounding constant,
+       which the old bound passes and the bench fails (sign-off faults).
+   * - L3
+     - The capture check leaves out hclk logic on test_occ_sel 00 and
+       captures into running logic.
+     - medium
+     - The scan run counts the one scan_clk edge of hclk logic on 00, and a
+       capture with the equalizer mid-stream (three clk_dsp edges, one
+       clk_aud edge, MPX and audio still exact).
+     - ``scan`` run on the RTL and both netlists (gatesim), and the planted
+       fault of an hclk mux that runs through a capture (sign-off faults).
+   * - L4
+     - Power is one figure, with no breakdown and no clock-gating coverage.
+     - medium
+     - ``make power-report`` splits the sign-off power by domain, class and
+       unit and gives the coverage (8.7% of registers behind a bank gate).
+       Gates for the five largest ungated banks were put into the RTL and
+       taken out again, because the trees of that placement missed the
+       insertion margin (runs/power_1_breakdown.rst). The banks stay open.
+     - ``power-report`` and ``power-report-bad`` on the sign-off run.
+   * - L5
+     - No spare cells, so a later fix needs new placement.
+     - medium
+     - 96 groups of spare gates and a tie cell on a 150 um grid, placed after
+       the trees, dont_touch, outside the scan chains (doc/floorplan.rst).
+     - Sign-off of R3 with the spare cells in (equivalence, LVS, DRC).
+   * - L6
+     - The README gives a 10 um die margin where the built margins differ.
+     - low
+     - The floorplan document gives the margins as built (10.12, 10.34, 10.88
+       and 11.84 um) with the site and row grid that sets them.
+     - doc/floorplan.rst
+

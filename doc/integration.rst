@@ -5,6 +5,90 @@ These notes are for the chip team that places ``fmeq`` beside the
 down-converter, the RDS decoder and the audio DSP. Ports and registers are in
 the interface specification (doc/interface.rst).
 
+Views
+-----
+
+``make views`` writes the views below into build/flow/final, and ``make
+views-readback`` reads each of them back in ``sta``, ``openroad`` and
+KLayout, as a chip team would. Timing views and constraints come in three
+modes: func for operation, shift for loading and unloading the scan chains,
+and capture for the capture pulses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Mode or corner
+     - How to read it
+   * - fmeq.gds
+     - layout, top cell fmeq, origin at the die's lower-left corner
+     -
+     - any GDS reader, placed at the LEF's origin
+   * - fmeq_abstract.lef
+     - abstract of 2389.0 x 1842.4 um, signal pins on met2 (north and south)
+       and met3 (east and west), VDD and VSS on met5, li1 to met4 blocked
+     -
+     - read_lef after the kit's technology LEF
+   * - fmeq.v
+     - netlist without taps and fillers
+     -
+     - read_verilog, linked with the kit's cell Liberty and the SRAM Liberty
+   * - fmeq_pg.v
+     - netlist with every cell and the VDD and VSS connections
+     -
+     - the chip's LVS
+   * - spef/CORNER.spef
+     - parasitics
+     - ss_100C_1v60 (max), tt_025C_1v80 (nominal), ff_n40C_1v95 (min)
+     - read_spef with fmeq.v, or read_spef -path for the instance
+   * - fmeq_MODE.sdc
+     - block constraints
+     - func, shift, capture; -max delays at ss, -min at ff
+     - read_sdc after the netlist and SPEF
+   * - sdc/fmeq_MODE_CORNER.sdc
+     - the same at one corner
+     - each mode at each corner
+     - as above, for timing at one corner
+   * - lib/fmeq_CORNER.lib
+     - timing view, cell fmeq
+     - func, each corner
+     - read_liberty, one corner a session
+   * - lib/fmeq_shift_CORNER.lib
+     - timing view of the scan ports against scan_clk
+     - shift, each corner
+     - read_liberty, one corner a session
+
+The folder also holds the router's own SDC and abstract (fmeq.sdc and
+fmeq.lef), which are working files of the flow and no views.
+
+fmeq_func.sdc defines clk_dsp, clk_aud and hclk and holds test_mode, scan_en
+and scan_clk at 0. fmeq_shift.sdc defines scan_clk alone, and times scan_in,
+scan_en and scan_out against it at the pins. fmeq_capture.sdc holds test_mode
+at 1 and scan_en at 0 for the capture pulses. These files time the block alone
+with its netlist and SPEF, for example to check it again at the chip's
+corners, and source nothing. Their port budgets count from the block's clock
+arrival, written as numbers: the -max delays carry the slow corner's arrival
+and the -min delays the fast corner's, which is exact where setup and hold
+bind. At any other corner, use that corner's file under sdc/.
+
+A chip-level run does not read the block's SDC. The chip's constraints must
+define the clocks at their sources and hold the mode pins as above. The
+chip's own port drivers and loads replace the block's set_driving_cell
+(sky130_fd_sc_hd__buf_4) and set_load (10 fF), which stand for a neighbour.
+
+The Liberty arcs count from the block's clock pins and include its clock
+tree, so a chip timer with propagated clocks adds only the chip's tree up to
+those pins. For example, bb_valid needs 2.61 ns of setup at ss_100C_1v60, and
+its 6.0 ns budget after a clock arrival of about 2.96 ns leaves 1.37 ns of the
+13.333 ns period, less 0.4 ns of uncertainty. Read each corner in a session of
+its own, because a timer that holds several libraries with the cell fmeq pairs
+them as early and late views. The views leave out exceptions given with
+-through or -to, so they can be tighter than the block. The shift views give
+scan_in and scan_en setup and hold and scan_out clock-to-output against
+scan_clk, which the chip's scan timing to the tester needs. The func views do
+not time the scan ports, because scan_en is held at 0 there.
+
 Clocks and neighbours
 ---------------------
 
@@ -14,7 +98,70 @@ mean clock arrival at the registers, and ``fmeq`` holds its clk_dsp insertion
 delay between 2.6 and 3.2 ns from the block pin to every sink, with a skew of
 0.6 ns or less, in functional and capture mode. clk_aud is held at or below
 3.5 ns to match the audio DSP. The chip's trees must bring the neighbours into
-the same windows. The measured insertion delays are in runs/, named by run.
+the same windows.
+
+The insertion delays of the released layout (run R3, commit 6247461, from
+``make insertion-report`` on the extracted parasitics) are below, from the
+clock pin to every sink, in func mode. Capture mode gives the same figures for
+clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
+(early 0.95, late 1.05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Plain (ns)
+     - Derated, early to late (ns)
+     - Skew, plain (ns)
+   * - clk_dsp
+     - ss_100C_1v60
+     - 2.738 to 2.990
+     - 2.601 to 3.139
+     - 0.252
+   * - clk_dsp
+     - tt_025C_1v80
+     - 1.509 to 1.636
+     - 1.434 to 1.718
+     - 0.127
+   * - clk_dsp
+     - ff_n40C_1v95
+     - 0.999 to 1.105
+     - 0.949 to 1.161
+     - 0.107
+   * - clk_aud
+     - ss_100C_1v60
+     - 2.650 to 2.890
+     - 2.517 to 3.034
+     - 0.240
+   * - clk_aud
+     - tt_025C_1v80
+     - 1.430 to 1.566
+     - 1.359 to 1.644
+     - 0.136
+   * - clk_aud
+     - ff_n40C_1v95
+     - 0.954 to 1.050
+     - 0.906 to 1.103
+     - 0.096
+   * - hclk
+     - ss_100C_1v60
+     - 2.160 to 2.235
+     - 2.053 to 2.347
+     - 0.075
+   * - hclk
+     - tt_025C_1v80
+     - 1.159 to 1.236
+     - 1.101 to 1.298
+     - 0.077
+   * - hclk
+     - ff_n40C_1v95
+     - 0.769 to 0.839
+     - 0.731 to 0.881
+     - 0.070
+
+At ss_100C_1v60 the earliest clk_dsp sink keeps 0.138 ns to the 2.6 ns floor
+and the latest keeps 0.210 ns to the 3.2 ns ceiling.
 
 All clock pins and both reset pins sit at the north centre of the block.
 
@@ -32,8 +179,57 @@ Power
 The block has one supply pair (VPWR and VGND on the cells, vccd1 and vssd1 on
 the SRAMs), joined on the met5 straps. The chip grid must feed each met5 strap
 at both its west and its east end, because the static IR-drop figure was
-computed with feed points there and nowhere else. The chip grid's own drop adds
-to the block's, so the chip must budget the two together.
+computed with feed points there and nowhere else: 132 points on VDD and 134 on
+VSS, at x = 10.12 um and x = 2378.66 um on every strap. The grid step writes
+the list (build/flow/supply_feeds.txt), and ``make check-feeds`` holds the
+sign-off configuration to it. The block's static drop is 0.154% on VDD and
+0.162% on VSS (2.9 mV), about a twentieth of the specification's 3% per rail.
+The chip grid's own drop adds to the block's, so the chip must budget the two
+together.
+
+Power is 87.0 mW at tt_025C_1v80 on the workload run in func mode (``make
+power-report`` on the sign-off run of the released layout). Every power
+figure is an estimate, because the SRAMs have a typical-only view and each
+carries a fixed 3 mW on top of it. Glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock network (mW)
+     - Registers (mW)
+     - Logic (mW)
+     - SRAMs (mW)
+     - Total (mW)
+   * - clk_dsp
+     - 8.79
+     - 17.48
+     - 12.43
+     - 35.52
+     - 74.22
+   * - clk_aud
+     - 1.01
+     - 1.46
+     - 0.03
+     - 9.79
+     - 12.28
+   * - hclk
+     - 0.28
+     - 0.07
+     - 0.00
+     - 0
+     - 0.35
+   * - test logic and unassigned
+     - 0
+     - 0
+     - 0.11
+     - 0
+     - 0.11
+
+By class, the SRAMs take 45.3 mW (24.0 mW of it the fixed estimate), the
+registers 19.0 mW, the clock network 10.1 mW (602 buffers and inverters, 36
+clock gates, 4 root muxes) and combinational logic 12.6 mW. The equalizer
+takes 51.3 mW, the decimator 13.1 mW and the converter 11.6 mW.
 
 Scan and tester timing
 ----------------------
@@ -73,3 +269,54 @@ rst_dsp_n and rst_aud_n may be asserted at any time, and each clears only its
 own domain. hresetn is released by the fabric on an hclk edge. The host can
 poll STATUS.ready, which ends with ERROR until the clk_dsp logic has finished
 its 256-cycle initialization.
+
+Input level and convergence
+---------------------------
+
+The equalizer is designed for a baseband level of about -6 dBFS at the reset
+step size (MU 8, register MU reset value). The model's convergence study
+(model/convergence.rst: a 40 us echo at half amplitude on both antennas, R2
+set to the input power) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input level
+     - R2
+     - MU that converge
+     - At MU 8, 25 dB reached after
+     - At MU 8, SNR at the end of 280 ms
+   * - -6 dBFS
+     - 8231
+     - 5 to 10
+     - 8.7 ms
+     - 40.7 dB (leakage on)
+   * - -18 dBFS
+     - 519
+     - 0 to 2
+     - never (17.6 dB at the end)
+     - 17.6 dB
+
+At levels well below -6 dBFS the host must lower R2 to the input power and
+MU to 0 to 2, or the chip's gain control must hold the level near -6 dBFS.
+The CORDIC does not normalize its input, so its phase error grows as the level
+falls (at most 8 LSB of 2^16 a turn at -18 dBFS and 34 LSB at -30 dBFS, from a
+one-off model run).
+
+Known weaknesses
+----------------
+
+These matter to the chip and are listed in the README with the rest:
+
+- Every SRAM timing, power and IR figure is an estimate, because the macros
+  have a typical-only timing view and each is taken as 3 mW.
+- Neither the DRC deck nor LVS looks inside the SRAMs, and the deck's density
+  rules were not run. Fill is the chip's.
+- Only nominal clock frequencies were simulated. The converter's ratio loop
+  is specified for both clocks at nominal rate.
+- Synthesis gates only 514 of the 5,908 registers (8.7%). The five largest
+  banks that hold their value most cycles (the audio FIFO words, the blanker
+  line, the clk_dsp configuration and the combiner lane registers, about
+  2.5 mW by estimate) have no clock gate.
+- The block keeps 96 groups of spare gates for metal fixes (doc/floorplan.rst)
+  and no spare flop.
