@@ -189,7 +189,7 @@ Layout review
 -------------
 
 This reading of the project at the commit of run R2's repeat found six cases.
-Run R3 is the sign-off run of commit 6247461's layout.
+Runs R4 and R5 sign off the layout of this closure (runs/release_1_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ Run R3 is the sign-off run of commit 6247461's layout.
      - medium
      - 96 groups of spare gates and a tie cell on a 150 um grid, placed after
        the trees, dont_touch, outside the scan chains (doc/floorplan.rst).
-     - Sign-off of R3 with the spare cells in (equivalence, LVS, DRC).
+     - Sign-off of R4 and R5 with the spare cells in (equivalence, LVS, DRC).
    * - L6
      - The README gives a 10 um die margin where the built margins differ.
      - low

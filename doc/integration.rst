@@ -100,7 +100,7 @@ delay between 2.6 and 3.2 ns from the block pin to every sink, with a skew of
 3.5 ns to match the audio DSP. The chip's trees must bring the neighbours into
 the same windows.
 
-The insertion delays of the released layout (run R3, commit 6247461, from
+The insertion delays of the released layout (the layout of runs R4 and R5, from
 ``make insertion-report`` on the extracted parasitics) are below, from the
 clock pin to every sink, in func mode. Capture mode gives the same figures for
 clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
@@ -188,7 +188,7 @@ The chip grid's own drop adds to the block's, so the chip must budget the two
 together.
 
 Power is 87.0 mW at tt_025C_1v80 on the workload run in func mode (``make
-power-report`` on the sign-off run of the released layout). Every power
+power-report`` on run R4, the released layout). Every power
 figure is an estimate, because the SRAMs have a typical-only view and each
 carries a fixed 3 mW on top of it. Glitch power is left out.
 

@@ -87,6 +87,42 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 46.0%, 47.7% routed
      - `route_2_signoff.rst`_
+   * - C3, insertion margin and spare cells
+     - clock tree, routed
+     - +1.067 (flow report)
+     - 0
+     - +0.089 (flow report)
+     - not recorded
+     - 0 router
+     - 2368.5 x 1819.7, 46.0%
+     - `cts_2_margin.rst`_
+   * - G1, RTL clock gates for five banks (taken out)
+     - clock tree, routed
+     - +1.112 (flow report)
+     - 0
+     - +0.121 (flow report)
+     - not recorded
+     - 0 router
+     - 2368.5 x 1819.7, 45.9%
+     - `power_1_breakdown.rst`_
+   * - R3, margin and spares, commit 6247461
+     - routed, sign-off FAIL (gatesim, record)
+     - +1.235
+     - 0
+     - +0.073
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 46.0%
+     - `release_1_0.rst`_
+   * - R4, record run, commit 6b8ff99
+     - routed, sign-off PASS
+     - +1.235
+     - 0
+     - +0.073
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 46.0%
+     - `release_1_0.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
@@ -95,6 +131,9 @@ The records beside this file give the paths and the reasons.
 .. _cts_1_window.rst: cts_1_window.rst
 .. _route_1_first_pass.rst: route_1_first_pass.rst
 .. _route_2_signoff.rst: route_2_signoff.rst
+.. _cts_2_margin.rst: cts_2_margin.rst
+.. _power_1_breakdown.rst: power_1_breakdown.rst
+.. _release_1_0.rst: release_1_0.rst
 
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is

@@ -2,16 +2,16 @@ name,figure,value
 fmeq,bench_audio_cycles_max,1024
 fmeq,bench_audio_cycles_min,1024
 fmeq,bench_pair_cycles,80
-fmeq,cell_area_um2,479507
+fmeq,cell_area_um2,489632
 fmeq,core_area_um2,4.30998e+06
 fmeq,die_area_um2,4.40149e+06
-fmeq,excepted_endpoints,8412
+fmeq,excepted_endpoints,8432
 fmeq,exceptions,52
-fmeq,hold_slack_ns,0.086957
+fmeq,hold_slack_ns,0.073498
 fmeq,max_delays_ns,33.333
 fmeq,period_ns,13.333
-fmeq,power_mw,86.7704
-fmeq,setup_slack_ns,1.24012
+fmeq,power_mw,86.963
+fmeq,setup_slack_ns,1.23517
 fmeq,synth_cells,38735
-fmeq,timed_endpoints,47818
-fmeq,wire_length_um,2.64701e+06
+fmeq,timed_endpoints,47828
+fmeq,wire_length_um,2.64848e+06
