@@ -123,6 +123,15 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 46.0%
      - `release_1_0.rst`_
+   * - R5, release 1.0, commit f93b4e5, clean clone
+     - routed, sign-off PASS (release)
+     - +1.235
+     - 0
+     - +0.073
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 46.0%
+     - `release_1_0.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst

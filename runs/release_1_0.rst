@@ -144,5 +144,45 @@ integration notes. The project's own checks on R4's layout passed:
 R5: release 1.0
 ---------------
 
-R5 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the commit
-that records R4, with an empty build folder. Its lines follow once it has run.
+R5 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+f93b4e5, the commit that records R4, with an empty build folder. Every stage
+ran from synthesis to the GDS, then ``signoff run signoff/fmeq.toml -j 8
+--release``, the project's own checks and the view read-back. It took 4,096 s
+and exited 0::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 88 s
+   PASS  coverage     3 of 3 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 298 s
+   PASS  crossings    12 of 12 items passed, 360 s
+   PASS  slack        66 of 66 items passed, 505 s
+   PASS  clocks       24 of 24 items passed, 987 s
+   PASS  power        5 of 5 items passed, 1182 s
+   PASS  gatesim      18 of 18 items passed, 1527 s
+   PASS  ir           2 of 2 items passed, 1539 s
+   PASS  mutants      2 of 2 items passed, 1773 s
+   PASS  rtl          7 of 7 items passed, 1796 s
+   PASS  lvs          10 of 10 items passed, 1964 s
+   PASS  drc          3 of 3 items passed, 3193 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 37 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fmeq: 31 passed; not applicable: frozen, rebuilt, levels
+   insertion delays PASS
+   SCAN SHIFT PASS: 40 chains of 144 to 151 flops (shortest 95.4% of longest)
+   FOUR STATE PASS: no unknown control output in 557.2 us after reset
+   CLOCK CONTROL PASS: 32 captures per controller, two pulses one period apart, no glitch
+   PASS  the instance table agrees with report.json
+   readback gds top fmeq layers 52 bbox 2389.000 x 1842.400 die 2389.000 x 1842.400
+   readback ports 221 checked, worst margin 0.237 ns
+
+Its figures equal R4's (setup +1.2352 ns, hold +0.0735 ns, power 86.963 mW,
+cell area 489,630 um2, die 4,401,494 um2), and its final DEF has the same
+sha256 (c1260f4f) as R4's build. Mutants: 29 of 30, with 4 more proved
+equivalent and the survivor the equivalent mutant 19 of the converter
+history register, and 20 of 20 in control logic. Sign-off set one mutant of
+each draw aside (numbers 4 and 105), and they count in neither score.
+
+Not run or not checked: DRC and LVS inside the SRAMs, the deck's density
+rules, and timing at other than nominal clock frequencies. Every SRAM-related
+timing, power and IR figure is an estimate.

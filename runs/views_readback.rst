@@ -370,6 +370,32 @@ use it. In shift mode the 81 scan ports were checked against the shift view
 with a worst margin of 4.516 ns (scan_out[38] hold). scan_en has the longest
 arc (15.3 ns of setup at ss), well inside the 30 ns that the tester leaves.
 
+Released layout
+---------------
+
+On the layout of release 1.0 (runs R4 and R5, final DEF sha256 c1260f4f),
+``make views-readback`` gave::
+
+   readback timing mode func corner ss_100C_1v60 setup 1.0683 hold -1.1894 clocks 3
+   readback timing mode func corner ff_n40C_1v95 setup 3.4037 hold 0.0829 clocks 3
+   readback timing mode shift corner ss_100C_1v60 setup 6.3740 hold 0.5061 clocks 1
+   readback timing mode shift corner ff_n40C_1v95 setup 5.2452 hold 0.1276 clocks 1
+   readback timing mode capture corner ss_100C_1v60 setup 1.0683 hold -1.1894 clocks 3
+   readback timing mode capture corner ff_n40C_1v95 setup 3.4037 hold 0.0829 clocks 3
+   readback lef macro fmeq size 2389.000 x 1842.400 pins 312 obstructions li1,met1,met2,met3,met4 supplies VDD:met5,VSS:met5
+   readback liberty fmeq_ss_100C_1v60 cell fmeq pins 312 arcs 500
+   readback liberty fmeq_shift_ss_100C_1v60 cell fmeq pins 312 arcs 493
+   readback gds top fmeq layers 52 bbox 2389.000 x 1842.400 die 2389.000 x 1842.400
+   readback ports 221 checked, worst margin 0.237 ns
+   readback ports 81 checked, worst margin 3.471 ns
+
+The setup slack that sta reads with the standalone func SDC (+1.068 ns) lies
+0.17 ns under sign-off's (+1.235 ns), on the pessimistic side. The worst
+sign-off path runs between registers, so the port budgets do not explain it,
+and the cause was not traced. The hold figure at the slow corner is negative
+by construction, as above, since the merged file carries the fast corner's
+arrival on its -min delays.
+
 Bad inputs
 ----------
 
