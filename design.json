@@ -6,6 +6,7 @@
   "rtl/fmeq_ahb_slave.sv",
   "rtl/fmeq_aud_registers.sv",
   "rtl/fmeq_audio_fifo.sv",
+  "rtl/fmeq_bank_gate.sv",
   "rtl/fmeq_blanker.sv",
   "rtl/fmeq_bridge_host.sv",
   "rtl/fmeq_bridge_target.sv",

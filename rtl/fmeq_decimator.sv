@@ -89,11 +89,21 @@ module fmeq_decimator
     end
   end
 
-  // Tap 63 is the oldest sample, 63 words behind the one just written
-  always_ff @(posedge clk) begin
+  // Tap 63 is the oldest sample, 63 words behind the one just written. The
+  // address moves only while a sum starts or runs.
+  logic tap_address_clock;
+
+  fmeq_clock_gate u_tap_address_gate (
+    .clk         (clk),
+    .enable      (fir_start || reading),
+    .test_enable (1'b0),
+    .clk_out     (tap_address_clock)
+  );
+
+  always_ff @(posedge tap_address_clock) begin
     if (fir_start) begin
       tap_address <= write_pointer - 7'(TAPS - 1);
-    end else if (reading) begin
+    end else begin
       tap_address <= tap_address + 7'd1;
     end
   end
@@ -284,42 +294,79 @@ module fmeq_decimator
   assign sample = history_read1[15:0];
   assign coefficient = coefficient_read1[15:0];
 
-  always_ff @(posedge clk) begin
-    if (data_ready) begin
-      product_low <= sample * $signed({1'b0, coefficient[7:0]});
-      product_high <= sample * $signed(coefficient[15:8]);
-    end
+  // The products load for each tap read, 64 cycles in 320.
+  logic product_clock;
+
+  fmeq_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (data_ready),
+    .test_enable (1'b0),
+    .clk_out     (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    product_low <= sample * $signed({1'b0, coefficient[7:0]});
+    product_high <= sample * $signed(coefficient[15:8]);
   end
 
   // Accumulate, round and saturate
-  always_ff @(posedge clk) begin
-    if (product_ready) begin
-      accumulator <= (product_ready_first ? 38'sd0 : accumulator)
-                   + (38'(product_high) <<< 8)
-                   + 38'(product_low);
-    end
-    if (round_stage) begin
-      rounded <= (accumulator + 38'sd4096) >>> 13;
-    end
+  logic accumulator_clock;
+
+  fmeq_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (product_ready),
+    .test_enable (1'b0),
+    .clk_out     (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    accumulator <= (product_ready_first ? 38'sd0 : accumulator)
+                 + (38'(product_high) <<< 8)
+                 + 38'(product_low);
+  end
+
+  logic rounded_clock;
+
+  fmeq_clock_gate u_rounded_gate (
+    .clk         (clk),
+    .enable      (round_stage),
+    .test_enable (1'b0),
+    .clk_out     (rounded_clock)
+  );
+
+  always_ff @(posedge rounded_clock) begin
+    rounded <= (accumulator + 38'sd4096) >>> 13;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      out_sample <= '0;
       out_valid <= 1'b0;
     end else if (restart) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= saturate_stage;
-      if (saturate_stage) begin
-        if (rounded > 38'sd131071) begin
-          out_sample <= 18'sd131071;
-        end else if (rounded < -38'sd131072) begin
-          out_sample <= -18'sd131072;
-        end else begin
-          out_sample <= 18'(rounded);
-        end
-      end
+    end
+  end
+
+  // The output word loads once a sum, and a restart leaves it as it is.
+  logic out_sample_clock;
+
+  fmeq_bank_gate u_out_sample_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (saturate_stage && !restart),
+    .clk_out (out_sample_clock)
+  );
+
+  always_ff @(posedge out_sample_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_sample <= '0;
+    end else if (rounded > 38'sd131071) begin
+      out_sample <= 18'sd131071;
+    end else if (rounded < -38'sd131072) begin
+      out_sample <= -18'sd131072;
+    end else begin
+      out_sample <= 18'(rounded);
     end
   end
 
