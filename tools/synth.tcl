@@ -18,7 +18,10 @@ set_register_policy keep
 set_keep_registers
 
 # Clock gates on register banks
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits $::env(CLOCK_GATE_MIN_BITS)
+# The bank gates are written in the RTL. Inferred gates would stack behind
+# them, and the test-mode reset bypass keeps synthesis from taking the
+# enables of most banks anyway (runs/gating_1_cause.rst).
+set_clock_gating -not_behind_gates -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits $::env(CLOCK_GATE_MIN_BITS)
 
 read_rtl -top fmeq {*}$::env(RTL_FILES)
 link_design fmeq
@@ -31,6 +34,7 @@ set_dont_touch [get_cells -hierarchical {u_dsp_clock.u_gate.u_cell u_dsp_clock.u
 synthesize -stages $output/stages
 write_hints $output/hints
 write_netlist -flat $output/fmeq.v
+write_register_record -flat $output/registers.tsv
 
 # Reports
 report_results > $output/results.txt
