@@ -143,9 +143,14 @@ The records beside this file give the paths and the reasons.
 .. _cts_2_margin.rst: cts_2_margin.rst
 .. _power_1_breakdown.rst: power_1_breakdown.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _gating_1_cause.rst: gating_1_cause.rst
 
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is
 repaired with the clock tree, where the clock latency is known. The routed
 rows give the sign-off run's figures: the worst setup slack of every mode and
 corner with 5% OCV, and the worst hold slack, which lies at ff_n40C_1v95.
+
+Records that are not layout runs: the power breakdown of R2
+(`power_1_breakdown.rst`_) and the scratch syntheses G0 to G17 that found why
+synthesis gated so few banks (`gating_1_cause.rst`_).
