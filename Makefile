@@ -14,6 +14,7 @@ help:
 	@echo "             route-reports check-route insertion-report insertion-report-bad check-floorplan-final"
 	@echo "simulation:  sim-bench sim-clock-control"
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
+	@echo "             bank-activity bank-activity-bad (load duty and gating of each register bank)"
 	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above)"
 
 # Picture of the placed floorplan, registers coloured by unit
@@ -44,6 +45,26 @@ power-report-bad:
 	@grep "^FAIL" $(REPORTS)/power_bad.txt
 	@echo "the power report failed the cut instance table, as it must"
 
+# Register banks, their load duty on the workload run and their gates
+ACTIVITY := $(SIGNOFF_DIR)/activity/activity.tcl
+
+.PHONY: bank-activity bank-activity-bad
+bank-activity:
+	@mkdir -p $(REPORTS)
+	@python3 scripts/bank_activity.py $(ACTIVITY) $(BREAKDOWN_NETLIST) --list > $(REPORTS)/banks.txt 2>&1; \
+	  status=$$?; head -60 $(REPORTS)/banks.txt; exit $$status
+
+# It must fail on an annotation that lacks a register's pins
+bank-activity-bad:
+	@mkdir -p $(REPORTS)
+	@grep -v -F '.Q)' $(ACTIVITY) > $(REPORTS)/activity_cut.tcl
+	@if python3 scripts/bank_activity.py $(REPORTS)/activity_cut.tcl $(BREAKDOWN_NETLIST) \
+	    > $(REPORTS)/banks_bad.txt 2>&1; then \
+	  echo "the bank report passed an annotation without output pins"; exit 1; fi
+	@grep "^FAIL" $(REPORTS)/banks_bad.txt
+	@echo "the bank report failed the annotation without output pins, as it must"
+
 # The breakdown follows the sign-off run that the signoff target makes
 signoff: power-report
+signoff: bank-activity
 signoff: views-readback
