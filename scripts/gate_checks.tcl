@@ -1,0 +1,27 @@
+# Clock-gating checks of every clock gate in one mode at one corner
+source flow/settings.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+define_corners $corner
+read_liberty $::env(CELL_LIB)
+read_liberty $::env(SRAM_LIB)
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $constraints($mode)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+read_spef $::env(SPEF)
+
+# Setup and hold slack at each gate's enable pin, with the derates on. A
+# slack of INF is a gate whose enable no timed path reaches in this mode.
+set output [open $::env(OUTPUT) w]
+puts $output "mode\tcorner\tgate\tcell\tsetup\thold"
+set count 0
+foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
+  set pin [get_pins [get_full_name $gate]/GATE]
+  puts $output [format "%s\t%s\t%s\t%s\t%s\t%s" $mode $corner [get_full_name $gate] \
+    [get_property $gate ref_name] [get_property $pin slack_max] [get_property $pin slack_min]]
+  incr count
+}
+close $output
+puts "$count clock gates written to $::env(OUTPUT)"
