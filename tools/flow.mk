@@ -467,6 +467,33 @@ insertion-report-bad: $(INSERTION_TABLES)
 	@grep "^FAIL" $(REPORTS)/insertion_margin_bad.txt
 	@echo "the insertion report failed the sinks of run R2 on the margin, as it must"
 
+# Clock-gating checks
+# One session per mode and corner reads every gate's setup and hold slack at
+# its enable pin, and the report holds them to zero.
+GATE_CHECK_DIR := $(REPORTS)/gate_checks
+GATE_CHECK_TABLES := $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(CORNERS),$(GATE_CHECK_DIR)/$(mode)_$(corner).tsv))
+SOURCES_gatechecks := scripts/gate_checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+
+$(GATE_CHECK_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/gatechecks.sha
+	@mkdir -p $(@D)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	INPUT_DB=$< MODE=$$mode CORNER=$$corner CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	  SPEF=$(FINAL_SPEF)/$$corner.spef OUTPUT=$@ \
+	  taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(CHECK_THREADS) scripts/gate_checks.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail $(@:.tsv=.log); exit 1; }
+
+.PHONY: gate-checks gate-checks-bad
+gate-checks: $(GATE_CHECK_TABLES)
+	@python3 scripts/gate_checks_report.py $(GATE_CHECK_TABLES) > $(REPORTS)/gate_checks.txt 2>&1; \
+	  status=$$?; cat $(REPORTS)/gate_checks.txt; exit $$status
+
+# The report must fail a margin that no gate keeps
+gate-checks-bad: $(GATE_CHECK_TABLES)
+	@if python3 scripts/gate_checks_report.py --margin 100 $(GATE_CHECK_TABLES) > $(REPORTS)/gate_checks_bad.txt 2>&1; then \
+	  echo "the gate check report passed a margin of 100 ns"; exit 1; fi
+	@grep -m 3 "^FAIL" $(REPORTS)/gate_checks_bad.txt
+	@echo "the gate check report failed the margin of 100 ns, as it must"
+
 SIGNOFF_CONFIG := signoff/fmeq.toml
 
 # Floorplan and utilization on the final layout
@@ -509,5 +536,5 @@ signoff-run: $(FINAL_GDS) $(FINAL_DB)
 
 # The scan shift simulation runs on the final netlist, clock trees included
 signoff: SCAN_NETLIST = $(FINAL_NETLIST)
-signoff: signoff-run insertion-report check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
+signoff: signoff-run insertion-report gate-checks check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
   sim-clock-control
