@@ -38,16 +38,32 @@ module fmeq_sram (
     read1_pending <= enable1;
   end
 
-  always_ff @(posedge clk) begin
-    if (read0_pending) begin
-      read_data0 <= dout0;
-    end
+  // Port 0 read data
+  logic read_data0_clock;
+
+  fmeq_clock_gate u_read_data0_gate (
+    .clk         (clk),
+    .enable      (read0_pending),
+    .test_enable (1'b0),
+    .clk_out     (read_data0_clock)
+  );
+
+  always_ff @(posedge read_data0_clock) begin
+    read_data0 <= dout0;
   end
 
-  always_ff @(posedge clk) begin
-    if (read1_pending) begin
-      read_data1 <= dout1;
-    end
+  // Port 1 read data
+  logic read_data1_clock;
+
+  fmeq_clock_gate u_read_data1_gate (
+    .clk         (clk),
+    .enable      (read1_pending),
+    .test_enable (1'b0),
+    .clk_out     (read_data1_clock)
+  );
+
+  always_ff @(posedge read_data1_clock) begin
+    read_data1 <= dout1;
   end
 
 endmodule

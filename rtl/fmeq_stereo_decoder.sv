@@ -62,15 +62,22 @@ module fmeq_stereo_decoder
   logic [3:0]         kp_shift;
   logic [3:0]         ki_shift;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && mpx_valid) begin
-      sample <= mpx;
-      blend_gain <= blend;
-      mute_gain <= mute;
-      stereo_enable <= config_in.stereo_enable;
-      kp_shift <= config_in.pilot_kp_shift;
-      ki_shift <= config_in.pilot_ki_shift;
-    end
+  logic sample_clock;
+
+  fmeq_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && mpx_valid),
+    .test_enable (1'b0),
+    .clk_out     (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    sample <= mpx;
+    blend_gain <= blend;
+    mute_gain <= mute;
+    stereo_enable <= config_in.stereo_enable;
+    kp_shift <= config_in.pilot_kp_shift;
+    ki_shift <= config_in.pilot_ki_shift;
   end
 
   // Shared sine table and multiplier
@@ -302,33 +309,90 @@ module fmeq_stereo_decoder
   end
 
   // Pilot loop
-  always_ff @(posedge clk) begin
-    if (state == PILOT) begin
-      case (step)
-        4'd1: sine_pilot <= sine;
-        4'd5: phase_error <= 19'(product_q15);
-        4'd6: diff_sample <= saturate18(product_q14);
-        4'd7: in_phase <= 19'(product_q15);
-        4'd8: lock_step <= (25'(in_phase) <<< 4) - 25'(lock_average);
-        4'd13: sum_sample <= saturate18(27'(pilot_removed));
-        default: begin
-        end
-      endcase
-    end
+  logic sine_pilot_clock;
+
+  fmeq_clock_gate u_sine_pilot_gate (
+    .clk         (clk),
+    .enable      (state == PILOT && step == 4'd1),
+    .test_enable (1'b0),
+    .clk_out     (sine_pilot_clock)
+  );
+
+  always_ff @(posedge sine_pilot_clock) begin
+    sine_pilot <= sine;
   end
 
-  // Frequency F takes its own update first, and phi then adds the updated F
+  logic phase_error_clock;
+
+  fmeq_clock_gate u_phase_error_gate (
+    .clk         (clk),
+    .enable      (state == PILOT && step == 4'd5),
+    .test_enable (1'b0),
+    .clk_out     (phase_error_clock)
+  );
+
+  always_ff @(posedge phase_error_clock) begin
+    phase_error <= 19'(product_q15);
+  end
+
+  logic diff_sample_clock;
+
+  fmeq_clock_gate u_diff_sample_gate (
+    .clk         (clk),
+    .enable      (state == PILOT && step == 4'd6),
+    .test_enable (1'b0),
+    .clk_out     (diff_sample_clock)
+  );
+
+  always_ff @(posedge diff_sample_clock) begin
+    diff_sample <= saturate18(product_q14);
+  end
+
+  logic in_phase_clock;
+
+  fmeq_clock_gate u_in_phase_gate (
+    .clk         (clk),
+    .enable      (state == PILOT && step == 4'd7),
+    .test_enable (1'b0),
+    .clk_out     (in_phase_clock)
+  );
+
+  always_ff @(posedge in_phase_clock) begin
+    in_phase <= 19'(product_q15);
+  end
+
+  logic lock_step_clock;
+
+  fmeq_clock_gate u_lock_step_gate (
+    .clk         (clk),
+    .enable      (state == PILOT && step == 4'd8),
+    .test_enable (1'b0),
+    .clk_out     (lock_step_clock)
+  );
+
+  always_ff @(posedge lock_step_clock) begin
+    lock_step <= (25'(in_phase) <<< 4) - 25'(lock_average);
+  end
+
+  logic sum_sample_clock;
+
+  fmeq_clock_gate u_sum_sample_gate (
+    .clk         (clk),
+    .enable      (state == PILOT && step == 4'd13),
+    .test_enable (1'b0),
+    .clk_out     (sum_sample_clock)
+  );
+
+  always_ff @(posedge sum_sample_clock) begin
+    sum_sample <= saturate18(27'(pilot_removed));
+  end
+
+  // Frequency load and lock flag
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      frequency <= NOMINAL_FREQUENCY;
-      pilot_phase <= '0;
-      lock_average <= '0;
       pilot_lock <= 1'b0;
       frequency_load_pending <= 1'b0;
     end else if (restart) begin
-      frequency <= NOMINAL_FREQUENCY;
-      pilot_phase <= '0;
-      lock_average <= '0;
       pilot_lock <= 1'b0;
       frequency_load_pending <= 1'b0;
     end else begin
@@ -338,25 +402,74 @@ module fmeq_stereo_decoder
         frequency_load_pending <= 1'b0;
       end
 
-      if (state == IDLE && frequency_load_pending) begin
-        frequency <= config_in.pilot_frequency;
-      end else if (state == PILOT && step == 4'd6) begin
-        frequency <= frequency + 32'(phase_error >>> ki_shift);
-      end
-
-      if (state == PILOT && step == 4'd6) begin
-        pilot_phase <= pilot_phase + (32'(phase_error) << kp_shift);
-      end else if (state == PILOT && step == 4'd7) begin
-        pilot_phase <= pilot_phase + frequency;
-      end
-
-      if (state == PILOT && step == 4'd9) begin
-        lock_average <= lock_average + 24'(lock_step >>> 8);
-      end
-
       if (state == PILOT && step == 4'd10) begin
         pilot_lock <= lock_level > LOCK_LEVEL;
       end
+    end
+  end
+
+  // Frequency F takes its own update first, and phi then adds the updated F.
+  // A pending host load lands only in IDLE, so inside the gate the state alone
+  // tells the load from the update.
+  logic frequency_clock;
+
+  fmeq_bank_gate u_frequency_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (restart || (state == IDLE && frequency_load_pending)
+              || (state == PILOT && step == 4'd6)),
+    .clk_out (frequency_clock)
+  );
+
+  always_ff @(posedge frequency_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frequency <= NOMINAL_FREQUENCY;
+    end else if (restart) begin
+      frequency <= NOMINAL_FREQUENCY;
+    end else if (state == IDLE) begin
+      frequency <= config_in.pilot_frequency;
+    end else begin
+      frequency <= frequency + 32'(phase_error >>> ki_shift);
+    end
+  end
+
+  logic pilot_phase_clock;
+
+  fmeq_bank_gate u_pilot_phase_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (restart || (state == PILOT && (step == 4'd6 || step == 4'd7))),
+    .clk_out (pilot_phase_clock)
+  );
+
+  always_ff @(posedge pilot_phase_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pilot_phase <= '0;
+    end else if (restart) begin
+      pilot_phase <= '0;
+    end else if (step == 4'd6) begin
+      pilot_phase <= pilot_phase + (32'(phase_error) << kp_shift);
+    end else begin
+      pilot_phase <= pilot_phase + frequency;
+    end
+  end
+
+  logic lock_average_clock;
+
+  fmeq_bank_gate u_lock_average_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (restart || (state == PILOT && step == 4'd9)),
+    .clk_out (lock_average_clock)
+  );
+
+  always_ff @(posedge lock_average_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      lock_average <= '0;
+    end else if (restart) begin
+      lock_average <= '0;
+    end else begin
+      lock_average <= lock_average + 24'(lock_step >>> 8);
     end
   end
 
@@ -398,29 +511,44 @@ module fmeq_stereo_decoder
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      issue_count <= '0;
       return_count <= '0;
       tap_valid <= '0;
       path_done <= 1'b0;
     end else if (restart) begin
-      issue_count <= '0;
       return_count <= '0;
       tap_valid <= '0;
       path_done <= 1'b0;
     end else begin
       if (state != FILTER) begin
-        issue_count <= '0;
         return_count <= '0;
-      end else begin
-        if (history_request && history_grant) begin
-          issue_count <= issue_count + 8'd1;
-        end
-        if (history_read_valid) begin
-          return_count <= return_count + 7'd1;
-        end
+      end else if (history_read_valid) begin
+        return_count <= return_count + 7'd1;
       end
       tap_valid <= {tap_valid[1:0], state == FILTER && history_read_valid};
       path_done <= tap_valid[2] && tap_last[2];
+    end
+  end
+
+  // The gate must stay open outside FILTER, where the count is cleared. Its
+  // enable reads the decimator's grant, which is combinational.
+  logic issue_count_clock;
+
+  fmeq_bank_gate u_issue_count_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (restart || state != FILTER || (history_request && history_grant)),
+    .clk_out (issue_count_clock)
+  );
+
+  always_ff @(posedge issue_count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      issue_count <= '0;
+    end else if (restart) begin
+      issue_count <= '0;
+    end else if (state != FILTER) begin
+      issue_count <= '0;
+    end else begin
+      issue_count <= issue_count + 8'd1;
     end
   end
 
@@ -432,43 +560,120 @@ module fmeq_stereo_decoder
   end
 
   // Accumulate both paths in turn
-  always_ff @(posedge clk) begin
-    if (tap_valid[2]) begin
-      accumulator <= (tap_first[2] ? 38'sd0 : accumulator) + 38'(product);
-    end
-    if (path_done && !path_done_diff) begin
-      sum_filtered <= saturate24(rounded);
+  logic accumulator_clock;
+
+  fmeq_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (tap_valid[2]),
+    .test_enable (1'b0),
+    .clk_out     (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    accumulator <= (tap_first[2] ? 38'sd0 : accumulator) + 38'(product);
+  end
+
+  logic sum_filtered_clock;
+
+  fmeq_clock_gate u_sum_filtered_gate (
+    .clk         (clk),
+    .enable      (path_done && !path_done_diff),
+    .test_enable (1'b0),
+    .clk_out     (sum_filtered_clock)
+  );
+
+  always_ff @(posedge sum_filtered_clock) begin
+    sum_filtered <= saturate24(rounded);
+  end
+
+  // Difference path and blend
+  logic diff_filtered_clock;
+
+  fmeq_clock_gate u_diff_filtered_gate (
+    .clk         (clk),
+    .enable      (state == MATRIX && (step == 4'd0 || step == 4'd4)),
+    .test_enable (1'b0),
+    .clk_out     (diff_filtered_clock)
+  );
+
+  always_ff @(posedge diff_filtered_clock) begin
+    if (step == 4'd0) begin
+      diff_filtered <= saturate24(rounded);
+    end else begin
+      diff_filtered <= stereo_enable && pilot_lock ? 24'(product_q15) : 24'sd0;
     end
   end
 
-  // Blend, matrix, mute and de-emphasis
-  always_ff @(posedge clk) begin
-    if (state == MATRIX) begin
-      case (step)
-        4'd0: diff_filtered <= saturate24(rounded);
-        4'd4: diff_filtered <= stereo_enable && pilot_lock ? 24'(product_q15) : 24'sd0;
-        4'd5: begin
-          left_mix <= saturate24(31'(mix_sum));
-          right_mix <= saturate24(31'(mix_difference));
-        end
-        4'd9: left_mix <= 24'(product_q15);
-        4'd10: right_mix <= 24'(product_q15);
-        default: begin
-        end
-      endcase
+  // Matrix and mute
+  logic left_mix_clock;
+
+  fmeq_clock_gate u_left_mix_gate (
+    .clk         (clk),
+    .enable      (state == MATRIX && (step == 4'd5 || step == 4'd9)),
+    .test_enable (1'b0),
+    .clk_out     (left_mix_clock)
+  );
+
+  always_ff @(posedge left_mix_clock) begin
+    if (step == 4'd5) begin
+      left_mix <= saturate24(31'(mix_sum));
+    end else begin
+      left_mix <= 24'(product_q15);
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic right_mix_clock;
+
+  fmeq_clock_gate u_right_mix_gate (
+    .clk         (clk),
+    .enable      (state == MATRIX && (step == 4'd5 || step == 4'd10)),
+    .test_enable (1'b0),
+    .clk_out     (right_mix_clock)
+  );
+
+  always_ff @(posedge right_mix_clock) begin
+    if (step == 4'd5) begin
+      right_mix <= saturate24(31'(mix_difference));
+    end else begin
+      right_mix <= 24'(product_q15);
+    end
+  end
+
+  // De-emphasis
+  logic left_emphasis_clock;
+
+  fmeq_bank_gate u_left_emphasis_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (restart || (state == MATRIX && step == 4'd13)),
+    .clk_out (left_emphasis_clock)
+  );
+
+  always_ff @(posedge left_emphasis_clock or negedge reset_n) begin
     if (!reset_n) begin
       left_emphasis <= '0;
-      right_emphasis <= '0;
     end else if (restart) begin
       left_emphasis <= '0;
-      right_emphasis <= '0;
-    end else if (state == MATRIX && step == 4'd13) begin
+    end else begin
       left_emphasis <= left_emphasis + 24'(product_q15);
-    end else if (state == MATRIX && step == 4'd14) begin
+    end
+  end
+
+  logic right_emphasis_clock;
+
+  fmeq_bank_gate u_right_emphasis_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (restart || (state == MATRIX && step == 4'd14)),
+    .clk_out (right_emphasis_clock)
+  );
+
+  always_ff @(posedge right_emphasis_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      right_emphasis <= '0;
+    end else if (restart) begin
+      right_emphasis <= '0;
+    end else begin
       right_emphasis <= right_emphasis + 24'(product_q15);
     end
   end

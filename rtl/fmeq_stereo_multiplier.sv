@@ -26,26 +26,47 @@ module fmeq_stereo_multiplier (
   end
 
   // Operands
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      a_reg <= a;
-      b_reg <= b;
-    end
+  logic operand_clock;
+
+  fmeq_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (1'b0),
+    .clk_out     (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    a_reg <= a;
+    b_reg <= b;
   end
 
   // Partial products on the two bytes of b
-  always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      partial_low <= a_reg * $signed({1'b0, b_reg[7:0]});
-      partial_high <= a_reg * $signed(b_reg[15:8]);
-    end
+  logic partial_clock;
+
+  fmeq_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (1'b0),
+    .clk_out     (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    partial_low <= a_reg * $signed({1'b0, b_reg[7:0]});
+    partial_high <= a_reg * $signed(b_reg[15:8]);
   end
 
   // Sum
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      product <= (41'(partial_high) <<< 8) + 41'(partial_low);
-    end
+  logic product_clock;
+
+  fmeq_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (1'b0),
+    .clk_out     (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    product <= (41'(partial_high) <<< 8) + 41'(partial_low);
   end
 
 endmodule
