@@ -108,22 +108,42 @@ module fmeq_ahb_slave
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // The address phase is captured straight from the bus, so this gate's
+  // enable comes from the AHB inputs rather than from registers.
+  logic address_clock;
+
+  fmeq_bank_gate u_address_gate (
+    .clk     (hclk),
+    .reset_n (hresetn),
+    .enable  (transfer_valid & ~waiting & hreadyout),
+    .clk_out (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge hresetn) begin
     if (!hresetn) begin
       target_aud <= 1'b0;
       write <= 1'b0;
       address <= '0;
-    end else if (transfer_valid & ~waiting & hreadyout) begin
+    end else begin
       target_aud <= to_aud;
       write <= hwrite;
       address <= haddr[13:2];
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic hrdata_clock;
+
+  fmeq_bank_gate u_hrdata_gate (
+    .clk     (hclk),
+    .reset_n (hresetn),
+    .enable  (waiting & done & ~error & ~write),
+    .clk_out (hrdata_clock)
+  );
+
+  always_ff @(posedge hrdata_clock or negedge hresetn) begin
     if (!hresetn) begin
       hrdata <= '0;
-    end else if (waiting & done & ~error & ~write) begin
+    end else begin
       hrdata <= target_aud ? aud_read_data : dsp_read_data;
     end
   end

@@ -41,12 +41,21 @@ module fmeq_aud_registers
   // Register page
   assign register_access = host_request.request & register_region & ~register_done;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic config_out_clock;
+
+  fmeq_bank_gate u_config_out_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_access & host_request.write & (offset == CONTROL_OFFSET)),
+    .clk_out (config_out_clock)
+  );
+
+  always_ff @(posedge config_out_clock or negedge reset_n) begin
     if (!reset_n) begin
       config_out.loop_kp_shift <= 4'd6;
       config_out.loop_ki_shift <= 4'd12;
       config_out.target_lead <= 4'd8;
-    end else if (register_access & host_request.write & (offset == CONTROL_OFFSET)) begin
+    end else begin
       config_out.loop_kp_shift <= host_request.write_data[3:0];
       config_out.loop_ki_shift <= host_request.write_data[7:4];
       config_out.target_lead <= host_request.write_data[11:8];
@@ -67,12 +76,25 @@ module fmeq_aud_registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       register_done <= 1'b0;
-      register_read_data <= '0;
     end else begin
       register_done <= register_access;
-      if (register_access) begin
-        register_read_data <= read_value;
-      end
+    end
+  end
+
+  logic register_read_data_clock;
+
+  fmeq_bank_gate u_register_read_data_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_access),
+    .clk_out (register_read_data_clock)
+  );
+
+  always_ff @(posedge register_read_data_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      register_read_data <= '0;
+    end else begin
+      register_read_data <= read_value;
     end
   end
 

@@ -93,9 +93,20 @@ module fmeq_audio_fifo (
   end
 
   // Word registers
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      words[write_binary[2:0]] <= write_data;
+  // Each word has a gate of its own that opens only for a write to it, so a
+  // word the read side may be using never sees a clock edge.
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic words_clock;
+
+    fmeq_clock_gate u_words_gate (
+      .clk         (write_clk),
+      .enable      (write_accept && write_binary[2:0] == 3'(w)),
+      .test_enable (1'b0),
+      .clk_out     (words_clock)
+    );
+
+    always_ff @(posedge words_clock) begin
+      words[w] <= write_data;
     end
   end
 

@@ -71,12 +71,19 @@ module fmeq_bridge_host (
 
   // The held request is left out of reset on purpose. After hresetn the far
   // side may still capture it until it has seen req fall, so it must not move.
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      req_write <= transfer_write;
-      req_address <= transfer_address;
-      req_write_data <= transfer_write_data;
-    end
+  logic request_clock;
+
+  fmeq_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (1'b0),
+    .clk_out     (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    req_write <= transfer_write;
+    req_address <= transfer_address;
+    req_write_data <= transfer_write_data;
   end
 
   // Completion

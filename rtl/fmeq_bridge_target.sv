@@ -76,12 +76,21 @@ module fmeq_bridge_target
   end
 
   // Request capture
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic request_clock;
+
+  fmeq_bank_gate u_request_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (accept),
+    .clk_out (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge reset_n) begin
     if (!reset_n) begin
       write <= 1'b0;
       address <= '0;
       write_data <= '0;
-    end else if (accept) begin
+    end else begin
       write <= req_write;
       address <= req_address;
       write_data <= req_write_data;
@@ -116,10 +125,19 @@ module fmeq_bridge_target
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic ack_read_data_clock;
+
+  fmeq_bank_gate u_ack_read_data_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (serving & host_response.done),
+    .clk_out (ack_read_data_clock)
+  );
+
+  always_ff @(posedge ack_read_data_clock or negedge reset_n) begin
     if (!reset_n) begin
       ack_read_data <= '0;
-    end else if (serving & host_response.done) begin
+    end else begin
       ack_read_data <= host_response.read_data;
     end
   end

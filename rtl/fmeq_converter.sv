@@ -104,22 +104,47 @@ module fmeq_converter
   end
 
   // Lead and settings snapshot
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic snapshot_clock;
+
+  fmeq_bank_gate u_snapshot_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (step == STEP_SNAPSHOT),
+    .clk_out (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock or negedge reset_n) begin
     if (!reset_n) begin
-      lead <= '0;
       write_snapshot <= '0;
       alive <= 1'b0;
       target_lead <= '0;
       kp_shift <= '0;
       ki_shift <= '0;
-    end else if (step == STEP_SNAPSHOT) begin
-      lead <= write_count - 12'd1 - read_integer;
+    end else begin
       write_snapshot <= write_count;
       alive <= source_alive & ~source_lost;
       target_lead <= config_in.target_lead;
       kp_shift <= config_in.loop_kp_shift;
       ki_shift <= config_in.loop_ki_shift;
-    end else if (step == STEP_DECIDE && resume) begin
+    end
+  end
+
+  // The lead loads again when the stream resumes
+  logic lead_clock;
+
+  fmeq_bank_gate u_lead_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (step == STEP_SNAPSHOT || (step == STEP_DECIDE && resume)),
+    .clk_out (lead_clock)
+  );
+
+  always_ff @(posedge lead_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      lead <= '0;
+    end else if (step == STEP_SNAPSHOT) begin
+      lead <= write_count - 12'd1 - read_integer;
+    end else begin
       lead <= {8'd0, target_lead};
     end
   end
@@ -138,16 +163,43 @@ module fmeq_converter
   // on history that has been written since reset. A lost source restarts the
   // position the same way from the next sample to be written, so neither old
   // nor unwritten history reaches the taps.
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic [35:0] position_next;
+  logic        read_integer_clock;
+  logic        read_fraction_clock;
+
+  assign position_next = {read_integer, read_fraction} + {4'd0, ratio};
+
+  fmeq_bank_gate u_read_integer_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  ((step == STEP_DECIDE && (resume || !alive)) || step == STEP_ADVANCE),
+    .clk_out (read_integer_clock)
+  );
+
+  always_ff @(posedge read_integer_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_integer <= START_POSITION;
-      read_fraction <= '0;
     end else if (step == STEP_DECIDE && resume) begin
       read_integer <= write_snapshot - 12'd1 - {8'd0, target_lead};
-    end else if (step == STEP_DECIDE && !alive) begin
+    end else if (step == STEP_DECIDE) begin
       read_integer <= write_snapshot + START_POSITION;
-    end else if (step == STEP_ADVANCE) begin
-      {read_integer, read_fraction} <= {read_integer, read_fraction} + {4'd0, ratio};
+    end else begin
+      read_integer <= position_next[35:24];
+    end
+  end
+
+  fmeq_bank_gate u_read_fraction_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (step == STEP_ADVANCE),
+    .clk_out (read_fraction_clock)
+  );
+
+  always_ff @(posedge read_fraction_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_fraction <= '0;
+    end else begin
+      read_fraction <= position_next[23:0];
     end
   end
 
@@ -178,7 +230,6 @@ module fmeq_converter
     if (!reset_n) begin
       holding <= 1'b0;
       second_half <= 1'b0;
-      write_count <= '0;
     end else if (fifo_read) begin
       holding <= 1'b1;
       second_half <= 1'b0;
@@ -187,14 +238,39 @@ module fmeq_converter
     end else if (holding) begin
       holding <= 1'b0;
       second_half <= 1'b0;
+    end
+  end
+
+  // The count steps once the second half is written. fifo_read is always low
+  // while holding, so the enable leaves it out.
+  logic write_count_clock;
+
+  fmeq_bank_gate u_write_count_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (holding && second_half),
+    .clk_out (write_count_clock)
+  );
+
+  always_ff @(posedge write_count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_count <= '0;
+    end else begin
       write_count <= write_count + 12'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      incoming <= fifo_data;
-    end
+  logic incoming_clock;
+
+  fmeq_clock_gate u_incoming_gate (
+    .clk         (clk),
+    .enable      (fifo_read),
+    .test_enable (1'b0),
+    .clk_out     (incoming_clock)
+  );
+
+  always_ff @(posedge incoming_clock) begin
+    incoming <= fifo_data;
   end
 
   assign history_sample = second_half ? incoming[23:0] : incoming[47:24];
@@ -220,11 +296,18 @@ module fmeq_converter
   assign tap = issue_index[3:1];
   assign channel = issue_index[4];
 
-  always_ff @(posedge clk) begin
-    if (issuing && !half) begin
-      coefficient_address <= {read_fraction[23:19], tap};
-      sample_address <= {read_integer[6:0] - {4'd0, tap}, channel};
-    end
+  logic tap_address_clock;
+
+  fmeq_clock_gate u_tap_address_gate (
+    .clk         (clk),
+    .enable      (issuing && !half),
+    .test_enable (1'b0),
+    .clk_out     (tap_address_clock)
+  );
+
+  always_ff @(posedge tap_address_clock) begin
+    coefficient_address <= {read_fraction[23:19], tap};
+    sample_address <= {read_integer[6:0] - {4'd0, tap}, channel};
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -321,19 +404,33 @@ module fmeq_converter
                      ? {history_data[23], history_data[23:12]}
                      : {1'b0, history_data[11:0]};
 
-  always_ff @(posedge clk) begin
-    if (tap_valid[2]) begin
-      partial <= coefficient * sample_half;
-    end
+  logic partial_clock;
+
+  fmeq_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (tap_valid[2]),
+    .test_enable (1'b0),
+    .clk_out     (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    partial <= coefficient * sample_half;
   end
 
   // Accumulate
+  logic accumulator_clock;
+
   assign addend = tap_half[3] ? 43'(partial) <<< 12 : 43'(partial);
 
-  always_ff @(posedge clk) begin
-    if (tap_valid[3]) begin
-      accumulator <= (tap_first[3] ? ROUNDING : accumulator) + addend;
-    end
+  fmeq_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (tap_valid[3]),
+    .test_enable (1'b0),
+    .clk_out     (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    accumulator <= (tap_first[3] ? ROUNDING : accumulator) + addend;
   end
 
   assign scaled = accumulator[42:15];
@@ -351,36 +448,76 @@ module fmeq_converter
   // Word result
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      result <= '0;
       result_silent <= 1'b1;
     end else if (step == STEP_DECIDE) begin
       result_silent <= ~word_active;
-      if (!word_active) begin
-        result <= '0;
-      end
-    end else if (tap_valid[4] && tap_last[4] && !tap_channel[4]) begin
+    end
+  end
+
+  // A silent word clears the result at the decision, and each channel's half
+  // loads after its last tap. The halves are one register and share the gate,
+  // so each half still holds while the other loads.
+  logic result_clock;
+
+  fmeq_bank_gate u_result_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  ((step == STEP_DECIDE) ? !word_active : (tap_valid[4] && tap_last[4])),
+    .clk_out (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      result <= '0;
+    end else if (step == STEP_DECIDE) begin
+      result <= '0;
+    end else if (!tap_channel[4]) begin
       result[47:24] <= saturated;
-    end else if (tap_valid[4] && tap_last[4]) begin
+    end else begin
       result[23:0] <= saturated;
     end
   end
 
   // Output word and counters
   logic [15:0] underrun_count;
+  logic        aud_data_clock;
+  logic        underrun_count_clock;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       aud_valid <= 1'b0;
-      aud_data <= '0;
-      underrun_count <= '0;
     end else begin
       aud_valid <= word_start;
-      if (word_start) begin
-        aud_data <= result;
-      end
-      if (word_start && result_silent && underrun_count != 16'hFFFF) begin
-        underrun_count <= underrun_count + 16'd1;
-      end
+    end
+  end
+
+  fmeq_bank_gate u_aud_data_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (word_start),
+    .clk_out (aud_data_clock)
+  );
+
+  always_ff @(posedge aud_data_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      aud_data <= '0;
+    end else begin
+      aud_data <= result;
+    end
+  end
+
+  fmeq_bank_gate u_underrun_count_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (word_start && result_silent && underrun_count != 16'hFFFF),
+    .clk_out (underrun_count_clock)
+  );
+
+  always_ff @(posedge underrun_count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      underrun_count <= '0;
+    end else begin
+      underrun_count <= underrun_count + 16'd1;
     end
   end
 

@@ -76,30 +76,62 @@ module fmeq_converter_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      error <= error_clamped;
-    end
+  logic error_clock;
+
+  fmeq_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (1'b0),
+    .clk_out     (error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    error <= error_clamped;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[0] | stage[1]) begin
-      scaled <= 33'(error) <<< shift;
-    end
+  logic scaled_clock;
+
+  fmeq_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (stage[0] | stage[1]),
+    .test_enable (1'b0),
+    .clk_out     (scaled_clock)
+  );
+
+  always_ff @(posedge scaled_clock) begin
+    scaled <= 33'(error) <<< shift;
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic integral_clock;
+
+  fmeq_bank_gate u_integral_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (stage[1]),
+    .clk_out (integral_clock)
+  );
+
+  always_ff @(posedge integral_clock or negedge reset_n) begin
     if (!reset_n) begin
       integral <= '0;
-    end else if (stage[1]) begin
+    end else begin
       integral <= integral_clamped;
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic ratio_clock;
+
+  fmeq_bank_gate u_ratio_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (stage[2]),
+    .clk_out (ratio_clock)
+  );
+
+  always_ff @(posedge ratio_clock or negedge reset_n) begin
     if (!reset_n) begin
       ratio <= NOMINAL_RATIO;
-    end else if (stage[2]) begin
+    end else begin
       ratio <= ratio_clamped;
     end
   end
