@@ -40,7 +40,16 @@ module fmeq_blanker (
   logic signed [15:0] ramp_sample;
 
   // Delay line
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic line_clock;
+
+  fmeq_bank_gate u_line_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (in_valid || restart),
+    .clk_out (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i <= DELAY; i++) begin
         line[i] <= '0;
@@ -49,7 +58,7 @@ module fmeq_blanker (
       for (int i = 0; i <= DELAY; i++) begin
         line[i] <= '0;
       end
-    end else if (in_valid) begin
+    end else begin
       line[0] <= in_sample;
       for (int i = 1; i <= DELAY; i++) begin
         line[i] <= line[i-1];
@@ -58,13 +67,31 @@ module fmeq_blanker (
   end
 
   // Step size
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      difference <= 17'(in_sample) - 17'(line[0]);
-    end
-    if (detect_stage) begin
-      magnitude <= difference < 0 ? 17'(-difference) : 17'(difference);
-    end
+  logic difference_clock;
+
+  fmeq_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (1'b0),
+    .clk_out     (difference_clock)
+  );
+
+  always_ff @(posedge difference_clock) begin
+    difference <= 17'(in_sample) - 17'(line[0]);
+  end
+
+  // Detect stage, shared with the ramp
+  logic detect_clock;
+
+  fmeq_clock_gate u_detect_gate (
+    .clk         (clk),
+    .enable      (detect_stage),
+    .test_enable (1'b0),
+    .clk_out     (detect_clock)
+  );
+
+  always_ff @(posedge detect_clock) begin
+    magnitude <= difference < 0 ? 17'(-difference) : 17'(difference);
   end
 
   // Window state
@@ -78,7 +105,6 @@ module fmeq_blanker (
       ramp_index <= '0;
       ramp_active <= 1'b0;
       warmup <= '0;
-      spike_count <= '0;
     end else if (restart) begin
       detect_stage <= 1'b0;
       output_stage <= 1'b0;
@@ -97,10 +123,6 @@ module fmeq_blanker (
           window_age <= window_age + 4'd1;
         end
 
-        if (spike && spike_count != 16'hFFFF) begin
-          spike_count <= spike_count + 16'd1;
-        end
-
         if (window_age == 4'(RIGHT_EDGE - 1)) begin
           ramp_active <= 1'b1;
           ramp_index <= 3'd1;
@@ -116,15 +138,41 @@ module fmeq_blanker (
     end
   end
 
+  // The spike counter saturates and keeps its count through a restart.
+  logic spike_count_clock;
+
+  fmeq_bank_gate u_spike_count_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (output_stage && spike && spike_count != 16'hFFFF && !restart),
+    .clk_out (spike_count_clock)
+  );
+
+  always_ff @(posedge spike_count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      spike_count <= '0;
+    end else begin
+      spike_count <= spike_count + 16'd1;
+    end
+  end
+
   // Ramp between the window edges
-  always_ff @(posedge clk) begin
-    if (output_stage && window_age == 4'(RIGHT_EDGE - 1)) begin
-      left <= line[DELAY];
-      slope <= 17'(line[0]) - 17'(line[DELAY]);
-    end
-    if (detect_stage) begin
-      ramp <= ramp_active ? ramp + 20'(slope) : '0;
-    end
+  logic edge_clock;
+
+  fmeq_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (output_stage && window_age == 4'(RIGHT_EDGE - 1)),
+    .test_enable (1'b0),
+    .clk_out     (edge_clock)
+  );
+
+  always_ff @(posedge edge_clock) begin
+    left <= line[DELAY];
+    slope <= 17'(line[0]) - 17'(line[DELAY]);
+  end
+
+  always_ff @(posedge detect_clock) begin
+    ramp <= ramp_active ? ramp + 20'(slope) : '0;
   end
 
   assign ramp_offset = ramp >>> 3;
@@ -133,22 +181,34 @@ module fmeq_blanker (
   // Output
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      out_sample <= '0;
       out_valid <= 1'b0;
     end else if (restart) begin
-      out_sample <= '0;
       out_valid <= 1'b0;
     end else begin
       out_valid <= output_stage;
-      if (output_stage) begin
-        if (warmup != 4'(DELAY)) begin
-          out_sample <= '0;
-        end else if (ramp_active) begin
-          out_sample <= ramp_sample;
-        end else begin
-          out_sample <= line[DELAY];
-        end
-      end
+    end
+  end
+
+  logic out_sample_clock;
+
+  fmeq_bank_gate u_out_sample_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (output_stage || restart),
+    .clk_out (out_sample_clock)
+  );
+
+  always_ff @(posedge out_sample_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_sample <= '0;
+    end else if (restart) begin
+      out_sample <= '0;
+    end else if (warmup != 4'(DELAY)) begin
+      out_sample <= '0;
+    end else if (ramp_active) begin
+      out_sample <= ramp_sample;
+    end else begin
+      out_sample <= line[DELAY];
     end
   end
 

@@ -57,8 +57,18 @@ module fmeq_discriminator
     end
   end
 
-  // Rotation
-  always_ff @(posedge clk) begin
+  // Rotation. Without a new sample the gate opens only while busy, when step
+  // is within the angle table, and the read needs no guard of its own.
+  logic rotation_clock;
+
+  fmeq_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (in_valid || busy),
+    .test_enable (1'b0),
+    .clk_out     (rotation_clock)
+  );
+
+  always_ff @(posedge rotation_clock) begin
     if (in_valid) begin
       if (in_i < 0) begin
         x <= -in_x;
@@ -69,35 +79,47 @@ module fmeq_discriminator
         q <= in_q_wide;
         z <= 16'h0000;
       end
-    end else if (busy) begin
-      if (q >= 0) begin
-        x <= x + q_shifted;
-        q <= q - x_shifted;
-        z <= z + CORDIC_ANGLE[step];
-      end else begin
-        x <= x - q_shifted;
-        q <= q + x_shifted;
-        z <= z - CORDIC_ANGLE[step];
-      end
+    end else if (q >= 0) begin
+      x <= x + q_shifted;
+      q <= q - x_shifted;
+      z <= z + CORDIC_ANGLE[step];
+    end else begin
+      x <= x - q_shifted;
+      q <= q + x_shifted;
+      z <= z - CORDIC_ANGLE[step];
     end
   end
 
   // Phase step
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      previous_phase <= '0;
-      frequency <= '0;
       out_valid <= 1'b0;
     end else if (restart) begin
-      previous_phase <= '0;
-      frequency <= '0;
       out_valid <= 1'b0;
     end else begin
       out_valid <= finish;
-      if (finish) begin
-        frequency <= z - previous_phase;
-        previous_phase <= z;
-      end
+    end
+  end
+
+  logic phase_step_clock;
+
+  fmeq_bank_gate u_phase_step_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (finish || restart),
+    .clk_out (phase_step_clock)
+  );
+
+  always_ff @(posedge phase_step_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      previous_phase <= '0;
+      frequency <= '0;
+    end else if (restart) begin
+      previous_phase <= '0;
+      frequency <= '0;
+    end else begin
+      frequency <= z - previous_phase;
+      previous_phase <= z;
     end
   end
 

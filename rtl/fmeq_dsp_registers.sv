@@ -69,46 +69,152 @@ module fmeq_dsp_registers
   assign register_access = host_request.request & register_region & ~register_done;
   assign register_write = register_access & host_request.write;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Register words, one gate each
+  logic control_clock;
+
+  fmeq_bank_gate u_control_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == CONTROL_OFFSET),
+    .clk_out (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
       config_out.adapt_enable <= 1'b1;
       config_out.leak_enable <= 1'b1;
       config_out.blank_enable <= 1'b1;
       config_out.stereo_enable <= 1'b1;
       config_out.spike_tap <= 8'h10;
+    end else begin
+      config_out.adapt_enable <= host_request.write_data[0];
+      config_out.leak_enable <= host_request.write_data[1];
+      config_out.blank_enable <= host_request.write_data[2];
+      config_out.stereo_enable <= host_request.write_data[3];
+      config_out.spike_tap <= host_request.write_data[15:8];
+    end
+  end
+
+  logic mu_clock;
+
+  fmeq_bank_gate u_mu_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == MU_OFFSET),
+    .clk_out (mu_clock)
+  );
+
+  always_ff @(posedge mu_clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_out.mu_shift <= 4'd8;
       config_out.leak_shift <= 4'd4;
+    end else begin
+      config_out.mu_shift <= host_request.write_data[3:0];
+      config_out.leak_shift <= host_request.write_data[7:4];
+    end
+  end
+
+  logic r2_clock;
+
+  fmeq_bank_gate u_r2_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == R2_OFFSET),
+    .clk_out (r2_clock)
+  );
+
+  always_ff @(posedge r2_clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_out.r2 <= 16'h2000;
+    end else begin
+      config_out.r2 <= host_request.write_data[15:0];
+    end
+  end
+
+  logic blank_threshold_clock;
+
+  fmeq_bank_gate u_blank_threshold_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == BLANK_THRESHOLD_OFFSET),
+    .clk_out (blank_threshold_clock)
+  );
+
+  always_ff @(posedge blank_threshold_clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_out.blank_threshold <= 16'h2000;
+    end else begin
+      config_out.blank_threshold <= host_request.write_data[15:0];
+    end
+  end
+
+  logic pilot_frequency_clock;
+
+  fmeq_bank_gate u_pilot_frequency_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == PILOT_FREQUENCY_OFFSET),
+    .clk_out (pilot_frequency_clock)
+  );
+
+  always_ff @(posedge pilot_frequency_clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_out.pilot_frequency <= PILOT_FREQUENCY_RESET;
+    end else begin
+      config_out.pilot_frequency <= host_request.write_data;
+    end
+  end
+
+  logic pilot_gain_clock;
+
+  fmeq_bank_gate u_pilot_gain_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == PILOT_GAIN_OFFSET),
+    .clk_out (pilot_gain_clock)
+  );
+
+  always_ff @(posedge pilot_gain_clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_out.pilot_kp_shift <= 4'd9;
       config_out.pilot_ki_shift <= 4'd1;
+    end else begin
+      config_out.pilot_kp_shift <= host_request.write_data[3:0];
+      config_out.pilot_ki_shift <= host_request.write_data[7:4];
+    end
+  end
+
+  logic mute_gain_clock;
+
+  fmeq_bank_gate u_mute_gain_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == MUTE_GAIN_OFFSET),
+    .clk_out (mute_gain_clock)
+  );
+
+  always_ff @(posedge mute_gain_clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_out.mute_gain <= 16'h7FFF;
+    end else begin
+      config_out.mute_gain <= host_request.write_data[15:0];
+    end
+  end
+
+  logic blend_gain_clock;
+
+  fmeq_bank_gate u_blend_gain_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_write && offset == BLEND_GAIN_OFFSET),
+    .clk_out (blend_gain_clock)
+  );
+
+  always_ff @(posedge blend_gain_clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_out.blend_gain <= 16'h0400;
-    end else if (register_write) begin
-      case (offset)
-        CONTROL_OFFSET: begin
-          config_out.adapt_enable <= host_request.write_data[0];
-          config_out.leak_enable <= host_request.write_data[1];
-          config_out.blank_enable <= host_request.write_data[2];
-          config_out.stereo_enable <= host_request.write_data[3];
-          config_out.spike_tap <= host_request.write_data[15:8];
-        end
-        MU_OFFSET: begin
-          config_out.mu_shift <= host_request.write_data[3:0];
-          config_out.leak_shift <= host_request.write_data[7:4];
-        end
-        R2_OFFSET: config_out.r2 <= host_request.write_data[15:0];
-        BLANK_THRESHOLD_OFFSET: config_out.blank_threshold <= host_request.write_data[15:0];
-        PILOT_FREQUENCY_OFFSET: config_out.pilot_frequency <= host_request.write_data;
-        PILOT_GAIN_OFFSET: begin
-          config_out.pilot_kp_shift <= host_request.write_data[3:0];
-          config_out.pilot_ki_shift <= host_request.write_data[7:4];
-        end
-        MUTE_GAIN_OFFSET: config_out.mute_gain <= host_request.write_data[15:0];
-        BLEND_GAIN_OFFSET: config_out.blend_gain <= host_request.write_data[15:0];
-        default: ;
-      endcase
+    end else begin
+      config_out.blend_gain <= host_request.write_data[15:0];
     end
   end
 
@@ -151,12 +257,25 @@ module fmeq_dsp_registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       register_done <= 1'b0;
-      register_read_data <= '0;
     end else begin
       register_done <= register_access;
-      if (register_access) begin
-        register_read_data <= read_value;
-      end
+    end
+  end
+
+  logic register_read_data_clock;
+
+  fmeq_bank_gate u_register_read_data_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (register_access),
+    .clk_out (register_read_data_clock)
+  );
+
+  always_ff @(posedge register_read_data_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      register_read_data <= '0;
+    end else begin
+      register_read_data <= read_value;
     end
   end
 

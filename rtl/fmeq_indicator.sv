@@ -92,32 +92,56 @@ module fmeq_indicator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && in_valid) begin
-      level_sample <= input_level;
-      error_sample <= multipath;
-    end
+  // Frame inputs
+  logic sample_clock;
+
+  fmeq_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && in_valid),
+    .test_enable (1'b0),
+    .clk_out     (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    level_sample <= input_level;
+    error_sample <= multipath;
   end
 
   // Smoothers
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic average_clock;
+
+  fmeq_bank_gate u_average_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (state == SMOOTH || restart),
+    .clk_out (average_clock)
+  );
+
+  always_ff @(posedge average_clock or negedge reset_n) begin
     if (!reset_n) begin
       level_average <= '0;
       error_average <= '0;
     end else if (restart) begin
       level_average <= '0;
       error_average <= '0;
-    end else if (state == SMOOTH) begin
+    end else begin
       level_average <= 27'(28'(level_average) + 28'(level_step >>> 8));
       error_average <= 25'(26'(error_average) + 26'(error_step >>> 8));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DIFFERENCE) begin
-      level_step <= $signed({2'b00, level_sample, 8'd0}) - $signed({1'b0, level_average});
-      error_step <= $signed({2'b00, error_sample, 8'd0}) - $signed({1'b0, error_average});
-    end
+  logic step_clock;
+
+  fmeq_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (state == DIFFERENCE),
+    .test_enable (1'b0),
+    .clk_out     (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
+    level_step <= $signed({2'b00, level_sample, 8'd0}) - $signed({1'b0, level_average});
+    error_step <= $signed({2'b00, error_sample, 8'd0}) - $signed({1'b0, error_average});
   end
 
   assign level = level_average[25:10];
@@ -125,34 +149,81 @@ module fmeq_indicator (
 
   // Shift-and-add multiplier, one multiplier bit per cycle
   logic [16:0] partial_sum;
+  logic        mute_product_done;
 
   assign partial_sum = {1'b0, product[31:16]} + (product[0] ? {1'b0, multiplicand} : 17'd0);
+  assign mute_product_done = state == MUTE_PRODUCT && bit_index == 4'd15;
 
-  always_ff @(posedge clk) begin
+  logic multiplicand_clock;
+
+  fmeq_clock_gate u_multiplicand_gate (
+    .clk         (clk),
+    .enable      (state == LOAD || mute_product_done),
+    .test_enable (1'b0),
+    .clk_out     (multiplicand_clock)
+  );
+
+  always_ff @(posedge multiplicand_clock) begin
     if (state == LOAD) begin
       multiplicand <= level;
-      product <= {16'd0, mute_gain};
-    end else if (state == MUTE_PRODUCT && bit_index == 4'd15) begin
-      mute_product <= {partial_sum, product[15:1]};
+    end else begin
       multiplicand <= multipath_level;
+    end
+  end
+
+  logic product_clock;
+
+  fmeq_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (state == LOAD || state == MUTE_PRODUCT || state == BLEND_PRODUCT),
+    .test_enable (1'b0),
+    .clk_out     (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    if (state == LOAD) begin
+      product <= {16'd0, mute_gain};
+    end else if (mute_product_done) begin
       product <= {16'd0, blend_gain};
-    end else if (state == MUTE_PRODUCT || state == BLEND_PRODUCT) begin
+    end else begin
       product <= {partial_sum, product[15:1]};
     end
+  end
+
+  logic mute_product_clock;
+
+  fmeq_clock_gate u_mute_product_gate (
+    .clk         (clk),
+    .enable      (mute_product_done),
+    .test_enable (1'b0),
+    .clk_out     (mute_product_clock)
+  );
+
+  always_ff @(posedge mute_product_clock) begin
+    mute_product <= {partial_sum, product[15:1]};
   end
 
   // Gains
   assign mute_scaled = mute_product[31:10];
   assign blend_scaled = product[31:10];
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic gains_clock;
+
+  fmeq_bank_gate u_gains_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (state == UPDATE || restart),
+    .clk_out (gains_clock)
+  );
+
+  always_ff @(posedge gains_clock or negedge reset_n) begin
     if (!reset_n) begin
       mute <= '0;
       blend <= UNITY;
     end else if (restart) begin
       mute <= '0;
       blend <= UNITY;
-    end else if (state == UPDATE) begin
+    end else begin
       mute <= mute_scaled > 22'(UNITY) ? UNITY : mute_scaled[15:0];
       blend <= blend_scaled > 22'(UNITY) ? 16'd0 : UNITY - blend_scaled[15:0];
     end
