@@ -45,11 +45,18 @@ module fmeq_combiner
   (* keep *) logic signed [37:0] lane_i [LANES];
   (* keep *) logic signed [37:0] lane_q [LANES];
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      lane_i <= sum_i;
-      lane_q <= sum_q;
-    end
+  logic lane_clock;
+
+  fmeq_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (1'b0),
+    .clk_out     (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    lane_i <= sum_i;
+    lane_q <= sum_q;
   end
 
   // Cross-lane sum with the rounding constant
@@ -67,19 +74,35 @@ module fmeq_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      total_i <= total_i_next[39:14];
-      total_q <= total_q_next[39:14];
-    end
+  logic total_clock;
+
+  fmeq_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (1'b0),
+    .clk_out     (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    total_i <= total_i_next[39:14];
+    total_q <= total_q_next[39:14];
   end
 
   // y = sat_16(rnd(sum, 14))
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic out_clock;
+
+  fmeq_bank_gate u_out_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (stage_valid[2]),
+    .clk_out (out_clock)
+  );
+
+  always_ff @(posedge out_clock or negedge reset_n) begin
     if (!reset_n) begin
       out_i <= '0;
       out_q <= '0;
-    end else if (stage_valid[2]) begin
+    end else begin
       out_i <= saturate(total_i);
       out_q <= saturate(total_q);
     end
@@ -100,13 +123,20 @@ module fmeq_combiner
   assign yq_high = out_q[15:8];
   assign yq_low = {1'b0, out_q[7:0]};
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      yi_yi_high <= out_i * yi_high;
-      yi_yi_low <= out_i * yi_low;
-      yq_yq_high <= out_q * yq_high;
-      yq_yq_low <= out_q * yq_low;
-    end
+  logic square_clock;
+
+  fmeq_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (1'b0),
+    .clk_out     (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    yi_yi_high <= out_i * yi_high;
+    yi_yi_low <= out_i * yi_low;
+    yq_yq_high <= out_q * yq_high;
+    yq_yq_low <= out_q * yq_low;
   end
 
   // dm = ((yI^2 + yQ^2) >>> 15) - R2, with R2 moved in front of the shift
@@ -118,10 +148,17 @@ module fmeq_combiner
   assign modulus_next = (yi_yi_high <<< 8) + yi_yi_low + (yq_yq_high <<< 8) + yq_yq_low -
                         (target <<< 15);
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      modulus_error <= modulus_next[32:15];
-    end
+  logic modulus_error_clock;
+
+  fmeq_clock_gate u_modulus_error_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (1'b0),
+    .clk_out     (modulus_error_clock)
+  );
+
+  always_ff @(posedge modulus_error_clock) begin
+    modulus_error <= modulus_next[32:15];
   end
 
   // y dm, partial products, and the indicator outputs
@@ -131,26 +168,48 @@ module fmeq_combiner
   logic signed [25:0] eq_low;
   logic [17:0]        modulus_magnitude;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      ei_high <= modulus_error * yi_high;
-      ei_low <= modulus_error * yi_low;
-      eq_high <= modulus_error * yq_high;
-      eq_low <= modulus_error * yq_low;
-    end
+  logic error_product_clock;
+
+  fmeq_clock_gate u_error_product_gate (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (1'b0),
+    .clk_out     (error_product_clock)
+  );
+
+  always_ff @(posedge error_product_clock) begin
+    ei_high <= modulus_error * yi_high;
+    ei_low <= modulus_error * yi_low;
+    eq_high <= modulus_error * yq_high;
+    eq_low <= modulus_error * yq_low;
   end
 
   assign modulus_magnitude = modulus_error[17] ? 18'(-modulus_error) : modulus_error;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      multipath <= '0;
       out_valid <= 1'b0;
     end else begin
       out_valid <= stage_valid[5];
-      if (stage_valid[5]) begin
-        multipath <= modulus_magnitude[17:16] != 2'b00 ? 16'hFFFF : modulus_magnitude[15:0];
-      end
+    end
+  end
+
+  // The indicator word has a reset, so it takes a gate held open in reset
+  // instead of sharing the products' gate.
+  logic multipath_clock;
+
+  fmeq_bank_gate u_multipath_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (stage_valid[5]),
+    .clk_out (multipath_clock)
+  );
+
+  always_ff @(posedge multipath_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      multipath <= '0;
+    end else begin
+      multipath <= modulus_magnitude[17:16] != 2'b00 ? 16'hFFFF : modulus_magnitude[15:0];
     end
   end
 
@@ -163,36 +222,59 @@ module fmeq_combiner
   assign rounded_i_next = (ei_high <<< 8) + ei_low + 34'sd16384;
   assign rounded_q_next = (eq_high <<< 8) + eq_low + 34'sd16384;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
-      scaled_i <= rounded_i_next[33:15];
-      scaled_q <= rounded_q_next[33:15];
-    end
+  logic scaled_clock;
+
+  fmeq_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (stage_valid[6]),
+    .test_enable (1'b0),
+    .clk_out     (scaled_clock)
+  );
+
+  always_ff @(posedge scaled_clock) begin
+    scaled_i <= rounded_i_next[33:15];
+    scaled_q <= rounded_q_next[33:15];
   end
 
   // Saturated error, one register per lane at the combiner end
   logic [31:0] error_next;
+  logic        error_clock;
 
   assign error_next = {saturate(scaled_i), saturate(scaled_q)};
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  fmeq_bank_gate u_error_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (sweep_active || stage_valid[7]),
+    .clk_out (error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge reset_n) begin
     if (!reset_n) begin
       error <= '0;
     end else if (sweep_active) begin
       error <= '0;
-    end else if (stage_valid[7]) begin
+    end else begin
       error <= error_next;
     end
   end
+
+  // The copies skip the sweep's clear, so they take a gate apart from error
+  logic error_copy_clock;
+
+  fmeq_clock_gate u_error_copy_gate (
+    .clk         (clk),
+    .enable      (stage_valid[7]),
+    .test_enable (1'b0),
+    .clk_out     (error_copy_clock)
+  );
 
   for (genvar l = 0; l < LANES; l++) begin : g_fanout
     (* keep *) logic [31:0] error_copy;
     (* keep *) logic        valid_copy;
 
-    always_ff @(posedge clk) begin
-      if (stage_valid[7]) begin
-        error_copy <= error_next;
-      end
+    always_ff @(posedge error_copy_clock) begin
+      error_copy <= error_next;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin

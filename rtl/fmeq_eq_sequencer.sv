@@ -73,16 +73,23 @@ module fmeq_eq_sequencer
 
   // Pair and frame settings. The lanes form the leakage (w << s) >>> lk as
   // (w << 15) >>> (15 - s + lk), which is exact for either sign of s - lk.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pair_a <= bb_data[63:32];
-      pair_b <= bb_data[31:0];
-      mu_shift <= config_in.mu_shift;
-      leak_shift <= 5'd15 - 5'(config_in.mu_shift) + 5'(config_in.leak_shift);
-      adapt_enable <= config_in.adapt_enable;
-      leak_enable <= config_in.leak_enable;
-      r2 <= config_in.r2;
-    end
+  logic pair_clock;
+
+  fmeq_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (1'b0),
+    .clk_out     (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_a <= bb_data[63:32];
+    pair_b <= bb_data[31:0];
+    mu_shift <= config_in.mu_shift;
+    leak_shift <= 5'd15 - 5'(config_in.mu_shift) + 5'(config_in.leak_shift);
+    adapt_enable <= config_in.adapt_enable;
+    leak_enable <= config_in.leak_enable;
+    r2 <= config_in.r2;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -96,10 +103,19 @@ module fmeq_eq_sequencer
   end
 
   // Dropped pairs
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic drop_count_clock;
+
+  fmeq_bank_gate u_drop_count_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (early && drop_count != 16'hFFFF),
+    .clk_out (drop_count_clock)
+  );
+
+  always_ff @(posedge drop_count_clock or negedge reset_n) begin
     if (!reset_n) begin
       drop_count <= '0;
-    end else if (early && drop_count != 16'hFFFF) begin
+    end else begin
       drop_count <= drop_count + 16'd1;
     end
   end
@@ -114,10 +130,19 @@ module fmeq_eq_sequencer
     return wide;
   endfunction
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic input_level_clock;
+
+  fmeq_bank_gate u_input_level_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (frame_cycle == 7'd0),
+    .clk_out (input_level_clock)
+  );
+
+  always_ff @(posedge input_level_clock or negedge reset_n) begin
     if (!reset_n) begin
       input_level <= '0;
-    end else if (frame_cycle == 7'd0) begin
+    end else begin
       input_level <= 18'(magnitude(pair_a[31:16])) + 18'(magnitude(pair_a[15:0])) +
                      18'(magnitude(pair_b[31:16])) + 18'(magnitude(pair_b[15:0]));
     end
@@ -140,15 +165,31 @@ module fmeq_eq_sequencer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sweep_active <= 1'b1;
-      sweep_address <= '0;
     end else if (sweep_start) begin
       sweep_active <= 1'b1;
-      sweep_address <= '0;
     end else if (sweep_active) begin
-      sweep_address <= sweep_address + 8'd1;
       if (sweep_address == 8'hFF) begin
         sweep_active <= 1'b0;
       end
+    end
+  end
+
+  logic sweep_address_clock;
+
+  fmeq_bank_gate u_sweep_address_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (sweep_start || sweep_active),
+    .clk_out (sweep_address_clock)
+  );
+
+  always_ff @(posedge sweep_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sweep_address <= '0;
+    end else if (sweep_start) begin
+      sweep_address <= '0;
+    end else begin
+      sweep_address <= sweep_address + 8'd1;
     end
   end
 
