@@ -112,7 +112,10 @@ module fmeq_lane
     .read_data1  (history_read1)
   );
 
-  // Tap pipeline control, stage s holds the tap issued s cycles earlier
+  // Tap pipeline control, stage s holds the tap issued s cycles earlier.
+  // The pass keeps every stage loading on 64 of 80 cycles, so the pipeline
+  // banks stay on the root clock. Gated, they saved little and put every
+  // lane register past the insertion window.
   logic [8:1] tap_valid;
   logic [5:0] tap_cycle [1:5];
   logic [8:6] first_tap;
@@ -150,48 +153,6 @@ module fmeq_lane
     end
   end
 
-  // Tap stage clocks
-  logic tap_stage3_clock;
-  logic tap_stage4_clock;
-  logic tap_stage6_clock;
-  logic tap_stage7_clock;
-  logic tap_stage8_clock;
-
-  fmeq_clock_gate u_tap_stage3_gate (
-    .clk         (clk),
-    .enable      (tap_valid[3]),
-    .test_enable (1'b0),
-    .clk_out     (tap_stage3_clock)
-  );
-
-  fmeq_clock_gate u_tap_stage4_gate (
-    .clk         (clk),
-    .enable      (tap_valid[4]),
-    .test_enable (1'b0),
-    .clk_out     (tap_stage4_clock)
-  );
-
-  fmeq_clock_gate u_tap_stage6_gate (
-    .clk         (clk),
-    .enable      (tap_valid[6]),
-    .test_enable (1'b0),
-    .clk_out     (tap_stage6_clock)
-  );
-
-  fmeq_clock_gate u_tap_stage7_gate (
-    .clk         (clk),
-    .enable      (tap_valid[7]),
-    .test_enable (1'b0),
-    .clk_out     (tap_stage7_clock)
-  );
-
-  fmeq_clock_gate u_tap_stage8_gate (
-    .clk         (clk),
-    .enable      (tap_valid[8]),
-    .test_enable (1'b0),
-    .clk_out     (tap_stage8_clock)
-  );
-
   // Host slot
   logic [3:1] host_stage;
   logic       host_start;
@@ -218,17 +179,10 @@ module fmeq_lane
     end
   end
 
-  logic weight_address1_clock;
-
-  fmeq_clock_gate u_weight_address1_gate (
-    .clk         (clk),
-    .enable      (pass_valid),
-    .test_enable (1'b0),
-    .clk_out     (weight_address1_clock)
-  );
-
-  always_ff @(posedge weight_address1_clock) begin
-    weight_address1 <= {2'b00, pass_cycle};
+  always_ff @(posedge clk) begin
+    if (pass_valid) begin
+      weight_address1 <= {2'b00, pass_cycle};
+    end
   end
 
   // History reads, sweep and pair write
@@ -236,24 +190,14 @@ module fmeq_lane
   logic [5:0] sample_cycle;
   logic [6:0] old_position;
   logic [6:0] new_position;
-  logic       history_address1_clock;
 
-  // Lane 0 reads x(n-d) one cycle early to register its delay 0 substitution.
-  // The other lanes read on stage 3, so their read address takes that gate.
+  // Lane 0 reads x(n-d) one cycle early to register its delay 0 substitution
   if (LANE == 0) begin : g_early_read
     assign sample_read = tap_valid[2];
     assign sample_cycle = tap_cycle[2];
-
-    fmeq_clock_gate u_history_address1_gate (
-      .clk         (clk),
-      .enable      (sample_read),
-      .test_enable (1'b0),
-      .clk_out     (history_address1_clock)
-    );
   end else begin : g_late_read
     assign sample_read = tap_valid[3];
     assign sample_cycle = tap_cycle[3];
-    assign history_address1_clock = tap_stage3_clock;
   end
 
   assign old_position = pair_index - LANE_OFFSET - 7'd1 - {2'b00, pass_cycle[4:0]};
@@ -271,25 +215,18 @@ module fmeq_lane
     end
   end
 
-  logic history_address0_clock;
-  logic history_data0_clock;
-
-  fmeq_clock_gate u_history_address0_gate (
-    .clk         (clk),
-    .enable      (sweep_active || pass_valid || history_write),
-    .test_enable (1'b0),
-    .clk_out     (history_address0_clock)
-  );
-
-  always_ff @(posedge history_address0_clock) begin
+  always_ff @(posedge clk) begin
     if (sweep_active) begin
       history_address0 <= sweep_address;
     end else if (pass_valid) begin
       history_address0 <= {pass_cycle[5], old_position};
-    end else begin
+    end else if (history_write) begin
       history_address0 <= {history_antenna, pair_index};
     end
   end
+
+  // The write word loads once a sample and in the sweep
+  logic history_data0_clock;
 
   fmeq_clock_gate u_history_data0_gate (
     .clk         (clk),
@@ -306,8 +243,10 @@ module fmeq_lane
     end
   end
 
-  always_ff @(posedge history_address1_clock) begin
-    history_address1 <= {sample_cycle[5], new_position};
+  always_ff @(posedge clk) begin
+    if (sample_read) begin
+      history_address1 <= {sample_cycle[5], new_position};
+    end
   end
 
   // Error at the update multipliers. Each lane keeps its own copy because the
@@ -339,21 +278,12 @@ module fmeq_lane
   logic [30:0] dither_mask;
   logic [31:0] dither_rotated;
 
-  logic dither_state_clock;
-
-  fmeq_bank_gate u_dither_state_gate (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .enable  (sweep_active || tap_valid[3]),
-    .clk_out (dither_state_clock)
-  );
-
-  always_ff @(posedge dither_state_clock or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       dither_state <= DITHER_SEED;
     end else if (sweep_active) begin
       dither_state <= DITHER_SEED;
-    end else begin
+    end else if (tap_valid[3]) begin
       dither_state <= (dither_state >> 1) ^ (dither_state[0] ? DITHER_FEEDBACK : 32'h0);
     end
   end
@@ -401,18 +331,20 @@ module fmeq_lane
   logic signed [32:0] offset_q;
   logic [31:0]        weight_update2;
 
-  always_ff @(posedge tap_stage3_clock) begin
-    ei_xi_high <= times_high(error_i, old_i);
-    ei_xi_low <= times_low(error_i, old_i);
-    eq_xq_high <= times_high(error_q, old_q);
-    eq_xq_low <= times_low(error_q, old_q);
-    eq_xi_high <= times_high(error_q, old_i);
-    eq_xi_low <= times_low(error_q, old_i);
-    ei_xq_high <= times_high(error_i, old_q);
-    ei_xq_low <= times_low(error_i, old_q);
-    offset_i <= offset_i_next;
-    offset_q <= offset_q_next;
-    weight_update2 <= weight_read1;
+  always_ff @(posedge clk) begin
+    if (tap_valid[3]) begin
+      ei_xi_high <= times_high(error_i, old_i);
+      ei_xi_low <= times_low(error_i, old_i);
+      eq_xq_high <= times_high(error_q, old_q);
+      eq_xq_low <= times_low(error_q, old_q);
+      eq_xi_high <= times_high(error_q, old_i);
+      eq_xi_low <= times_low(error_q, old_i);
+      ei_xq_high <= times_high(error_i, old_q);
+      ei_xq_low <= times_low(error_i, old_q);
+      offset_i <= offset_i_next;
+      offset_q <= offset_q_next;
+      weight_update2 <= weight_read1;
+    end
   end
 
   // Update, second stage: q = p + leakage + dither
@@ -425,10 +357,12 @@ module fmeq_lane
   assign step_i_next = (ei_xi_high <<< 8) + ei_xi_low + (eq_xq_high <<< 8) + eq_xq_low + offset_i;
   assign step_q_next = (eq_xi_high <<< 8) + eq_xi_low - (ei_xq_high <<< 8) - ei_xq_low + offset_q;
 
-  always_ff @(posedge tap_stage4_clock) begin
-    scaled_i <= step_i_next[33:16];
-    scaled_q <= step_q_next[33:16];
-    weight_update3 <= weight_update2;
+  always_ff @(posedge clk) begin
+    if (tap_valid[4]) begin
+      scaled_i <= step_i_next[33:16];
+      scaled_q <= step_q_next[33:16];
+      weight_update3 <= weight_update2;
+    end
   end
 
   // Update, third stage: w' = sat_16(w - (q >>> (16 + s)))
@@ -460,23 +394,14 @@ module fmeq_lane
     end
   end
 
-  logic weight_port0_clock;
-
-  fmeq_clock_gate u_weight_port0_gate (
-    .clk         (clk),
-    .enable      (sweep_active || tap_valid[5] || host_start),
-    .test_enable (1'b0),
-    .clk_out     (weight_port0_clock)
-  );
-
-  always_ff @(posedge weight_port0_clock) begin
+  always_ff @(posedge clk) begin
     if (sweep_active) begin
       weight_address0 <= sweep_address;
       weight_data0 <= spike_here ? SPIKE_WEIGHT : 32'h0;
     end else if (tap_valid[5]) begin
       weight_address0 <= {2'b00, tap_cycle[5]};
       weight_data0 <= updated_weight;
-    end else begin
+    end else if (host_start) begin
       weight_address0 <= host_request.address;
       weight_data0 <= host_request.write_data;
     end
@@ -487,20 +412,14 @@ module fmeq_lane
 
   if (LANE == 0) begin : g_pair_sample
     logic [31:0] sample_register;
-    logic        sample_register_clock;
 
-    fmeq_clock_gate u_sample_register_gate (
-      .clk         (clk),
-      .enable      (tap_valid[5]),
-      .test_enable (1'b0),
-      .clk_out     (sample_register_clock)
-    );
-
-    always_ff @(posedge sample_register_clock) begin
-      if (tap_cycle[5][4:0] == 5'd0) begin
-        sample_register <= tap_cycle[5][5] ? pair_b : pair_a;
-      end else begin
-        sample_register <= history_read1;
+    always_ff @(posedge clk) begin
+      if (tap_valid[5]) begin
+        if (tap_cycle[5][4:0] == 5'd0) begin
+          sample_register <= tap_cycle[5][5] ? pair_b : pair_a;
+        end else begin
+          sample_register <= history_read1;
+        end
       end
     end
 
@@ -529,34 +448,40 @@ module fmeq_lane
   logic signed [23:0] wq_xi_high;
   logic signed [23:0] wq_xi_low;
 
-  always_ff @(posedge tap_stage6_clock) begin
-    wi_xi_high <= times_high(fresh_i, sample_i);
-    wi_xi_low <= times_low(fresh_i, sample_i);
-    wq_xq_high <= times_high(fresh_q, sample_q);
-    wq_xq_low <= times_low(fresh_q, sample_q);
-    wi_xq_high <= times_high(fresh_i, sample_q);
-    wi_xq_low <= times_low(fresh_i, sample_q);
-    wq_xi_high <= times_high(fresh_q, sample_i);
-    wq_xi_low <= times_low(fresh_q, sample_i);
+  always_ff @(posedge clk) begin
+    if (tap_valid[6]) begin
+      wi_xi_high <= times_high(fresh_i, sample_i);
+      wi_xi_low <= times_low(fresh_i, sample_i);
+      wq_xq_high <= times_high(fresh_q, sample_q);
+      wq_xq_low <= times_low(fresh_q, sample_q);
+      wi_xq_high <= times_high(fresh_i, sample_q);
+      wi_xq_low <= times_low(fresh_i, sample_q);
+      wq_xi_high <= times_high(fresh_q, sample_i);
+      wq_xi_low <= times_low(fresh_q, sample_i);
+    end
   end
 
   // Product, second stage: complex product in Q3.29
   logic signed [32:0] product_i;
   logic signed [32:0] product_q;
 
-  always_ff @(posedge tap_stage7_clock) begin
-    product_i <= (wi_xi_high <<< 8) + wi_xi_low - (wq_xq_high <<< 8) - wq_xq_low;
-    product_q <= (wi_xq_high <<< 8) + wi_xq_low + (wq_xi_high <<< 8) + wq_xi_low;
+  always_ff @(posedge clk) begin
+    if (tap_valid[7]) begin
+      product_i <= (wi_xi_high <<< 8) + wi_xi_low - (wq_xq_high <<< 8) - wq_xq_low;
+      product_q <= (wi_xq_high <<< 8) + wi_xq_low + (wq_xi_high <<< 8) + wq_xi_low;
+    end
   end
 
   // Lane accumulator, also the lane end of the sum path to the combiner
-  always_ff @(posedge tap_stage8_clock) begin
-    if (first_tap[8]) begin
-      sum_i <= 38'(product_i);
-      sum_q <= 38'(product_q);
-    end else begin
-      sum_i <= sum_i + 38'(product_i);
-      sum_q <= sum_q + 38'(product_q);
+  always_ff @(posedge clk) begin
+    if (tap_valid[8]) begin
+      if (first_tap[8]) begin
+        sum_i <= 38'(product_i);
+        sum_q <= 38'(product_q);
+      end else begin
+        sum_i <= sum_i + 38'(product_i);
+        sum_q <= sum_q + 38'(product_q);
+      end
     end
   end
 
