@@ -8,8 +8,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Trees
 # The builder's own options (skew bound, slew aim, cluster size) come from the
-# make include, as CTS_ARGS.
+# make include, as CTS_ARGS. The bank gates stand aside while it builds and
+# then go in at the leaves.
+source flow/gate_leaves.tcl
+set banks [ungate_banks]
 clock_tree_synthesis {*}$::env(CTS_ARGS)
+regate_leaves $banks $gate_fanout [expr {round($gate_span * $dbu)}]
 set_propagated_clock [all_clocks]
 
 # Clock gates and root muxes

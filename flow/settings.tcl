@@ -63,6 +63,10 @@ set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set strong_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set root_mux_cell sky130_fd_sc_hd__mux2_8
+# A copy of a bank gate drives at most this many registers, within this
+# span (width plus height, um)
+set gate_fanout 8
+set gate_span 50.0
 # Slew at the slow corner is about 1.5 times that at typical, so the 150 ps
 # clock-pin limit at typical is held as 220 ps at the slow corner.
 set clock_slew_limit 0.22
@@ -80,15 +84,15 @@ set resample_rounds 8
 set insertion_window {clk_dsp {2.6 3.2 0.6} clk_aud {0.0 3.5 0.7}}
 set insertion_margin 0.1
 set insertion_guard 0.05
-set floor_buffer sky130_fd_sc_hd__clkbuf_4
+set floor_buffer sky130_fd_sc_hd__clkbuf_8
 set floor_small_buffer sky130_fd_sc_hd__clkbuf_2
 set floor_rounds 3
 
 # A branch this far from the mean of its domain's flops is brought closer,
 # one stage a round.
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
-set branch_tolerance 0.2
-set branch_rounds 4
+set branch_tolerance 0.1
+set branch_rounds 6
 
 # Repair
 # Design repair keeps a tenth of each slew and load limit in hand, since
