@@ -289,12 +289,18 @@ CTS_ARGS_1 ?= -max_skew 0.45 -sink_clustering_size 30 -sink_clustering_max_diame
 CTS_ARGS_2 ?= -max_skew 0.45 -sink_clustering_size 20 -sink_clustering_max_diameter 100 -max_slew 0.18 \
   -apply_ndr full -buf_list $(CLOCK_INVERTERS)
 CTS_ARGS_3 ?= -max_skew 0.45 -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_slew 0.2 -apply_ndr full
-CTS_CANDIDATES := 1 2 3
+CTS_ARGS_4 ?= -max_skew 0.45 -sink_clustering_size 25 -sink_clustering_max_diameter 120 -max_slew 0.2 \
+  -apply_ndr full -buf_list $(CLOCK_INVERTERS)
+CTS_ARGS_5 ?= -max_skew 0.4 -sink_clustering_size 20 -sink_clustering_max_diameter 120 -max_slew 0.2 \
+  -apply_ndr full -buf_list $(CLOCK_INVERTERS)
+CTS_ARGS_6 ?= -max_skew 0.45 -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_slew 0.22 \
+  -apply_ndr full -buf_list $(CLOCK_INVERTERS)
+CTS_CANDIDATES := 1 2 3 4 5 6
 
 CTS_DB := $(BUILD)/4_cts.odb
 TREE_DB := $(BUILD)/4_1_tree.odb
 CTS_TRIES := $(BUILD)/cts
-SOURCES_cts := flow/cts.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+SOURCES_cts := flow/cts.tcl flow/gate_leaves.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
 SETTINGS_cts := $(foreach candidate,$(CTS_CANDIDATES),$(CTS_ARGS_$(candidate)))
 SOURCES_shift_hold := flow/shift_hold.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
 
