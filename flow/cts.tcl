@@ -298,6 +298,34 @@ for {set round 0} {$round < $floor_rounds} {incr round} {
   estimate_parasitics -global_routing
 }
 puts "insertion floor: $floor_count cells"
+
+# hclk root delay
+# In shift mode scan_clk reaches the hclk registers through the host mux and
+# the others through the root controllers, and sign-off holds every scan
+# register's arrival within 1.5 ns of their mean. With the bank gates at the
+# leaves the hclk tree is 2 ns shallower than the clk_dsp tree, so its root
+# takes delay cells until the two means lie within host_lag.
+proc clock_mean {clock_name} {
+  set total 0.0
+  set pins [all_registers -clock [get_clocks $clock_name] -clock_pins]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set host_root [get_full_name [get_nets -of_objects [get_pins u_host_clock.u_cell/X]]]
+for {set index 0} {$index < 8} {incr index} {
+  set lag [expr {[clock_mean clk_dsp] - [clock_mean hclk]}]
+  if {$lag <= $host_lag} {
+    break
+  }
+  insert_buffer -buffer_cell $host_delay_cell -net $host_root \
+    -buffer_name hclk_root_delay_$index -net_name hclk_root_delay_$index
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  puts [format "hclk root: %.3f ns behind clk_dsp, one delay cell" $lag]
+}
 read_sdc $constraints(func)
 unset_case_analysis [get_ports scan_en]
 
