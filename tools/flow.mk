@@ -237,6 +237,52 @@ equivalence: $(EQ_DIR)/job.yaml
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
 
+# The same check on the synthesized netlist and on the final one, whose bank
+# gates stand as copies at the tree's leaves
+EQ_JOB = { echo "input_paths:"; \
+  echo "  - ['reference/fmeq.v', 'reference/fmeq.v.boxes']"; \
+  echo "  - ['netlist/fmeq.v', 'reference/fmeq.v.boxes']"; \
+  echo "verilog_design1_top: 'fmeq'"; \
+  echo "verilog_design2_top: 'fmeq'"; \
+  echo "liberty_files: ['library/$(notdir $(SLOW_LIB))', 'library/$(notdir $(SRAM_LIB))']"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock_gates: as_enables"; \
+  echo "control_rule: off"; \
+  echo "clock: [$(EQ_CLOCKS)]"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['hints']"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; \
+  echo "threads: $(CHECK_THREADS)"; \
+  echo "budget_wall_s: 1800"; }
+
+$(BUILD)/equivalence_synth/netlist/fmeq.v: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	NETLIST=$< OUTPUT_NETLIST=$@ $(LAYPNR) -log $(@D)/netlist.log scripts/equivalence_netlist.tcl > /dev/null
+
+$(BUILD)/equivalence_final/netlist/fmeq.v: $(BUILD)/final/fmeq.odb
+	@mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(LAYPNR) -log $(@D)/netlist.log scripts/equivalence_netlist.tcl > /dev/null
+
+$(BUILD)/equivalence_%/job.yaml: $(EQ_REFERENCE) $(BUILD)/equivalence_%/netlist/fmeq.v
+	rm -rf $(@D)/hints $(@D)/library $(@D)/reference
+	cp -r $(SYNTH_DIR)/hints $(@D)/hints
+	cp -r $(EQ_DIR)/reference $(@D)/reference
+	mkdir -p $(@D)/library
+	cp $(SLOW_LIB) $(SRAM_LIB) $(@D)/library/
+	@$(EQ_JOB) > $@
+	@$(if $(EQ_RESET_$*),echo "reset: $(EQ_RESET_$*)" >> $@,true)
+
+# The final netlist's registers relate to the reference only from reset on
+EQ_RESET_final := {hresetn: 0, rst_aud_n: 0, rst_dsp_n: 0}
+
+.PHONY: equivalence-synth equivalence-final
+equivalence-synth equivalence-final: equivalence-%: $(BUILD)/equivalence_%/job.yaml
+	@cd $$(realpath $(BUILD)/equivalence_$*) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
+
 # The job must find a placed netlist whose hreadyout and hrdata[0] drivers are
 # swapped unequal (eqcheck exit 1)
 .PHONY: equivalence-bad
