@@ -303,8 +303,9 @@ puts "insertion floor: $floor_count cells"
 # In shift mode scan_clk reaches the hclk registers through the host mux and
 # the others through the root controllers, and sign-off holds every scan
 # register's arrival within 1.5 ns of their mean. With the bank gates at the
-# leaves the hclk tree is 2 ns shallower than the clk_dsp tree, so its root
-# takes delay cells until the two means lie within host_lag.
+# leaves the hclk tree is 2 ns shallower than the clk_dsp tree, so both
+# inputs of the host mux and of each copy the builder made of it take delay
+# cells until the two means lie within host_lag.
 proc clock_mean {clock_name} {
   set total 0.0
   set pins [all_registers -clock [get_clocks $clock_name] -clock_pins]
@@ -313,18 +314,24 @@ proc clock_mean {clock_name} {
   }
   expr {$total / [llength $pins]}
 }
-set host_root [get_full_name [get_nets -of_objects [get_pins u_host_clock.u_cell/X]]]
-for {set index 0} {$index < 8} {incr index} {
+set host_muxes [get_cells -filter "ref_name =~ sky130_fd_sc_hd__mux2_*" {u_host_clock.u_cell *u_host_clock_u_cell}]
+set host_delays 0
+for {set round 0} {$round < 4} {incr round} {
   set lag [expr {[clock_mean clk_dsp] - [clock_mean hclk]}]
   if {$lag <= $host_lag} {
     break
   }
-  insert_buffer -buffer_cell $host_delay_cell -net $host_root \
-    -buffer_name hclk_root_delay_$index -net_name hclk_root_delay_$index
+  foreach mux $host_muxes {
+    foreach input {A0 A1} {
+      insert_buffer -buffer_cell $host_delay_cell -load_pins [get_pins [get_full_name $mux]/$input] \
+        -buffer_name hclk_delay_$host_delays -net_name hclk_delay_$host_delays
+      incr host_delays
+    }
+  }
   detailed_placement
   global_route -allow_congestion
   estimate_parasitics -global_routing
-  puts [format "hclk root: %.3f ns behind clk_dsp, one delay cell" $lag]
+  puts [format "hclk root: %.3f ns behind clk_dsp, a delay cell on each input of %d host muxes" $lag [llength $host_muxes]]
 }
 read_sdc $constraints(func)
 unset_case_analysis [get_ports scan_en]
