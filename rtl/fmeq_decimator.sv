@@ -43,28 +43,43 @@ module fmeq_decimator
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sweeping <= 1'b1;
-      sweep_address <= '0;
       ready <= 1'b0;
       write_pointer <= '0;
       phase <= '0;
     end else if (restart) begin
       sweeping <= 1'b1;
-      sweep_address <= '0;
       ready <= 1'b0;
       write_pointer <= '0;
       phase <= '0;
     end else begin
-      if (sweeping) begin
-        sweep_address <= sweep_address + 8'd1;
-        if (sweep_address == 8'hFF) begin
-          sweeping <= 1'b0;
-          ready <= 1'b1;
-        end
+      if (sweeping && sweep_address == 8'hFF) begin
+        sweeping <= 1'b0;
+        ready <= 1'b1;
       end
       if (sample_write) begin
         write_pointer <= write_pointer + 7'd1;
         phase <= phase + 2'd1;
       end
+    end
+  end
+
+  // The sweep address counts only through the clear after reset and restart
+  logic sweep_address_clock;
+
+  fmeq_bank_gate u_sweep_address_gate (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enable  (restart || sweeping),
+    .clk_out (sweep_address_clock)
+  );
+
+  always_ff @(posedge sweep_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sweep_address <= '0;
+    end else if (restart) begin
+      sweep_address <= '0;
+    end else begin
+      sweep_address <= sweep_address + 8'd1;
     end
   end
 
