@@ -19,7 +19,9 @@ module fmeq_audio_fifo (
 
   localparam int DEPTH = 8;
 
-  logic [47:0] words [DEPTH];
+  // Packed, so that no reader of the source takes the words, each written
+  // under a clock of its own, for a memory with eight write clocks
+  logic [DEPTH-1:0][47:0] words;
 
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
