@@ -558,15 +558,48 @@ Test
 Scan is full. Scan flip-flops replace the plain ones after the floorplan, and
 the chains are stitched by location after global placement, split by domain
 (clk_dsp, clk_aud, hclk), with every chain within 10% of the longest. No chain
-ends on a synchronizer's first stage. Register-bank clock gates are
-``sdlclkp`` cells with scan_en on their test enable, and at most one such gate
-lies between a root controller and any register. The RTL writes every bank as
-registers with an enable, and synthesis may turn an enable that serves eight
-or more registers into a bank gate. It gates 514 of the 5,908 registers with
-34 gates at two lanes, and leaves most banks with their multiplexers. The scan
-step joins their test enables to scan_en. The only clock gates written in the RTL are the two
-root gates, behind the ``fmeq_clock_gate`` wrapper. scan_out is gated by
-test_mode.
+ends on a synchronizer's first stage. scan_out is gated by test_mode.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank of eight or more bits that holds its value on more than
+half of the cycles sits behind a bank clock gate, unless the table of
+exceptions below gives the reason. The gates are written in the RTL, one per
+load condition of a module, and the gated block no longer tests that
+condition. A bank with an asynchronous reset uses ``fmeq_bank_gate``, whose
+gate is held open while the domain's reset is asserted. Other banks use
+``fmeq_clock_gate``. Both are ``sdlclkp`` cells, and at most one of them lies
+between a root controller and any register.
+
+We hold the gate open in reset rather than let the reset shut it. The
+asynchronous clear gives the bank its reset value either way, but a
+simulation that starts in reset sees no clear edge, and only clock edges then
+give the bank its reset value. An open gate also needs no recovery check on
+its enable, because the reset only opens it. The reset term enters the enable
+ahead of the gate's latch and is timed as a clock-gating check.
+
+Synthesis infers no gates. The domain resets pass the test-mode bypass mux,
+and synthesis cannot take an enable that reads a register cleared through it
+(runs/gating_1_cause.rst). The scan step joins every bank gate's test enable
+to scan_en, so in shift mode every gate passes the clock. In capture mode a
+bank gate takes its functional enable from the state that shift loaded, so a
+capture pulse loads exactly the banks whose enables the pattern sets. The
+layout builds the clock tree as if no bank were gated and then puts copies of
+each gate at the tree's leaves, each driving at most eight registers of its
+bank.
+
+.. list-table:: Banks left on the root clock
+   :header-rows: 1
+
+   * - Banks
+     - Reason
+   * - Lane pass pipelines (``tap_valid`` stages 3 to 8: products, offsets,
+       scaled weights, sums, dither, weight port 0 and read addresses)
+     - They load on 64 of every 80 cycles. Gated, they put every lane
+       register past the clk_dsp insertion window.
+   * - ``tap_valid``, ``u_converter.cycle_count``, ``u_sine.magnitude``
+     - They load on every cycle.
 
 Floorplan
 ---------
