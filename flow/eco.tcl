@@ -10,7 +10,11 @@ read_spef -corner slow $::env(SPEF_DIR)/ss_100C_1v60.spef
 read_spef -corner fast $::env(SPEF_DIR)/ff_n40C_1v95.spef
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+# Slew misses are counted against the design limit less the repair margin,
+# since sign-off's extraction read an SRAM address pin 5% above ours.
+set_max_transition [expr {$design_slew_limit * (100 - $slew_margin) / 100.0}] [current_design]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_max_transition $design_slew_limit [current_design]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and load misses" $setup_slack $hold_slack $limit_misses]
 
 if {$setup_slack >= $eco_setup_target && $hold_slack >= $eco_hold_target && $limit_misses == 0} {

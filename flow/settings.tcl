@@ -105,6 +105,10 @@ set setup_margin 0.1
 set hold_margin 0.1
 set slew_margin 10
 set cap_margin 10
+# The SDC's design-wide slew limit, which the ECO stage counts misses against
+set design_slew_limit 0.75
+# scan_en's own port buffer
+set port_buffer_cell sky130_fd_sc_hd__buf_4
 
 # Routing
 set antenna_diode sky130_fd_sc_hd__diode_2

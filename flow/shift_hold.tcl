@@ -55,6 +55,12 @@ for {set round 0} {$round < $resample_rounds} {incr round} {
 # The scan_en port net is kept from placement, where the placer would take
 # out buffers put in by hand. Here its slew needs repair.
 unset_dont_touch [get_nets scan_en]
+
+# The port gets a buffer of its own ahead of the resampling flops and the
+# scan_en tree, since sign-off wants one at every switching port and hold
+# repair may leave a flop on the port net.
+insert_buffer -buffer_cell $port_buffer_cell -net scan_en \
+  -buffer_name scan_en_port_buffer -net_name scan_en_port
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
