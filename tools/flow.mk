@@ -273,7 +273,7 @@ $(BUILD)/equivalence_%/job.yaml: $(EQ_REFERENCE) $(BUILD)/equivalence_%/netlist/
 	mkdir -p $(@D)/library
 	cp $(SLOW_LIB) $(SRAM_LIB) $(@D)/library/
 	@$(EQ_JOB) > $@
-	@$(if $(EQ_RESET_$*),echo "reset: $(EQ_RESET_$*)" >> $@,true)
+	@$(if $(EQ_RESET_$*),{ echo "reset: $(EQ_RESET_$*)"; echo "reset_cycles: 8"; } >> $@,true)
 
 # The final netlist's registers relate to the reference only from reset on
 EQ_RESET_final := {hresetn: 0, rst_aud_n: 0, rst_dsp_n: 0}
