@@ -44,14 +44,33 @@ foreach mux [get_cells {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell u_host
 # runs from the north edge to the root muxes and the two resampling flops, so
 # each of these gets a buffer beside it to keep its slew within the clock-pin
 # limit.
+# The builder copies the host mux, and one buffer at the middle of the
+# copies feeds all of them, so that scan_clk reaches them together as hclk
+# does. Fed one by one they took scan_clk up to 1.7 ns apart.
 set index 0
+set host_inputs {}
 foreach pin [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] {
+  if {[string match *u_host_clock*u_cell* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend host_inputs $pin
+    continue
+  }
   lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
   insert_buffer -buffer_cell $scan_clock_buffer -load_pins $pin \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name scan_clk_buffer_$index -net_name scan_clk_branch_$index
   incr index
 }
+set xs {}
+set ys {}
+foreach pin $host_inputs {
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+insert_buffer -buffer_cell $strong_clock_buffer -load_pins $host_inputs \
+  -location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]] \
+  -buffer_name scan_clk_buffer_host -net_name scan_clk_branch_host
 
 detailed_placement
 
@@ -333,6 +352,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing
   puts [format "hclk root: %.3f ns behind clk_dsp, a delay cell on each input of %d host muxes" $lag [llength $host_muxes]]
 }
+
 read_sdc $constraints(func)
 unset_case_analysis [get_ports scan_en]
 

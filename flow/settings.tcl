@@ -96,7 +96,7 @@ set branch_rounds 6
 
 # The hclk tree's mean is brought within this of clk_dsp's
 set host_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
-set host_lag 0.8
+set host_lag 0.3
 
 # Repair
 # Design repair keeps a tenth of each slew and load limit in hand, since
