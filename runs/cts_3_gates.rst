@@ -55,6 +55,14 @@ each bound.
      - best 2.85 to 3.16
      - the controller registers and gated SRAM read data are the latest sinks
 
+The flow keeps the N3 structure with copies of at most 8 registers within
+50 um (flow/gate_leaves.tcl), six candidate option sets and the controller
+branches held to 0.1 ns. It made two more changes for the hclk tree, which
+the gate-leaf trees left 2 ns shallower than clk_dsp's: delay cells on both
+inputs of every copy of the host mux until the two means lie within 0.3 ns,
+and one scan_clk buffer for all the copies, so that sign-off's port skew in
+shift mode holds (run T1, runs/gating_2_layout.rst).
+
 The builder's leaves come at 2.75 to 3.0 ns on every placement of this die:
 0.5 ns to bring the clock from the north-centre pin to the controllers in
 the middle of the core, 0.66 ns through the root gate and mux, and seven or
