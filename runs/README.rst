@@ -132,6 +132,15 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 46.0%
      - `release_1_0.rst`_
+   * - T1, bank gates at the tree's leaves, commit e0746d9
+     - routed, sign-off FAIL (record), insertion report FAIL
+     - +1.111
+     - 0
+     - +0.092
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `gating_2_layout.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
@@ -144,6 +153,8 @@ The records beside this file give the paths and the reasons.
 .. _power_1_breakdown.rst: power_1_breakdown.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _gating_1_cause.rst: gating_1_cause.rst
+.. _gating_2_layout.rst: gating_2_layout.rst
+.. _cts_3_gates.rst: cts_3_gates.rst
 
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is
@@ -152,5 +163,7 @@ rows give the sign-off run's figures: the worst setup slack of every mode and
 corner with 5% OCV, and the worst hold slack, which lies at ff_n40C_1v95.
 
 Records that are not layout runs: the power breakdown of R2
-(`power_1_breakdown.rst`_) and the scratch syntheses G0 to G17 that found why
-synthesis gated so few banks (`gating_1_cause.rst`_).
+(`power_1_breakdown.rst`_), the scratch syntheses G0 to G17 that found why
+synthesis gated so few banks (`gating_1_cause.rst`_), and the clock-tree
+structures tried with the bank gates in, on the tree stage alone
+(`cts_3_gates.rst`_).
