@@ -190,6 +190,8 @@ Layout review
 
 This reading of the project at the commit of run R2's repeat found six cases.
 Runs R4 and R5 sign off the layout of this closure (runs/release_1_0.rst).
+L7 and L8 come from the clock-gating work after release 1.0, and run T1 is
+the sign-off run of its layout (runs/gating_2_layout.rst).
 
 .. list-table::
    :header-rows: 1
@@ -252,4 +254,27 @@ Runs R4 and R5 sign off the layout of this closure (runs/release_1_0.rst).
      - The floorplan document gives the margins as built (10.12, 10.34, 10.88
        and 11.84 um) with the site and row grid that sets them.
      - doc/floorplan.rst
+   * - L7
+     - Synthesis gates 514 of 5,908 registers (8.7%), where the requirements
+       ask for clock gating throughout.
+     - high
+     - The test-mode reset bypass keeps synthesis from taking most enables
+       (runs/gating_1_cause.rst), so every bank of eight or more bits that
+       holds its value on more than half of the cycles is written behind a
+       gate in the RTL, held open in reset. The lane pass pipelines, which
+       load on 78% of cycles, stay ungated, with the banks that load on every
+       cycle (doc/spec.rst, Test). Run T1: 3,879 of 5,908 registers gated (65.7%),
+       power 86.96 to 77.96 mW (estimate).
+     - ``make bank-activity`` and ``power-report`` on run T1, and
+       ``bank-activity-bad``.
+   * - L8
+     - Nothing in the tree stage pulls a late tree in, and the margin at the
+       clk_dsp ceiling rests on the choice among three candidate trees.
+     - high
+     - Open. Six candidate trees, controller branches held to 0.1 ns, and
+       bank gates at the tree's leaves. Every clk_dsp register behind a gate
+       still lands a gate delay after the leaves, and no structure tried held
+       the ceiling less its margin with the gates in (runs/cts_3_gates.rst).
+       Run T1: clk_dsp 2.758 to 3.259 ns at ss_100C_1v60.
+     - ``make insertion-report`` on run T1, which fails.
 

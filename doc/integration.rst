@@ -314,9 +314,10 @@ These matter to the chip and are listed in the README with the rest:
   rules were not run. Fill is the chip's.
 - Only nominal clock frequencies were simulated. The converter's ratio loop
   is specified for both clocks at nominal rate.
-- Synthesis gates only 514 of the 5,908 registers (8.7%). The five largest
-  banks that hold their value most cycles (the audio FIFO words, the blanker
-  line, the clk_dsp configuration and the combiner lane registers, about
-  2.5 mW by estimate) have no clock gate.
+- In release 1.0, synthesis gates only 514 of the 5,908 registers (8.7%).
+  The five largest banks that hold their value most cycles (the audio FIFO
+  words, the blanker line, the clk_dsp configuration and the combiner lane
+  registers, about 2.5 mW by estimate) have no clock gate. The main branch
+  gates them, but is not released (README).
 - The block keeps 96 groups of spare gates for metal fixes (doc/floorplan.rst)
   and no spare flop.
