@@ -7,6 +7,12 @@ own, and whose tree stage puts copies of the gates at the tree's leaves
 (runs/cts_3_gates.rst). The lane pass pipelines stay on the root clock. The
 sign-off run took 60 minutes on the built layout.
 
+.. image:: gating_2_layout.png
+   :width: 480
+
+The routed block of T1, drawn by ``make layout-image
+LAYOUT_IMAGE=runs/gating_2_layout.png`` from its GDS.
+
 Result
 ------
 
@@ -49,8 +55,12 @@ The project's own checks:
    * - ``equivalence-final``
      - no answer (exit 2 after its 1,170 s budget, no relation between the
        registers found), so not passed
-   * - OWN_REST
-     -
+   * - ``check-floorplan-final``, ``check-route``, ``check-feeds``
+     - PASS: at most one gate between a root mux and any of 5,892 scanned
+       registers, 40 chains of 144 to 151 flops (95.4%), router DRC 0,
+       antennas 0, all 266 feed points listed
+   * - ``check-scan-shift``, ``check-four-state``, ``sim-clock-control``
+     - PASS on the final netlist and the controllers
 
 The insertion report fails on clk_dsp: the latest gated register reaches
 3.259 ns at ss_100C_1v60 in func and capture, against the
