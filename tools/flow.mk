@@ -213,24 +213,7 @@ $(EQ_DIR)/job.yaml: $(EQ_REFERENCE) $(PLACE_DB) $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/hints
 	mkdir -p $(EQ_DIR)/library
 	cp $(SLOW_LIB) $(SRAM_LIB) $(EQ_DIR)/library/
-	{ echo "input_paths:"; \
-	  echo "  - ['reference/fmeq.v', 'reference/fmeq.v.boxes']"; \
-	  echo "  - ['netlist/fmeq.v', 'reference/fmeq.v.boxes']"; \
-	  echo "verilog_design1_top: 'fmeq'"; \
-	  echo "verilog_design2_top: 'fmeq'"; \
-	  echo "liberty_files: ['library/$(notdir $(SLOW_LIB))', 'library/$(notdir $(SRAM_LIB))']"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "control_rule: off"; \
-	  echo "clock: [$(EQ_CLOCKS)]"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['hints']"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; \
-	  echo "threads: $(CHECK_THREADS)"; \
-	  echo "budget_wall_s: 1800"; } > $@
+	@$(EQ_JOB) > $@
 
 .PHONY: equivalence
 equivalence: $(EQ_DIR)/job.yaml
