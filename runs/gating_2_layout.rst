@@ -50,8 +50,8 @@ The project's own checks:
        in all nine tables (3 modes, 3 corners)
    * - ``bank-activity``, ``power-report``
      - PASS (figures below)
-   * - ``equivalence-synth``
-     - EQUIVALENT
+   * - ``equivalence-synth``, ``equivalence`` (placed netlist)
+     - EQUIVALENT, both
    * - ``equivalence-final``
      - no answer (exit 2 after its 1,170 s budget, no relation between the
        registers found), so not passed
