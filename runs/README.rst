@@ -133,7 +133,7 @@ The records beside this file give the paths and the reasons.
      - 2368.5 x 1819.7, 46.0%
      - `release_1_0.rst`_
    * - T1, bank gates at the tree's leaves, commit e0746d9
-     - routed, sign-off FAIL (record), insertion report FAIL
+     - routed, sign-off FAIL (record) and, as T1r, PASS; insertion report FAIL
      - +1.111
      - 0
      - +0.092

@@ -28,7 +28,8 @@ Sign-off passed 30 checks and failed one, the record::
 
 runs/signoff.csv held the figures of release 1.0 (run R4), from which these
 differ by design. Run T1r (``signoff run signoff/fmeq.toml --record`` on the
-same layout) writes the new figures; RECORD_NOTE
+same layout) gave SIGNOFF PASS with 30 checks passed, and wrote the new figures.
+Release 1.0's figures stay in that file at commit f93b4e5.
 
 Setup slack is +1.111 ns and hold slack +0.092 ns (sign-off's figures), DRC
 and LVS are clean, clock slew and port skew pass in every mode, and
