@@ -8,19 +8,18 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Trees
 # The builder's own options (skew bound, slew aim, cluster size) come from the
-# make include, as CTS_ARGS. The bank gates stand aside while it builds and
-# then go in at the leaves.
+# make include, as CTS_ARGS. The bank gates are copied out to their registers
+# first and held at full size while it builds.
 source flow/gate_leaves.tcl
-set banks [ungate_banks]
+set bank_gates [split_bank_gates $gate_fanout [expr {round($gate_span * $dbu)}] $clock_gate_cell]
 clock_tree_synthesis {*}$::env(CTS_ARGS)
-regate_leaves $banks $gate_fanout [expr {round($gate_span * $dbu)}]
+release_bank_gates $bank_gates
 set_propagated_clock [all_clocks]
 
 # Clock gates and root muxes
-# The builder sizes the clock gates down to the smallest cell, which made the
-# gated registers the latest sinks of clk_dsp. Every gate and root mux goes
-# back to full size. Taking out the buffer behind a bank gate as well gained
-# another 0.1 ns, but left the gate's registers over the clock-pin slew limit.
+# The builder sizes the clock gates that it may change down to the smallest
+# cell: the root controllers' gates and any copy that it made. Every gate and
+# root mux goes back to full size.
 foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
   replace_cell $gate $clock_gate_cell
 }
@@ -181,6 +180,30 @@ proc drop_stage {net branch_sinks} {
   return {}
 }
 
+# The delay cell nearest to a lead, and the next faster one
+proc branch_delay_cell {lead} {
+  set best ""
+  set best_distance 1e9
+  foreach {cell delay} $::branch_delay_cells {
+    if {abs($delay - $lead) < $best_distance} {
+      set best $cell
+      set best_distance [expr {abs($delay - $lead)}]
+    }
+  }
+  return $best
+}
+
+proc faster_delay_cell {master} {
+  set previous ""
+  foreach {cell delay} $::branch_delay_cells {
+    if {$cell eq $master} {
+      return $previous
+    }
+    set previous $cell
+  }
+  return ""
+}
+
 set delay_count 0
 for {set round 0} {$round < $branch_rounds} {incr round} {
   set changed 0
@@ -208,7 +231,19 @@ for {set round 0} {$round < $branch_rounds} {incr round} {
       set iterm [sta::sta_to_db_pin [lindex $pins 0]]
       if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $moved} continue
       set lag [expr {[mean_arrival $pins] - $target}]
-      if {$lag > $branch_tolerance} {
+      # A delay cell of an earlier round that overshot goes to the next
+      # faster cell, and the fastest stays: taking it out again made the
+      # rounds swing.
+      set driver [clock_driver [$block findNet $net_name]]
+      set own [expr {$driver ne "NULL" && [string match clock_delay_* [$driver getName]]}]
+      if {$lag > $branch_tolerance && $own} {
+        set faster [faster_delay_cell [[$driver getMaster] getName]]
+        if {$faster ne ""} {
+          $driver swapMaster [[ord::get_db] findMaster $faster]
+          puts [format "clock branch %s: %.3f ns behind the flops, its delay cell now %s" $net_name $lag $faster]
+          set changed 1
+        }
+      } elseif {$lag > $branch_tolerance} {
         set dropped [drop_stage [$block findNet $net_name] $branch_sinks]
         if {[llength $dropped]} {
           lappend moved {*}$dropped
@@ -216,10 +251,11 @@ for {set round 0} {$round < $branch_rounds} {incr round} {
           set changed 1
         }
       } elseif {$lag < -$branch_tolerance} {
-        insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+        set cell [branch_delay_cell [expr {-$lag}]]
+        insert_buffer -buffer_cell $cell -load_pins $pins \
           -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
         incr delay_count
-        puts [format "clock branch %s: %.3f ns ahead of the flops, one delay cell" $net_name [expr {-$lag}]]
+        puts [format "clock branch %s: %.3f ns ahead of the flops, one %s" $net_name [expr {-$lag}] $cell]
         set changed 1
       }
     }

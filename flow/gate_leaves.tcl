@@ -1,36 +1,13 @@
 # Bank clock gates at the leaves of the tree
-# The tree is built as if no bank were gated: every gated register hangs on
-# its root net for the builder, which clusters the registers under leaf
-# cells. Each leaf net is then split by bank: the registers of one bank under
-# it, at most gate_fanout of them within gate_span um, get a copy of that
-# bank's gate, and the leaf cell drives the copies. Left to the builder,
-# gates with a subtree of their own put their registers 0.5 to 0.8 ns past
-# the ungated ones, and it delayed the rest to match (runs/cts_3_gates.rst).
-
-# Before the tree: each bank gate's registers move onto the gate's clock
-# input, and the gate is set aside with its enable nets
-proc ungate_banks {} {
-  set block [ord::get_db_block]
-  set banks [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
-    if {[regexp {^u_(dsp|aud)_clock\.} [$inst getName]]} continue
-    set root [[$inst findITerm CLK] getNet]
-    set output [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend sinks [$iterm getInst]
-      $iterm disconnect
-      $iterm connect $root
-    }
-    dict set banks [$inst getName] [list [[$inst findITerm GATE] getNet] [[$inst findITerm SCE] getNet] \
-      [$inst getMaster] $sinks]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-  return $banks
-}
+# Before the tree is built, each bank gate is split by location: the
+# registers of one bank, at most gate_fanout of them within gate_span um, get
+# a copy of the bank's gate at full size, placed among them. The copies are
+# held while the builder works, so that it times the tree through them at the
+# size they keep and balances the gated registers against the ungated ones
+# with each copy in the place of a leaf cell. Left free, the builder sized
+# the copies down to the smallest gate; built as if no bank were gated, with
+# the copies put in after it, the tree left every gated register a gate delay
+# past the rest (runs/cts_3_gates.rst).
 
 # Splits sinks across the longer side of their box until each group holds at
 # most limit sinks within span (width plus height, database units)
@@ -48,58 +25,77 @@ proc split_sinks {sinks limit span} {
     [split_sinks [lrange $sorted $half end] $limit $span]
 }
 
-# After the tree: the gated registers on each leaf net go behind gate copies
-proc regate_leaves {banks limit span} {
+# Every bank gate (the root controllers' gates aside) and its copies, each
+# of the given master, held against changes. Returns their names.
+proc split_bank_gates {limit span master_name} {
   set block [ord::get_db_block]
-  set bank_of [dict create]
-  set leaves [dict create]
-  dict for {name bank} $banks {
-    foreach inst [lindex $bank 3] {
-      dict set bank_of [$inst getName] $name
-      set iterm [$inst findITerm CLK]
-      dict set leaves [[$iterm getNet] getName] 1
-    }
-  }
-
+  set master [[ord::get_db] findMaster $master_name]
+  set names {}
+  set gates 0
   set copies 0
-  dict for {net_name unused} $leaves {
-    set net [$block findNet $net_name]
-    set groups [dict create]
-    foreach iterm [$net getITerms] {
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_(dsp|aud)_clock\.} [$inst getName]]} continue
+    incr gates
+    set root [[$inst findITerm CLK] getNet]
+    set enable [[$inst findITerm GATE] getNet]
+    set test_enable [[$inst findITerm SCE] getNet]
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
       if {![$iterm isInputSignal]} continue
-      set name [[$iterm getInst] getName]
-      if {[dict exists $bank_of $name]} {
-        lassign [[$iterm getInst] getLocation] x y
-        dict lappend groups [dict get $bank_of $name] [list $x $y $iterm]
-      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
     }
-    dict for {gate_name sinks} $groups {
-      lassign [dict get $banks $gate_name] enable test_enable master
-      foreach part [split_sinks $sinks $limit $span] {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+    # The first group stays on the gate itself, each other one gets a copy
+    set gate $inst
+    set gate_output $output
+    foreach part [split_sinks $sinks $limit $span] {
+      if {$gate eq "NULL"} {
         incr copies
-        set copy [odb::dbInst_create $block $master ${gate_name}_leaf$copies]
-        [$copy findITerm CLK] connect $net
-        [$copy findITerm GATE] connect $enable
-        [$copy findITerm SCE] connect $test_enable
-        set output [odb::dbNet_create $block ${gate_name}_leaf${copies}_clock]
-        $output setSigType CLOCK
-        [$copy findITerm GCLK] connect $output
-        set xs {}
-        set ys {}
-        foreach sink $part {
-          lassign $sink x y iterm
-          $iterm disconnect
-          $iterm connect $output
-          lappend xs $x
-          lappend ys $y
-        }
-        $copy setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
-          [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-        $copy setPlacementStatus PLACED
+        set gate [odb::dbInst_create $block $master [$inst getName]_leaf$copies]
+        [$gate findITerm CLK] connect $root
+        [$gate findITerm GATE] connect $enable
+        [$gate findITerm SCE] connect $test_enable
+        set gate_output [odb::dbNet_create $block [$inst getName]_leaf${copies}_clock]
+        $gate_output setSigType CLOCK
+        [$gate findITerm GCLK] connect $gate_output
       }
+      set xs {}
+      set ys {}
+      foreach sink $part {
+        lassign $sink x y iterm
+        if {[$iterm getNet] ne $gate_output} {
+          $iterm disconnect
+          $iterm connect $gate_output
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      $gate setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+      $gate setPlacementStatus PLACED
+      $gate setDoNotTouch 1
+      lappend names [$gate getName]
+      set gate NULL
     }
   }
-  puts "bank gates: [dict size $banks] gates in $copies leaf copies"
+  puts "bank gates: $gates gates in [llength $names] copies"
   global_connect
   detailed_placement
+  return $names
+}
+
+# After the tree the copies are free again, for sizing and repair
+proc release_bank_gates {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
 }

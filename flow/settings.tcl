@@ -89,8 +89,12 @@ set floor_small_buffer sky130_fd_sc_hd__clkbuf_2
 set floor_rounds 3
 
 # A branch this far from the mean of its domain's flops is brought closer,
-# one stage a round.
-set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+# one stage a round. An early branch gets the cell of this list whose delay
+# at the slow corner (Liberty, 0.08 ns input slew, 4 fF) lies nearest to its
+# lead. One delay cell for every lead had put branches 0.1 ns ahead 0.35 ns
+# behind, and the next round took it out again.
+set branch_delay_cells {sky130_fd_sc_hd__clkbuf_2 0.19 sky130_fd_sc_hd__clkdlybuf4s15_1 0.35
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.48}
 set branch_tolerance 0.1
 set branch_rounds 6
 
