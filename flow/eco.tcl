@@ -5,75 +5,103 @@ read_sdc $constraints(func)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics of the routed stage
-read_spef -corner slow $::env(SPEF_DIR)/ss_100C_1v60.spef
-read_spef -corner fast $::env(SPEF_DIR)/ff_n40C_1v95.spef
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-# Slew misses are counted against the design limit less the repair margin,
-# since sign-off's extraction read an SRAM address pin 5% above ours.
-set_max_transition [expr {$design_slew_limit * (100 - $slew_margin) / 100.0}] [current_design]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set_max_transition $design_slew_limit [current_design]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and load misses" $setup_slack $hold_slack $limit_misses]
-
-if {$setup_slack >= $eco_setup_target && $hold_slack >= $eco_hold_target && $limit_misses == 0} {
-  puts "eco: nothing to mend"
-  write_db $::env(OUTPUT_DB)
-  exit
+# Timing and limit misses on the parasitics loaded. Slew misses are counted
+# against the design limit less the repair margin, since sign-off's
+# extraction read an SRAM address pin 5% above ours.
+proc eco_measure {} {
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  set_max_transition [expr {$::design_slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
+  set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_max_transition $::design_slew_limit [current_design]
+  list $setup_slack $hold_slack $limit_misses
 }
 
-# Cell places before the edits
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Edits
-# Cells that were there keep their places, so that only new and resized
-# cells move in legalization.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_target
-repair_timing -hold -hold_margin $eco_hold_target
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+# Parasitics of the slow and fast corners, extracted in this session
+proc eco_extract {} {
+  set folder [file dirname $::env(OUTPUT_DB)]/eco_spef
+  file mkdir $folder
+  foreach {corner rc scene} {ss_100C_1v60 max slow ff_n40C_1v95 min fast} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    write_spef $folder/$corner.spef
+    read_spef -corner $scene $folder/$corner.spef
   }
 }
 
-# Wires of every net whose cells changed or moved are taken up and routed anew
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
+# One round of edits: design repair, setup and hold repair, legalization of
+# new and resized cells, and new wires for every net whose cells changed or
+# moved. Cells that were there keep their places.
+proc eco_round {} {
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  repair_timing -setup -setup_margin $::eco_setup_target
+  repair_timing -hold -hold_margin $::eco_hold_target
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-puts "eco: wires of $touched nets taken up"
-global_route -end_incremental -allow_congestion
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  puts "eco: wires of $touched nets taken up"
+  global_route -end_incremental -allow_congestion
 
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+  repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
+  filler_placement $::filler_masters
+  global_connect
+  check_placement -verbose
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+}
+
+# Rounds
+# The first round times the routed stage's own SPEF. Rerouting after a round
+# can leave a new slew miss (two pins at 0.757 ns after one round, commit
+# 90f88f9), so each round is extracted again and timed, up to eco_rounds.
+read_spef -corner slow $::env(SPEF_DIR)/ss_100C_1v60.spef
+read_spef -corner fast $::env(SPEF_DIR)/ff_n40C_1v95.spef
+for {set round 0} {1} {incr round} {
+  if {$round > 0} {
+    eco_extract
+  }
+  lassign [eco_measure] setup_slack hold_slack limit_misses
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew and load misses" \
+    $round $setup_slack $hold_slack $limit_misses]
+  if {$setup_slack >= $eco_setup_target && $hold_slack >= $eco_hold_target && $limit_misses == 0} {
+    puts "eco: nothing left to mend after $round rounds"
+    break
+  }
+  if {$round == $eco_rounds} {
+    puts "eco: misses remain after $eco_rounds rounds"
+    break
+  }
+  eco_round
+}
 
 write_db $::env(OUTPUT_DB)

@@ -126,3 +126,5 @@ set extraction_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 # Engineering changes
 set eco_setup_target 0.0
 set eco_hold_target 0.02
+# Rounds of edits, each extracted and timed again
+set eco_rounds 3
