@@ -14,7 +14,69 @@ proc eco_measure {} {
   set_max_transition [expr {$::design_slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
   set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_max_transition $::design_slew_limit [current_design]
-  list $setup_slack $hold_slack $limit_misses
+  set long_nets [llength [long_net_drivers]]
+  list $setup_slack $hold_slack [expr {$limit_misses + $long_nets}]
+}
+
+# Long nets near the limit
+# Sign-off's extraction reads some long nets well above ours: 0.757 ns at the
+# end of a 520 um net of a buf_2, where ours gave 0.645 ns (layout of
+# 91eef1e). Nets of at least eco_long_net um whose slowest sink lies above
+# the limit less eco_long_net_margin are listed with their drivers.
+proc long_nets_near_limit {} {
+  set limit [expr {$::design_slew_limit * (100 - $::eco_long_net_margin) / 100.0}]
+  set found [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
+    if {[[$db_net getWire] getLength] < $::eco_long_net * [[ord::get_db_tech] getDbUnitsPerMicron]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} continue
+    dict set found [get_full_name [get_cells -of_objects $driver]] 1
+  }
+  dict keys $found
+}
+
+# The next size up within a cell's function that the flow may use, or
+# nothing for a register, a clock gate or the largest size
+proc larger_cell {cell} {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_sequential] || ![regexp {^(.*)_([0-9]+)$} $master -> function size]} {
+    return ""
+  }
+  set larger ""
+  foreach candidate [get_lib_cells -quiet */${function}_*] {
+    set candidate_name [get_name $candidate]
+    if {![regexp {_([0-9]+)$} $candidate_name -> candidate_size]} continue
+    if {$candidate_size <= $size || [get_property $candidate dont_use]} continue
+    if {$larger eq "" || $candidate_size < $larger_size} {
+      set larger $candidate_name
+      set larger_size $candidate_size
+    }
+  }
+  return $larger
+}
+
+# Drivers of long nets near the limit that can go one size up
+proc long_net_drivers {} {
+  set drivers {}
+  foreach name [long_nets_near_limit] {
+    if {[larger_cell [get_cells $name]] ne ""} {
+      lappend drivers $name
+    }
+  }
+  return $drivers
+}
+
+proc upsize_drivers {cells} {
+  foreach name $cells {
+    replace_cell [get_cells $name] [larger_cell [get_cells $name]]
+  }
+  llength $cells
 }
 
 # Parasitics of the slow and fast corners, extracted in this session
@@ -39,6 +101,7 @@ proc eco_round {} {
   }
   remove_fillers
   global_route -start_incremental
+  puts "eco: [upsize_drivers [long_net_drivers]] drivers of long nets one size up"
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -setup -setup_margin $::eco_setup_target
   repair_timing -hold -hold_margin $::eco_hold_target

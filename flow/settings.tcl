@@ -128,3 +128,8 @@ set eco_setup_target 0.0
 set eco_hold_target 0.02
 # Rounds of edits, each extracted and timed again
 set eco_rounds 3
+# Nets of this length (um) and more are held to the slew limit less this
+# share (percent), since sign-off's extraction reads some of them well above
+# ours
+set eco_long_net 400
+set eco_long_net_margin 15
