@@ -190,8 +190,10 @@ Layout review
 
 This reading of the project at the commit of run R2's repeat found six cases.
 Runs R4 and R5 sign off the layout of this closure (runs/release_1_0.rst).
-L7 and L8 come from the clock-gating work after release 1.0, and run T1 is
-the sign-off run of its layout (runs/gating_2_layout.rst).
+L7 and L8 come from the clock-gating work after release 1.0. Run T1 is the
+sign-off run of its first layout (runs/gating_2_layout.rst) and run T2 that
+of the layout with the tree built through the gates
+(runs/gating_3_tree.rst).
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +273,15 @@ the sign-off run of its layout (runs/gating_2_layout.rst).
      - Nothing in the tree stage pulls a late tree in, and the margin at the
        clk_dsp ceiling rests on the choice among three candidate trees.
      - high
-     - Open. Six candidate trees, controller branches held to 0.1 ns, and
-       bank gates at the tree's leaves. Every clk_dsp register behind a gate
-       still lands a gate delay after the leaves, and no structure tried held
-       the ceiling less its margin with the gates in (runs/cts_3_gates.rst).
-       Run T1: clk_dsp 2.758 to 3.259 ns at ss_100C_1v60.
-     - ``make insertion-report`` on run T1, which fails.
+     - The tree stage copies each bank gate out to its registers before the
+       tree is built (at most eight within 50 um) and holds the copies at
+       full size while the builder works, so that the tree is balanced
+       through them, each in the place of a leaf cell. Early controller and
+       SRAM branches get the delay cell nearest to their lead, and six
+       candidate trees are scored against the window less margin and guard
+       (runs/cts_3_gates.rst). The margin still rests on that choice: two of
+       the six candidates held the window on this placement. In run T1 every
+       gated register landed a gate delay after the leaves (clk_dsp 2.758 to
+       3.259 ns); run T2: clk_dsp 2.734 to 2.993 ns at ss_100C_1v60.
+     - ``make insertion-report`` on run T2 (runs/gating_3_tree.rst).
 

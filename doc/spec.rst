@@ -585,9 +585,10 @@ and synthesis cannot take an enable that reads a register cleared through it
 to scan_en, so in shift mode every gate passes the clock. In capture mode a
 bank gate takes its functional enable from the state that shift loaded, so a
 capture pulse loads exactly the banks whose enables the pattern sets. The
-layout builds the clock tree as if no bank were gated and then puts copies of
-each gate at the tree's leaves, each driving at most eight registers of its
-bank.
+layout copies each gate out to its registers before the clock tree is built,
+each copy driving at most eight registers of its bank within 50 um, and
+builds the tree with the copies in the place of leaf cells, so that the tree
+balances gated and ungated registers together.
 
 .. list-table:: Banks left on the root clock
    :header-rows: 1
@@ -596,8 +597,10 @@ bank.
      - Reason
    * - Lane pass pipelines (``tap_valid`` stages 3 to 8: products, offsets,
        scaled weights, sums, dither, weight port 0 and read addresses)
-     - They load on 64 of every 80 cycles. Gated, they put every lane
-       register past the clk_dsp insertion window.
+     - They load on 64 of every 80 cycles (78.2% in the workload run), so
+       they hold their value on less than half of the cycles. Gated with the
+       clock tree of that time (commit ac05a49), they put every lane register
+       past the clk_dsp insertion window.
    * - ``tap_valid``, ``u_converter.cycle_count``, ``u_sine.magnitude``
      - They load on every cycle.
 

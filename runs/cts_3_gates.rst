@@ -55,18 +55,64 @@ each bound.
      - best 2.85 to 3.16
      - the controller registers and gated SRAM read data are the latest sinks
 
-The flow keeps the N3 structure with copies of at most 8 registers within
-50 um (flow/gate_leaves.tcl), six candidate option sets and the controller
-branches held to 0.1 ns. It made two more changes for the hclk tree, which
-the gate-leaf trees left 2 ns shallower than clk_dsp's: delay cells on both
-inputs of every copy of the host mux until the two means lie within 0.3 ns,
-and one scan_clk buffer for all the copies, so that sign-off's port skew in
-shift mode holds (run T1, runs/gating_2_layout.rst).
+   * - D1 to D3 (G2)
+     - the kept option set with a cap derate of 0.3, with 200 um between
+       tree cells, or with a slew aim of 0.12 ns
+     - 2.78 to 3.27, 3.98 to 4.60, 2.79 to 3.26
+     - the derate changes nothing, shorter spans add levels, a sharper aim
+       gains 13 ps
+   * - F1 to F3 (G2)
+     - as the flow of T1, then each leaf's copies moved onto a clock buffer
+       fed from the net two inverters above the leaf, which has its sense
+     - 2.79 to 3.54, and worse
+     - the buffers' wires load those nets to 0.47 pF (fanout 31), and every
+       stage below slows
+   * - L1 to L3 (G2)
+     - copies made before the tree and left to the builder, named as its leaf
+       gates; or whole gates that the builder may copy
+     - 3.00 to 3.81, 3.01 to 3.34 with 2,716 clock pins over the slew limit,
+       3.58 to 4.23
+     - the builder sizes 981 of the copies down to ``sdlclkp_1``
+   * - L4, L5 (G2)
+     - copies made before the tree, at most 8 registers within 50 um, held at
+       full size while the tree is built; L4 also names them as leaf gates
+     - 2.78 to 3.03 (both)
+     - the builder times the tree through each copy and balances gated
+       against ungated registers; naming the leaf gates changes nothing
+   * - L6 (G2)
+     - as L5 with copies of at most 4 registers within 40 um
+     - 2.91 to 3.16
+     - 1,394 copies load the levels above more
 
-The builder's leaves come at 2.75 to 3.0 ns on every placement of this die:
-0.5 ns to bring the clock from the north-centre pin to the controllers in
-the middle of the core, 0.66 ns through the root gate and mux, and seven or
-eight inverter levels to the corners. A bank gate costs at least its own
-0.27 ns, so a clk_dsp register behind one cannot be held 0.1 ns under 3.2 ns
-with this tree. A tree of four buffer levels, as the plan budgets, would need
-a hand-built trunk, which we did not attempt.
+The flow first kept the N3 structure with copies of at most 8 registers
+within 50 um, six candidate option sets and the controller branches held to
+0.1 ns, with two more changes for the hclk tree, which the gate-leaf trees
+left 2 ns shallower than clk_dsp's: delay cells on both inputs of every copy
+of the host mux until the two means lie within 0.3 ns, and one scan_clk
+buffer for all the copies, so that sign-off's port skew in shift mode holds
+(run T1, runs/gating_2_layout.rst).
+
+In T1 the builder's leaves came at 2.75 to 3.0 ns: 0.5 ns to bring the clock
+from the north-centre pin to the controllers in the middle of the core,
+0.66 ns through the root gate and mux, and six inverter levels to the
+corners. A bank gate put behind a leaf costs its own 0.27 to 0.45 ns, so a
+clk_dsp register behind one could not be held 0.1 ns under 3.2 ns.
+
+The flow now keeps the L5 structure (commit 90f88f9, flow/gate_leaves.tcl):
+the copies are made before the tree and held at full size while it is
+built, so that each copy takes the place of a leaf cell. Its first build at
+8 threads showed one more fault: a controller or SRAM branch 0.1 to 0.16 ns
+ahead of the flops got a delay cell of 0.48 ns, was then 0.35 ns behind, lost
+the cell again in the next round, and so on to the last round, which left an
+SRAM clock pin of clk_aud at 3.67 ns. Early branches now get the cell whose
+delay lies nearest to their lead, and a cell that overshot goes to a faster
+one instead of coming out. Of the six candidates, 1 and 3 then held both
+windows less margin and guard on the global route (clk_dsp 2.772 to 3.041
+and 2.791 to 3.047 ns); 2, 4, 5 and 6 built slower trees (3.05 to 3.48 ns at
+the latest sink). Candidate 1 is kept. The builder's trees also differ with
+the thread count: L5 at 4 threads and candidate 1 at 8 threads, with the same
+options, gave clk_dsp 2.779 to 3.033 ns and 2.769 to 3.023 ns.
+
+On the extracted final layout of that build, ``make insertion-report`` gives
+clk_dsp 2.734 to 2.993 ns (skew 0.259 ns) and clk_aud 2.782 to 3.051 ns (skew
+0.269 ns) at ss_100C_1v60 in func and capture, and passes.
