@@ -105,16 +105,22 @@ proc eco_round {} {
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -setup -setup_margin $::eco_setup_target
   repair_timing -hold -hold_margin $::eco_hold_target
+  # Only the cells locked here are set free again: taps and other cells that
+  # came locked stay so. Freeing every locked cell let the repairs of a
+  # second round move taps (sign-off's tap check, layout of d7bb3ea).
+  # Resized cells stay free, so that a larger cell finds room.
+  set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
   set touched 0
   foreach inst [$block getInsts] {
