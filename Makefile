@@ -12,7 +12,7 @@ help:
 	@echo "views:       gds lef liberty netlist spef sdc views layout-image views-readback views-readback-bad"
 	@echo "checks:      check-place check-floorplan equivalence ci-flow check-scan-shift check-four-state"
 	@echo "             route-reports check-route insertion-report insertion-report-bad check-floorplan-final"
-	@echo "simulation:  sim-bench sim-clock-control"
+	@echo "simulation:  sim-bench sim-clock-control sim-converter-lead sim-converter-lead-bad"
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
 	@echo "             bank-activity bank-activity-bad (load duty and gating of each register bank)"
 	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above)"
@@ -68,3 +68,4 @@ bank-activity-bad:
 signoff: power-report
 signoff: bank-activity
 signoff: views-readback
+signoff: sim-converter-lead sim-converter-lead-bad

@@ -68,3 +68,34 @@ sim-clock-control:
 	  status=$$?; grep '^FAIL' $(BENCH_DIR)/clock_control.log | head -10; \
 	  grep 'CLOCK CONTROL' $(BENCH_DIR)/clock_control.log; \
 	  grep -q 'CLOCK CONTROL PASS' $(BENCH_DIR)/clock_control.log && exit $$status; exit 1
+
+# The converter's ratio loop after a step of TARGET_LEAD, on the converter
+# alone (tb/converter_lead_tb.sv). The bad run plants the fault that the
+# top-level bench misses (the lead gate held open, so that the lead register
+# shows TARGET_LEAD after each decision) and must fail.
+CONVERTER_LEAD_FILES := rtl/fmeq_pkg.sv rtl/fmeq_clock_gate.sv rtl/fmeq_bank_gate.sv rtl/fmeq_sram.sv \
+  rtl/fmeq_converter_loop.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/converter_lead_tb.sv
+CONVERTER_LEAD_DIR := $(BENCH_DIR)/converter_lead
+
+.PHONY: sim-converter-lead sim-converter-lead-bad
+sim-converter-lead:
+	@mkdir -p $(CONVERTER_LEAD_DIR)
+	@$(POPPY) sim $(CONVERTER_LEAD_FILES) rtl/fmeq_converter.sv --top converter_lead_tb --timescale 1ns/1ps \
+	  --seed 1 --threads 1 > $(CONVERTER_LEAD_DIR)/run.log 2>&1; \
+	  status=$$?; grep -e '^FAIL' -e '^TARGET_LEAD' $(CONVERTER_LEAD_DIR)/run.log; \
+	  grep 'CONVERTER LEAD' $(CONVERTER_LEAD_DIR)/run.log; \
+	  grep -q 'CONVERTER LEAD PASS' $(CONVERTER_LEAD_DIR)/run.log && exit $$status; exit 1
+
+sim-converter-lead-bad:
+	@mkdir -p $(CONVERTER_LEAD_DIR)
+	@sed 's/(step == STEP_SNAPSHOT || (step == STEP_DECIDE \&\& resume))/(step == STEP_SNAPSHOT || 1'"'"'b1)/' \
+	  rtl/fmeq_converter.sv > $(CONVERTER_LEAD_DIR)/fmeq_converter_bad.sv
+	@if cmp -s rtl/fmeq_converter.sv $(CONVERTER_LEAD_DIR)/fmeq_converter_bad.sv; then \
+	  echo "sim-converter-lead-bad: the fault was not planted"; exit 1; fi
+	@if $(POPPY) sim $(CONVERTER_LEAD_FILES) $(CONVERTER_LEAD_DIR)/fmeq_converter_bad.sv --top converter_lead_tb \
+	    --timescale 1ns/1ps --seed 1 --threads 1 > $(CONVERTER_LEAD_DIR)/bad.log 2>&1 \
+	    || ! grep -q 'CONVERTER LEAD FAIL' $(CONVERTER_LEAD_DIR)/bad.log; then \
+	  echo "the converter lead check passed the lead gate held open"; exit 1; fi
+	@grep '^FAIL' $(CONVERTER_LEAD_DIR)/bad.log
+	@echo "the converter lead check failed the lead gate held open, as it must"
