@@ -2,16 +2,16 @@ name,figure,value
 fmeq,bench_audio_cycles_max,1024
 fmeq,bench_audio_cycles_min,1024
 fmeq,bench_pair_cycles,80
-fmeq,cell_area_um2,480886
+fmeq,cell_area_um2,462167
 fmeq,core_area_um2,4.30998e+06
 fmeq,die_area_um2,4.40149e+06
-fmeq,excepted_endpoints,9766
+fmeq,excepted_endpoints,9580
 fmeq,exceptions,52
-fmeq,hold_slack_ns,0.091708
+fmeq,hold_slack_ns,0.087334
 fmeq,max_delays_ns,33.333
 fmeq,period_ns,13.333
-fmeq,power_mw,77.9569
-fmeq,setup_slack_ns,1.11099
+fmeq,power_mw,76.4093
+fmeq,setup_slack_ns,0.594591
 fmeq,synth_cells,35922
-fmeq,timed_endpoints,51930
-fmeq,wire_length_um,2.54922e+06
+fmeq,timed_endpoints,51630
+fmeq,wire_length_um,2.54098e+06
