@@ -265,9 +265,10 @@ of the layout with the tree built through the gates
        holds its value on more than half of the cycles is written behind a
        gate in the RTL, held open in reset. The lane pass pipelines, which
        load on 78% of cycles, stay ungated, with the banks that load on every
-       cycle (doc/spec.rst, Test). Run T1: 3,879 of 5,908 registers gated (65.7%),
-       power 86.96 to 77.96 mW (estimate).
-     - ``make bank-activity`` and ``power-report`` on run T1, and
+       cycle (doc/spec.rst, Test). Runs T1 and T2: 3,879 of 5,908 registers
+       gated (65.7%); power 86.96 mW in release 1.0, 77.96 mW in T1 and
+       76.41 mW in T2, the layout of release 1.1 (estimates).
+     - ``make bank-activity`` and ``power-report`` on runs T1 and T2, and
        ``bank-activity-bad``.
    * - L8
      - Nothing in the tree stage pulls a late tree in, and the margin at the
@@ -282,6 +283,6 @@ of the layout with the tree built through the gates
        (runs/cts_3_gates.rst). The margin still rests on that choice: two of
        the six candidates held the window on this placement. In run T1 every
        gated register landed a gate delay after the leaves (clk_dsp 2.758 to
-       3.259 ns); run T2: clk_dsp 2.734 to 2.993 ns at ss_100C_1v60.
+       3.259 ns); run T2: clk_dsp 2.732 to 2.990 ns at ss_100C_1v60.
      - ``make insertion-report`` on run T2 (runs/gating_3_tree.rst).
 

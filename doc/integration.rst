@@ -100,7 +100,7 @@ delay between 2.6 and 3.2 ns from the block pin to every sink, with a skew of
 3.5 ns to match the audio DSP. The chip's trees must bring the neighbours into
 the same windows.
 
-The insertion delays of the released layout (the layout of runs R4 and R5, from
+The insertion delays of the released layout (release 1.1, run T2, from
 ``make insertion-report`` on the extracted parasitics) are below, from the
 clock pin to every sink, in func mode. Capture mode gives the same figures for
 clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
@@ -116,52 +116,54 @@ clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
      - Skew, plain (ns)
    * - clk_dsp
      - ss_100C_1v60
-     - 2.738 to 2.990
-     - 2.601 to 3.139
-     - 0.252
+     - 2.732 to 2.990
+     - 2.595 to 3.139
+     - 0.258
    * - clk_dsp
      - tt_025C_1v80
-     - 1.509 to 1.636
-     - 1.434 to 1.718
-     - 0.127
+     - 1.495 to 1.633
+     - 1.420 to 1.715
+     - 0.138
    * - clk_dsp
      - ff_n40C_1v95
-     - 0.999 to 1.105
-     - 0.949 to 1.161
-     - 0.107
+     - 1.007 to 1.112
+     - 0.957 to 1.167
+     - 0.105
    * - clk_aud
      - ss_100C_1v60
-     - 2.650 to 2.890
-     - 2.517 to 3.034
-     - 0.240
+     - 2.781 to 3.051
+     - 2.642 to 3.203
+     - 0.269
    * - clk_aud
      - tt_025C_1v80
-     - 1.430 to 1.566
-     - 1.359 to 1.644
-     - 0.136
+     - 1.519 to 1.682
+     - 1.443 to 1.766
+     - 0.163
    * - clk_aud
      - ff_n40C_1v95
-     - 0.954 to 1.050
-     - 0.906 to 1.103
-     - 0.096
+     - 1.022 to 1.141
+     - 0.970 to 1.198
+     - 0.119
    * - hclk
      - ss_100C_1v60
-     - 2.160 to 2.235
-     - 2.053 to 2.347
-     - 0.075
+     - 3.100 to 3.237
+     - 2.945 to 3.399
+     - 0.137
    * - hclk
      - tt_025C_1v80
-     - 1.159 to 1.236
-     - 1.101 to 1.298
-     - 0.077
+     - 1.718 to 1.812
+     - 1.632 to 1.903
+     - 0.094
    * - hclk
      - ff_n40C_1v95
-     - 0.769 to 0.839
-     - 0.731 to 0.881
-     - 0.070
+     - 1.134 to 1.202
+     - 1.078 to 1.262
+     - 0.067
 
-At ss_100C_1v60 the earliest clk_dsp sink keeps 0.138 ns to the 2.6 ns floor
-and the latest keeps 0.210 ns to the 3.2 ns ceiling.
+At ss_100C_1v60 the earliest clk_dsp sink keeps 0.132 ns to the 2.6 ns floor
+and the latest keeps 0.210 ns to the 3.2 ns ceiling. Two thirds of the
+registers sit behind a copy of their bank's clock gate (sky130_fd_sc_hd__sdlclkp_4),
+which the tree counts as its last stage.
 
 All clock pins and both reset pins sit at the north centre of the block.
 
@@ -182,15 +184,16 @@ at both its west and its east end, because the static IR-drop figure was
 computed with feed points there and nowhere else: 132 points on VDD and 134 on
 VSS, at x = 10.12 um and x = 2378.66 um on every strap. The grid step writes
 the list (build/flow/supply_feeds.txt), and ``make check-feeds`` holds the
-sign-off configuration to it. The block's static drop is 0.154% on VDD and
-0.162% on VSS (2.9 mV), about a twentieth of the specification's 3% per rail.
+sign-off configuration to it. The block's static drop is 0.122% on VDD and
+0.126% on VSS (2.3 mV), about a twentieth of the specification's 3% per rail.
 The chip grid's own drop adds to the block's, so the chip must budget the two
 together.
 
-Power is 87.0 mW at tt_025C_1v80 on the workload run in func mode (``make
-power-report`` on run R4, the released layout). Every power
-figure is an estimate, because the SRAMs have a typical-only view and each
-carries a fixed 3 mW on top of it. Glitch power is left out.
+Power is 76.4 mW at tt_025C_1v80 on the workload run in func mode (``make
+power-report`` on run T2, the released layout of release 1.1; release 1.0 took
+87.0 mW). Every power figure is an estimate, because the SRAMs have a
+typical-only view and each carries a fixed 3 mW on top of it. Glitch power is
+left out.
 
 .. list-table::
    :header-rows: 1
@@ -202,34 +205,35 @@ carries a fixed 3 mW on top of it. Glitch power is left out.
      - SRAMs (mW)
      - Total (mW)
    * - clk_dsp
-     - 8.79
-     - 17.48
-     - 12.43
-     - 35.52
-     - 74.22
+     - 8.64
+     - 8.92
+     - 11.77
+     - 35.53
+     - 64.85
    * - clk_aud
-     - 1.01
-     - 1.46
-     - 0.03
+     - 0.99
+     - 0.24
+     - 0.02
      - 9.79
-     - 12.28
+     - 11.04
    * - hclk
-     - 0.28
-     - 0.07
+     - 0.42
+     - 0.04
      - 0.00
      - 0
-     - 0.35
+     - 0.45
    * - test logic and unassigned
      - 0
      - 0
-     - 0.11
+     - 0.06
      - 0
-     - 0.11
+     - 0.06
 
 By class, the SRAMs take 45.3 mW (24.0 mW of it the fixed estimate), the
-registers 19.0 mW, the clock network 10.1 mW (602 buffers and inverters, 36
-clock gates, 4 root muxes) and combinational logic 12.6 mW. The equalizer
-takes 51.3 mW, the decimator 13.1 mW and the converter 11.6 mW.
+registers 9.2 mW, the clock network 10.0 mW (474 buffers and inverters 7.5 mW,
+994 clock gates 2.4 mW, 20 root muxes and their copies 0.1 mW) and
+combinational logic 11.9 mW. The equalizer takes 48.2 mW, the decimator
+12.7 mW and the converter 10.7 mW.
 
 Scan and tester timing
 ----------------------
@@ -314,10 +318,9 @@ These matter to the chip and are listed in the README with the rest:
   rules were not run. Fill is the chip's.
 - Only nominal clock frequencies were simulated. The converter's ratio loop
   is specified for both clocks at nominal rate.
-- In release 1.0, synthesis gates only 514 of the 5,908 registers (8.7%).
-  The five largest banks that hold their value most cycles (the audio FIFO
-  words, the blanker line, the clk_dsp configuration and the combiner lane
-  registers, about 2.5 mW by estimate) have no clock gate. The main branch
-  gates them, but is not released (README).
+- 3,879 of the 5,908 registers (65.7%) sit behind a bank clock gate. The
+  lane pass pipelines, which load on 78% of the cycles, and the banks that
+  load on every cycle stay on the root clock (specification, Test), and their
+  registers take 8.0 mW by estimate. Release 1.0 gated 514.
 - The block keeps 96 groups of spare gates for metal fixes (doc/floorplan.rst)
   and no spare flop.

@@ -66,8 +66,9 @@ The project's own checks:
 The insertion report fails on clk_dsp: the latest gated register reaches
 3.259 ns at ss_100C_1v60 in func and capture, against the
 specification's 3.2 ns less the 0.1 ns margin. clk_aud and the skew limits
-pass. This is the open item ``insertion_window`` in signoff/pending. Release
-1.0 keeps the window without these gates.
+pass. This was the open item ``insertion_window`` in signoff/pending. Release
+1.0 keeps the window without these gates. Run T2 (runs/gating_3_tree.rst),
+with the tree built through the gate copies, closed it.
 
 Coverage
 --------
