@@ -205,6 +205,6 @@ What was not checked
 Sign-off's mutants passed with one survivor in the whole set: mutant 30
 holds the converter's lead gate open (``step == STEP_DECIDE && resume``
 stuck at 1), which no bench run sees. It has no better test yet and is
-listed. eqcheck gave no answer on the final netlist, so the proof of the gate
-copies rests on sign-off's own rtl and equiv checks. Glitch power is left
-out, and every power figure is an estimate.
+listed. The equivalence checker gave no answer on the final netlist, so the
+proof of the gate copies rests on sign-off's own rtl and equiv checks.
+Glitch power is left out, and every power figure is an estimate.

@@ -209,6 +209,6 @@ What was not checked
 --------------------
 
 Sign-off's mutant 30 still survives its bench runs; the own check
-``sim-converter-lead`` catches it (tb/README.rst). The proof of the final
-netlist by eqcheck is in the README. Glitch power is left out, and every
+``sim-converter-lead`` catches it (tb/README.rst). The equivalence checker's
+result on the final netlist is in the README. Glitch power is left out, and every
 power figure is an estimate.
