@@ -220,8 +220,7 @@ equivalence: $(EQ_DIR)/job.yaml
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
 
-# The same check on the synthesized netlist and on the final one, whose bank
-# gates stand as copies at the tree's leaves
+# The same check on the synthesized netlist
 EQ_JOB = { echo "input_paths:"; \
   echo "  - ['reference/fmeq.v', 'reference/fmeq.v.boxes']"; \
   echo "  - ['netlist/fmeq.v', 'reference/fmeq.v.boxes']"; \
@@ -256,15 +255,64 @@ $(BUILD)/equivalence_%/job.yaml: $(EQ_REFERENCE) $(BUILD)/equivalence_%/netlist/
 	mkdir -p $(@D)/library
 	cp $(SLOW_LIB) $(SRAM_LIB) $(@D)/library/
 	@$(EQ_JOB) > $@
-	@$(if $(EQ_RESET_$*),{ echo "reset: $(EQ_RESET_$*)"; echo "reset_cycles: 8"; } >> $@,true)
 
-# The final netlist's registers relate to the reference only from reset on
-EQ_RESET_final := {hresetn: 0, rst_aud_n: 0, rst_dsp_n: 0}
+# The final netlist is compared with the synthesized one, register by register,
+# and the synthesized one with the RTL. Against the RTL the tree stage's gate
+# copies find no partner and the search gives no answer; paired registers
+# let each copy stand for its gate.
+EQ_FINAL_JOB = { echo "input_paths:"; \
+  echo "  - 'golden/fmeq.v'"; \
+  echo "  - 'netlist/fmeq.v'"; \
+  echo "verilog_design1_top: 'fmeq'"; \
+  echo "verilog_design2_top: 'fmeq'"; \
+  echo "liberty_files: ['library/$(notdir $(SLOW_LIB))', 'library/$(notdir $(SRAM_LIB))']"; \
+  echo "registers: paired"; \
+  echo "cloned_gates: allow"; \
+  echo "clock_gates: as_enables"; \
+  echo "control_rule: off"; \
+  echo "clock: [$(EQ_CLOCKS)]"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; \
+  echo "threads: $(CHECK_THREADS)"; \
+  echo "budget_wall_s: 1800"; }
+
+$(BUILD)/equivalence_final/job.yaml: $(BUILD)/equivalence_synth/netlist/fmeq.v $(BUILD)/equivalence_final/netlist/fmeq.v
+	rm -rf $(@D)/golden $(@D)/library
+	mkdir -p $(@D)/golden $(@D)/library
+	cp $< $(@D)/golden/fmeq.v
+	cp $(SLOW_LIB) $(SRAM_LIB) $(@D)/library/
+	@$(EQ_FINAL_JOB) > $@
 
 .PHONY: equivalence-synth equivalence-final
 equivalence-synth equivalence-final: equivalence-%: $(BUILD)/equivalence_%/job.yaml
 	@cd $$(realpath $(BUILD)/equivalence_$*) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+equivalence-final: equivalence-synth
+
+# The final job must fail on a copy of the final netlist in which one gate copy
+# of the host address bank has its enable held at 1, and name a register of
+# that bank. The checker finds the difference there but ends with exit 2
+# (registers that no name pairs), so any exit but 0 counts.
+EQ_FINAL_DIR := $(BUILD)/equivalence_final
+EQ_PLANTED_GATE := u_ahb\.u_address_gate\.u_gate\.u_cell_leaf2
+
+.PHONY: equivalence-final-bad
+equivalence-final-bad: $(EQ_FINAL_DIR)/job.yaml
+	@mkdir -p $(EQ_FINAL_DIR)/netlist_bad
+	@sed "s/\($(EQ_PLANTED_GATE)  (\.GATE(\)[^)]*)/\11'b1)/" $(EQ_FINAL_DIR)/netlist/fmeq.v \
+	  > $(EQ_FINAL_DIR)/netlist_bad/fmeq.v
+	@if cmp -s $(EQ_FINAL_DIR)/netlist/fmeq.v $(EQ_FINAL_DIR)/netlist_bad/fmeq.v; then \
+	  echo "equivalence-final-bad: the fault was not planted"; exit 1; fi
+	@sed -e 's#netlist/fmeq\.v#netlist_bad/fmeq.v#; s#report\.json#report_bad.json#; s#eqcheck\.log#eqcheck_bad.log#' \
+	  -e 's#budget_wall_s: .*#budget_wall_s: 900#' $(EQ_FINAL_DIR)/job.yaml > $(EQ_FINAL_DIR)/job_bad.yaml
+	@cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job_bad.yaml > eqcheck_bad.out 2>&1; \
+	  status=$$?; grep -h "Verdict" eqcheck_bad.out; \
+	  if [ $$status -eq 0 ]; then echo "the final job passed the gate copy held open"; exit 1; fi; \
+	  grep -q 'u_ahb\.address\[' report_bad.json \
+	    || { echo "the final job failed without naming the host address bank (exit $$status)"; exit 1; }
+	@echo "the final job failed the gate copy held open, as it must"
 
 # The job must find a placed netlist whose hreadyout and hrdata[0] drivers are
 # swapped unequal (eqcheck exit 1)
@@ -572,4 +620,4 @@ signoff-run: $(FINAL_GDS) $(FINAL_DB)
 # The scan shift simulation runs on the final netlist, clock trees included
 signoff: SCAN_NETLIST = $(FINAL_NETLIST)
 signoff: signoff-run insertion-report gate-checks check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
-  sim-clock-control
+  sim-clock-control equivalence-final equivalence-final-bad
