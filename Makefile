@@ -12,6 +12,7 @@ help:
 	@echo "views:       gds lef liberty netlist spef sdc views layout-image views-readback views-readback-bad"
 	@echo "checks:      check-place check-floorplan equivalence ci-flow check-scan-shift check-four-state"
 	@echo "             route-reports check-route insertion-report insertion-report-bad check-floorplan-final"
+	@echo "             equivalence-synth equivalence-final equivalence-final-bad gate-checks gate-checks-bad"
 	@echo "simulation:  sim-bench sim-clock-control sim-converter-lead sim-converter-lead-bad"
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
 	@echo "             bank-activity bank-activity-bad (load duty and gating of each register bank)"
