@@ -268,8 +268,8 @@ of the layout with the tree built through the gates
        cycle (doc/spec.rst, Test). Runs T1 and T2: 3,879 of 5,908 registers
        gated (65.7%); power 86.96 mW in release 1.0, 77.96 mW in T1 and
        76.41 mW in T2, the layout of release 1.1 (estimates).
-     - ``make bank-activity`` and ``power-report`` on runs T1 and T2, and
-       ``bank-activity-bad``.
+     - ``make bank-activity`` and ``power-report`` on runs T1, T2 and R6
+       (release 1.1, runs/release_1_1.rst), and ``bank-activity-bad``.
    * - L8
      - Nothing in the tree stage pulls a late tree in, and the margin at the
        clk_dsp ceiling rests on the choice among three candidate trees.
@@ -284,5 +284,6 @@ of the layout with the tree built through the gates
        the six candidates held the window on this placement. In run T1 every
        gated register landed a gate delay after the leaves (clk_dsp 2.758 to
        3.259 ns); run T2: clk_dsp 2.732 to 2.990 ns at ss_100C_1v60.
-     - ``make insertion-report`` on run T2 (runs/gating_3_tree.rst).
+     - ``make insertion-report`` on runs T2 (runs/gating_3_tree.rst) and R6
+       (release 1.1, runs/release_1_1.rst).
 

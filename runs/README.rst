@@ -150,6 +150,15 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 45.5%
      - `gating_3_tree.rst`_
+   * - R6, release 1.1, commit 5f3c59c, clean clone
+     - routed, sign-off PASS (release); every own check PASS
+     - +0.595
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `release_1_1.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
@@ -165,6 +174,7 @@ The records beside this file give the paths and the reasons.
 .. _gating_2_layout.rst: gating_2_layout.rst
 .. _cts_3_gates.rst: cts_3_gates.rst
 .. _gating_3_tree.rst: gating_3_tree.rst
+.. _release_1_1.rst: release_1_1.rst
 
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is
