@@ -127,6 +127,11 @@ The port budget read-back keeps 0.064 ns on haddr[11] (setup into
 the ss_100C_1v60 view), where release 1.0's worst port kept 0.273 ns. The
 input runs through eight hold-delay cells, since hclk's registers are clocked
 about 3 ns after the port. Mutant 30 still survives sign-off's bench runs;
-the own check ``sim-converter-lead`` catches it. DRC and LVS do not look
+the own check ``sim-converter-lead`` catches it. A bench case written as a
+probe, which stepped TARGET_LEAD from 8 to 12 and read the lead in
+CONVERTER_STATUS 1,500 and 1,700 pairs later, passed on the RTL and passed
+with the mutant planted too, because the mutant makes the register show
+TARGET_LEAD. The bench has no step that sees the read position itself, so
+the case was not kept. DRC and LVS do not look
 inside the SRAMs, the deck's density rules were not run, glitch power is
 left out, and every SRAM-related timing, power and IR figure is an estimate.
