@@ -119,6 +119,15 @@ exit 2 rather than 1, so the bad case counts any exit but 0 with the bank
 named in the report. These runs were made on R6's build after R6; the
 ``make signoff`` of R6 did not run them.
 
+Run R7 is ``make signoff THREADS=8`` in the working checkout at commit
+0494d39, on a copy of R6's build folder, so that every layout stage was
+found up to date by its checksums and none was redone. It took 55 minutes
+and exited 0: SIGNOFF PASS with 31 checks passed (the lock among them, 3 of
+3, and the record, 18 of 18), and every own check of ``make signoff``
+passed, now with ``equivalence-final`` (exit 0) and ``equivalence-final-bad``
+(failed, as it must) among them. CI on 0494d39 passed 5 of 5 steps in 14
+minutes.
+
 What is not checked
 -------------------
 
