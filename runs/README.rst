@@ -159,6 +159,16 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 45.5%
      - `release_1_1.rst`_
+   * - R7, ``make signoff`` at commit 0494d39 on R6's build
+     - routed, sign-off PASS; every own check PASS, the final netlist's
+       equivalence among them
+     - +0.595
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `release_1_1.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
