@@ -9,7 +9,6 @@ script. Every stage ran from synthesis to the GDS, then ``signoff run
 signoff/fmeq.toml -j 8 --release``, the project's own checks and the view
 read-back. It took 4,157 s and exited 0::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        15 of 15 items passed, 93 s
    PASS  equiv        6 of 6 items passed, 136 s
    PASS  coverage     3 of 3 items passed, 264 s
