@@ -38,7 +38,7 @@ read-back. It took 4,157 s and exited 0::
    CONVERTER LEAD PASS
    the converter lead check failed the lead gate held open, as it must
 
-(the lines of the other 13 sign-off checks, all PASS, are left out here).
+(the lines of the other 14 sign-off checks, all PASS, are left out here).
 The clone lay where the sign-off command finds no lock, so the lock check
 was not applicable in R6. ``signoff run signoff/fmeq.toml --only lock`` in a
 second clone of 5f3c59c beside the lock gave ``PASS lock 3 of 3 items
