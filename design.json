@@ -90,7 +90,8 @@
    "+test=reset_host",
    "+test=host",
    "+test=review",
-   "+test=scan"
+   "+test=scan",
+   "+test=revision"
   ]
  },
  "spec": "doc/spec.rst",

@@ -193,7 +193,8 @@ Runs R4 and R5 sign off the layout of this closure (runs/release_1_0.rst).
 L7 and L8 come from the clock-gating work after release 1.0. Run T1 is the
 sign-off run of its first layout (runs/gating_2_layout.rst) and run T2 that
 of the layout with the tree built through the gates
-(runs/gating_3_tree.rst).
+(runs/gating_3_tree.rst). L9 comes from the integration notes of release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -286,4 +287,16 @@ of the layout with the tree built through the gates
        3.259 ns); run T2: clk_dsp 2.732 to 2.990 ns at ss_100C_1v60.
      - ``make insertion-report`` on runs T2 (runs/gating_3_tree.rst) and R6
        (release 1.1, runs/release_1_1.rst).
-
+   * - L9
+     - The ID register reads 0x464D_4551 in every release, and the
+       integration notes give software no other way to tell release 1.0,
+       1.1 or a later revision apart.
+     - medium
+     - A read-only REVISION register at offset 0x40 of the clk_dsp page,
+       which reads zero in releases 1.0 and 1.1: release field 1.2 and a
+       metal revision field whose bits each come from a tie output. Release
+       1.2 adds it to release 1.1's routed layout in metal alone, through
+       spare cells (doc/spec.rst, Releases and metal-only changes).
+     - ``revision`` run on the RTL and both netlists (gatesim),
+       ``check-revision-netlist`` and its copy with a bit on the wrong tie,
+       and sign-off's frozen check against release 1.1's layout.

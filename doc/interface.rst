@@ -300,10 +300,41 @@ clk_dsp registers
      - RO
      -
      - 31:16 blend, 15:0 mute
+   * - 0x40
+     - REVISION
+     - RO
+     - 0x0000_1200
+     - 19:16 metal revision, 15:12 release major, 11:8 release minor
 
 The settings take effect at the next frame or sample that starts after the
 write is served. A write with restart = 1 also writes the other CONTROL fields,
-and the sweep uses the new spike_tap.
+and the sweep uses the new spike_tap. Every other offset of the page reads
+zero with OKAY and ignores writes, as do the reserved bits of every register.
+
+REVISION tells software which release of the block it runs on. The release
+fields give the release whose RTL the block was built from, and the metal
+revision counts the changes made to that release in metal alone, starting
+from 0. Writes to REVISION are ignored, and it reads the same value in every
+mode and after every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - REVISION reads
+   * - 1.0, 1.1
+     - 0x0000_0000 (the offset is undefined there)
+   * - 1.2
+     - 0x0000_1200
+   * - 1.2, metal revision n
+     - 0x000n_1200, for n from 1 to 15
+
+In the layout the four metal revision bits are taken each from its own tie
+cell, so a later metal-only change sets its number by moving the bits'
+connections between the low and high tie outputs (see the integration notes,
+Metal-only changes). The field sits in bits 19:16 and not in the low bits,
+because the read-data registers of bits 3:0 are driven by buf_1 cells that no
+spare mux of release 1.1 lies within reach of, while those of bits 19:16 are.
 
 Converter registers
 ~~~~~~~~~~~~~~~~~~~

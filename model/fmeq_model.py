@@ -92,6 +92,7 @@ REGISTERS = {
     "MULTIPATH": (0x34, 0),
     "ERROR": (0x38, 0),
     "GAINS": (0x3C, 0),
+    "REVISION": (0x40, 0x0000_1200),
 }
 REGISTER_NAMES = {offset: name for name, (offset, _) in REGISTERS.items()}
 
@@ -105,6 +106,11 @@ WRITE_MASKS = {
     "MUTE_GAIN": 0xFFFF,
     "BLEND_GAIN": 0xFFFF,
 }
+
+# Releases whose register maps the model follows, and the registers each one added
+RELEASES = ("1.1", "1.2")
+RELEASE = "1.2"
+ADDED_IN = {"REVISION": "1.2"}
 
 CONTROL_ADAPT = 1 << 0
 CONTROL_LEAK = 1 << 1
@@ -579,10 +585,16 @@ class Model:
     """The clk_dsp side of fmeq, one accepted pair per push_pair call.
 
     Register writes, weight and coefficient writes and restarts made between
-    two push_pair calls apply to everything the second call computes.
+    two push_pair calls apply to everything the second call computes. The
+    host sees the register map of the given release ("1.1" or "1.2").
     """
 
-    def __init__(self, lanes=LANES, decimator_coefficients=None):
+    def __init__(self, lanes=LANES, decimator_coefficients=None, release=RELEASE):
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.release = release
+        self.absent = {name for name, added in ADDED_IN.items()
+                       if RELEASES.index(added) > RELEASES.index(release)}
         self.lanes = lanes
         if decimator_coefficients is None:
             decimator_coefficients = default_mpx_coefficients()
@@ -644,10 +656,11 @@ class Model:
         self.registers[name] = value
 
     def read_register(self, name):
-        """Host read by name or byte offset. Undefined offsets read zero."""
+        """Host read by name or byte offset. Undefined offsets, and registers that
+        the release does not have, read zero."""
         if isinstance(name, int):
             name = REGISTER_NAMES.get(name)
-        if name is None:
+        if name is None or name in self.absent:
             return 0
         if name == "STATUS":
             return 1 | (int(self.stereo.lock) << 1)

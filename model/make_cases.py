@@ -93,6 +93,11 @@ CONVERTER_UNDERRUNS = AUD_REGISTERS + 0x0C
 CONVERTER_CONTROL_RESET = 0x0000_08C6
 CONVERTER_CONTROL_MASK = 0x0000_0FFF
 
+# The cases written before release 1.2 keep release 1.1's map, so that their
+# committed vectors stay exactly as they were. The host case writes all ones to
+# 0x40 and expects zero back, which holds only before REVISION was added.
+EARLIER_RELEASE = "1.1"
+
 AUDIO_RATE = 48_000.0
 AUDIO_WINDOW = 96
 FRAME_NS = fm.FRAME_CYCLES * 13.333
@@ -127,12 +132,12 @@ def write_hex(path, words, digits):
 class Case:
     """A bench run: its script, stimulus and MPX words, kept in step with the model."""
 
-    def __init__(self, name, limit_us):
+    def __init__(self, name, limit_us, release=EARLIER_RELEASE):
         self.name = name
         self.lines = []
         self.stimulus = []
         self.mpx = []
-        self.model = fm.Model()
+        self.model = fm.Model(release=release)
         self.converter_control = CONVERTER_CONTROL_RESET
         self.converter_memory = [None] * 256
         self.segment_line = None
@@ -1001,6 +1006,60 @@ def marked_release(case, select=None):
     case.emit("CAPTURE_DROPS")
 
 
+def revision():
+    """REVISION from reset, under writes, through a clk_dsp reset and after test mode."""
+    case = Case("revision", limit_us=200, release="1.2")
+    case.emit("SCAN_CLOCK", data=1)
+    revision = REGISTER["REVISION"]
+
+    # Reset values
+    case.emit("POLL_DSP", data=100)
+    case.read(REGISTER["ID"])
+    case.read(revision)
+
+    # Writes are ignored, and MU keeps its written value around them
+    case.write(REGISTER["MU"], 0x35)
+    for value in (0xFFFF_FFFF, 0x0000_EDFF):
+        case.write(revision, value)
+        case.read(revision)
+        case.read(REGISTER["MU"])
+
+    # clk_dsp reset, with the page answering ERROR until the sweep is over
+    case.read(revision)
+    case.emit("RESET_ASSERT", DSP << 20)
+    case.emit("WAIT_NS", data=200)
+    case.release_read(DSP, revision, error=True)
+    case.model.reset()
+    case.emit("POLL_DSP", data=100)
+    case.read(revision)
+    case.read(REGISTER["MU"])
+
+    # Shift, capture and shift on the clk_dsp root, then scan_en low before functional mode
+    case.emit("TEST_MODE", data=1 | 0b01 << 1)
+    case.emit("WAIT_NS", data=400)
+    case.emit("SCAN_EN", data=0)
+    case.emit("WAIT_NS", data=400)
+    case.emit("SCAN_EN", data=1)
+    case.emit("WAIT_NS", data=200)
+    case.emit("TEST_MODE", data=1)
+    case.emit("SCAN_EN", data=0)
+    case.emit("WAIT_NS", data=200)
+    case.emit("TEST_MODE", data=0)
+
+    # Scan leaves every other register undefined, so all three domains are reset
+    for domain in (DSP, AUD, HOST):
+        case.emit("RESET_ASSERT", domain << 20)
+    case.emit("WAIT_NS", data=200)
+    for domain in (HOST, AUD, DSP):
+        case.emit("RESET_RELEASE", domain << 20)
+    case.model.reset()
+    case.converter_control = CONVERTER_CONTROL_RESET
+    case.emit("POLL_DSP", data=100)
+    case.read(revision)
+    case.read(REGISTER["MU"])
+    return case
+
+
 def overload_pairs(count):
     """Frequency steps near half the sample rate drive the MPX and stereo paths into saturation."""
     t = np.arange(count)
@@ -1024,6 +1083,7 @@ CASES = {
     "host": host,
     "review": review,
     "scan": scan,
+    "revision": revision,
 }
 
 

@@ -338,6 +338,23 @@ def registers_and_memories():
 
 
 @check
+def revision_by_release():
+    model = fm.Model()
+    model.write_register("REVISION", 0xFFFF_FFFF)
+    model.write_register(0x40, 0x0000_EDFF)
+    assert model.read_register(0x40) == 0x0000_1200
+    model.reset()
+    assert model.read_register("REVISION") == 0x0000_1200
+    assert fm.Model(release="1.1").read_register(0x40) == 0
+    try:
+        fm.Model(release="1.0")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("release 1.0 accepted")
+
+
+@check
 def stimulus_level_and_seed():
     first = fm.Stimulus(seed=2, level_dbfs=-18.0, snr_db=30.0).pairs(4000)
     second = fm.Stimulus(seed=2, level_dbfs=-18.0, snr_db=30.0).pairs(4000)

@@ -23,6 +23,15 @@ module fmeq_dsp_registers
 );
 
   localparam logic [31:0] ID_VALUE = 32'h464D_4551;
+
+  // Release 1.2, metal revision 0. In the layout each bit of the metal
+  // revision comes from a tie cell output, so that a metal-only change can
+  // set its own number.
+  localparam logic [3:0] RELEASE_MAJOR = 4'd1;
+  localparam logic [3:0] RELEASE_MINOR = 4'd2;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+  localparam logic [31:0] REVISION_VALUE = {12'h000, METAL_REVISION, RELEASE_MAJOR, RELEASE_MINOR, 8'h00};
+
   // 19 kHz at 234.375 ksps
   localparam logic [31:0] PILOT_FREQUENCY_RESET = 32'd348178682;
 
@@ -43,6 +52,7 @@ module fmeq_dsp_registers
   localparam logic [5:0] MULTIPATH_OFFSET = 6'h0D;
   localparam logic [5:0] ERROR_OFFSET = 6'h0E;
   localparam logic [5:0] GAINS_OFFSET = 6'h0F;
+  localparam logic [5:0] REVISION_OFFSET = 6'h10;
 
   logic [1:0]  region;
   logic [1:0]  lane;
@@ -250,6 +260,7 @@ module fmeq_dsp_registers
       MULTIPATH_OFFSET: read_value = {16'h0000, status.multipath};
       ERROR_OFFSET: read_value = status.error;
       GAINS_OFFSET: read_value = {status.blend, status.mute};
+      REVISION_OFFSET: read_value = REVISION_VALUE;
       default: read_value = '0;
     endcase
   end
