@@ -449,6 +449,72 @@ $(ECO_DB): $(ROUTE_DB) $(ROUTE_SPEF)/ss_100C_1v60.spef $(STAMPS)/eco.sha
 	INPUT_DB=$< OUTPUT_DB=$@ SPEF_DIR=$(ROUTE_SPEF) REPORTS=$(REPORTS) \
 	  $(LAYPNR) -log $(BUILD)/logs/6_eco.log flow/eco.tcl
 
+# Metal-only change
+# Release 1.2 is release 1.1's final database (base.mk) with REVISION added
+# through spare cells. The stage checks the start's checksum first, and the
+# layout stages above serve only a new full layout.
+ECO_METAL_DB := $(BUILD)/8_eco_metal.odb
+ECO_METAL_DEF := $(BUILD)/8_eco_metal.def
+SOURCES_eco_metal := flow/eco_metal.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+
+.PHONY: eco-metal
+eco-metal: $(ECO_METAL_DB)
+
+$(ECO_METAL_DB): $(BASE_FINAL_DB) $(SRAM_LIB) $(SRAM_LEF) $(STAMPS)/eco_metal.sha
+	@python3 scripts/check_checksum.py $(BASE_FINAL_DEF) $(BASE_DEF_SHA256)
+	@mkdir -p $(REPORTS) $(BUILD)/logs
+	INPUT_DB=$(BASE_FINAL_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(ECO_METAL_DEF) REPORTS=$(REPORTS) \
+	  $(LAYPNR) -log $(BUILD)/logs/8_eco_metal.log flow/eco_metal.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/8_eco_metal.log; exit 1; }
+	@grep -E "^eco: (REVISION|spare|bit|wires|cells|worst)" $(BUILD)/logs/8_eco_metal.log
+
+# Variants that must fail: one resizes a cell as well (sign-off's frozen
+# check), one puts metal revision bit 0 on the high tie (the revision case)
+ECO_BAD := build/eco_bad
+ECO_RESIZE_DB := $(ECO_BAD)/resize/fmeq.odb
+ECO_WRONG_TIE_NETLIST := $(ECO_BAD)/wrong_tie/fmeq.v
+
+$(ECO_RESIZE_DB): $(ECO_METAL_DB)
+	@mkdir -p $(@D)
+	INPUT_DB=$(BASE_FINAL_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/fmeq.def REPORTS=$(@D) ECO_RESIZE=1 \
+	  $(LAYPNR) -log $(@D)/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1; \
+	  grep -E "^eco: (cell|cells)" $(@D)/eco_metal.log; test -s $(@D)/fmeq.def
+
+$(ECO_WRONG_TIE_NETLIST): $(ECO_METAL_DB)
+	@mkdir -p $(@D)
+	INPUT_DB=$(BASE_FINAL_DB) OUTPUT_DB=$(@D)/fmeq.odb OUTPUT_DEF=$(@D)/fmeq.def REPORTS=$(@D) METAL_REVISION=1 \
+	  OUTPUT_NETLIST=$@ $(LAYPNR) -log $(@D)/eco_metal.log flow/eco_metal.tcl > /dev/null
+	@grep -E "^eco: bit" $(@D)/eco_metal.log
+
+.PHONY: eco-resize eco-wrong-tie
+eco-resize: $(ECO_RESIZE_DB)
+eco-wrong-tie: $(ECO_WRONG_TIE_NETLIST)
+
+# Layers against release 1.1's GDS
+# Only mcon, met1 to met4 and the vias between them may differ. The copy
+# that also resizes a cell must fail on the layers below metal.
+ECO_RESIZE_GDS := $(ECO_BAD)/resize/fmeq.gds
+COMPARE_LAYERS = taskset -c $(PIN_CPUS) klayout -zz -r scripts/compare_layers.py
+
+$(ECO_RESIZE_GDS): $(ECO_RESIZE_DB) $(SRAM_LEF)
+	taskset -c $(PIN_CPUS) klayout -zz -r scripts/gds_merge.py -rd design=$(ECO_BAD)/resize/fmeq.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd output=$@ > $(ECO_BAD)/resize/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BAD)/resize/gds.log; exit 1; }
+
+.PHONY: check-base-layers check-base-layers-bad
+check-base-layers: $(FINAL_GDS) $(BASE_FINAL_GDS)
+	@mkdir -p $(REPORTS)
+	@$(COMPARE_LAYERS) -rd start=$(BASE_FINAL_GDS) -rd final=$(FINAL_GDS) > $(REPORTS)/base_layers.txt 2>&1; \
+	  status=$$?; cat $(REPORTS)/base_layers.txt; exit $$status
+
+check-base-layers-bad: $(ECO_RESIZE_GDS) $(BASE_FINAL_GDS)
+	@mkdir -p $(REPORTS)
+	@if $(COMPARE_LAYERS) -rd start=$(BASE_FINAL_GDS) -rd final=$(ECO_RESIZE_GDS) > $(REPORTS)/base_layers_bad.txt 2>&1; then \
+	  cat $(REPORTS)/base_layers_bad.txt; echo "the layer comparison passed a resized cell"; exit 1; fi
+	@grep "^FAIL" $(REPORTS)/base_layers_bad.txt
+	@echo "the layer comparison failed the resized cell, as it must"
+
 # Final database and hand-off views
 FINAL := $(BUILD)/final
 FINAL_DB := $(FINAL)/fmeq.odb
@@ -463,7 +529,7 @@ SOURCES_final := flow/final.tcl $(FLOW_SCRIPTS)
 .PHONY: final
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ECO_DB) $(STAMPS)/final.sha
+$(FINAL_DB): $(ECO_METAL_DB) $(STAMPS)/final.sha
 	@mkdir -p $(FINAL)
 	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SDC=$(FINAL_SDC) OUTPUT_LEF=$(FINAL_LEF) \
@@ -508,8 +574,9 @@ $(ANTENNA_REPORT): $(FINAL_DB) flow/check_antennas.tcl
 
 .PHONY: check-route
 check-route: $(FINAL_DB) $(ANTENNA_REPORT)
-	@grep -h "Number of violations" $(BUILD)/logs/5_route.log | tail -1
-	@test ! -s $(REPORTS)/route_drc.rpt || { echo "router violations: $(REPORTS)/route_drc.rpt"; exit 1; }
+	@grep -h "Number of violations" $(BUILD)/logs/8_eco_metal.log | tail -1
+	@test -f $(REPORTS)/eco_metal_drc.rpt || { echo "no router report: $(REPORTS)/eco_metal_drc.rpt"; exit 1; }
+	@test ! -s $(REPORTS)/eco_metal_drc.rpt || { echo "router violations: $(REPORTS)/eco_metal_drc.rpt"; exit 1; }
 	@grep -h "ANT-000[12]" $(BUILD)/logs/7_antennas.log
 	@grep -q "ANT-0002\] Found 0 net violations" $(BUILD)/logs/7_antennas.log || { echo "antenna violations: $(ANTENNA_REPORT)"; exit 1; }
 
@@ -521,7 +588,7 @@ INSERTION_MODES := func capture shift
 INSERTION_WINDOW ?= --window clk_dsp=2.6:3.2:0.6 --window clk_aud=0:3.5:0.7
 INSERTION_MARGIN ?= 0.1
 INSERTION_TABLES := $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(CORNERS),$(INSERTION_DIR)/$(mode)_$(corner).tsv))
-SOURCES_insertion := scripts/insertion_delays.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+SOURCES_insertion := scripts/insertion_delays.tcl scripts/corner_session.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
 $(INSERTION_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/insertion.sha
 	@mkdir -p $(@D)
@@ -555,7 +622,7 @@ insertion-report-bad: $(INSERTION_TABLES)
 # its enable pin, and the report holds them to zero.
 GATE_CHECK_DIR := $(REPORTS)/gate_checks
 GATE_CHECK_TABLES := $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(CORNERS),$(GATE_CHECK_DIR)/$(mode)_$(corner).tsv))
-SOURCES_gatechecks := scripts/gate_checks.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+SOURCES_gatechecks := scripts/gate_checks.tcl scripts/corner_session.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
 $(GATE_CHECK_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/gatechecks.sha
 	@mkdir -p $(@D)
@@ -577,18 +644,49 @@ gate-checks-bad: $(GATE_CHECK_TABLES)
 	@grep -m 3 "^FAIL" $(REPORTS)/gate_checks_bad.txt
 	@echo "the gate check report failed the margin of 100 ns, as it must"
 
+# Slack through the spares of the metal-only change
+# Setup at the slow corner and hold at the slow and fast ones, in every
+# mode, one session for each.
+ECO_PATH_DIR := $(REPORTS)/eco_paths
+ECO_PATH_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ECO_PATH_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(ECO_PATH_CORNERS),$(ECO_PATH_DIR)/$(mode)_$(corner).tsv))
+
+$(ECO_PATH_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef scripts/eco_paths.tcl scripts/corner_session.tcl
+	@mkdir -p $(@D)
+	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	INPUT_DB=$< MODE=$$mode CORNER=$$corner CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	  SPEF=$(FINAL_SPEF)/$$corner.spef OUTPUT=$@ \
+	  taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(CHECK_THREADS) scripts/eco_paths.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail $(@:.tsv=.log); exit 1; }
+
+.PHONY: eco-paths eco-paths-bad
+eco-paths: $(ECO_PATH_TABLES)
+	@python3 scripts/eco_paths_report.py $(ECO_PATH_TABLES) > $(REPORTS)/eco_paths.txt 2>&1; \
+	  status=$$?; cat $(REPORTS)/eco_paths.txt; exit $$status
+
+# The report must fail a table in which one pin misses setup
+eco-paths-bad: $(ECO_PATH_TABLES)
+	@mkdir -p $(REPORTS)/eco_paths_bad
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$4 = "-0.100" } { print }' $(ECO_PATH_DIR)/func_ss_100C_1v60.tsv \
+	  > $(REPORTS)/eco_paths_bad/func_ss_100C_1v60.tsv
+	@if python3 scripts/eco_paths_report.py $(REPORTS)/eco_paths_bad/func_ss_100C_1v60.tsv \
+	    $(filter-out %/func_ss_100C_1v60.tsv,$(ECO_PATH_TABLES)) > $(REPORTS)/eco_paths_bad.txt 2>&1; then \
+	  echo "the spare path report passed a setup miss"; exit 1; fi
+	@grep "^FAIL" $(REPORTS)/eco_paths_bad.txt
+	@echo "the spare path report failed the setup miss, as it must"
+
 SIGNOFF_CONFIG := signoff/fmeq.toml
 
 # Floorplan and utilization on the final layout
 .PHONY: check-floorplan-final
 check-floorplan-final: $(FINAL_DB)
-	python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(GRID_DEF) \
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(BASE_GRID_DEF) \
 	  --package $(filter %fmeq_pkg.sv,$(RTL_FILES))
 
 # The clock-gate rule must fail a limit of no gate, which the bank gates break
 .PHONY: check-floorplan-final-bad
 check-floorplan-final-bad: $(FINAL_DB)
-	@if python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(GRID_DEF) --max-clock-gates 0 \
+	@if python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(BASE_GRID_DEF) --max-clock-gates 0 \
 	    --package $(filter %fmeq_pkg.sv,$(RTL_FILES)) > $(BUILD)/floorplan_final_bad.txt 2>&1; then \
 	  echo "the floorplan check passed registers behind a clock gate with a limit of none"; exit 1; fi
 	@grep "^FAIL clock gates" $(BUILD)/floorplan_final_bad.txt || { cat $(BUILD)/floorplan_final_bad.txt; exit 1; }
@@ -597,12 +695,12 @@ check-floorplan-final-bad: $(FINAL_DB)
 # Supply sources of the sign-off configuration against the grid's feed points.
 # The points move with the core, so a new floorplan needs a new list.
 .PHONY: check-feeds check-feeds-bad
-check-feeds: $(GRID_DB)
-	python3 scripts/check_feeds.py $(BUILD)/supply_feeds.txt $(SIGNOFF_CONFIG)
+check-feeds: $(BASE_FINAL_DB)
+	python3 scripts/check_feeds.py $(BASE_FEEDS) $(SIGNOFF_CONFIG)
 
 # The check must fail a feed list with one point moved
-check-feeds-bad: $(GRID_DB)
-	@sed '1s/ [0-9.]*$$/ 1.000/' $(BUILD)/supply_feeds.txt > $(BUILD)/supply_feeds_bad.txt
+check-feeds-bad: $(BASE_FINAL_DB)
+	@sed '1s/ [0-9.]*$$/ 1.000/' $(BASE_FEEDS) > $(BUILD)/supply_feeds_bad.txt
 	@if python3 scripts/check_feeds.py $(BUILD)/supply_feeds_bad.txt $(SIGNOFF_CONFIG); then \
 	  echo "the supply source check passed a moved feed point"; exit 1; fi
 	@echo "the supply source check failed the moved feed point, as it must"
@@ -614,10 +712,11 @@ check-feeds-bad: $(GRID_DB)
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-run signoff
-signoff-run: $(FINAL_GDS) $(FINAL_DB)
+signoff-run: $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out $(SIGNOFF_OUT))
 
 # The scan shift simulation runs on the final netlist, clock trees included
 signoff: SCAN_NETLIST = $(FINAL_NETLIST)
 signoff: signoff-run insertion-report gate-checks check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
   sim-clock-control equivalence-final equivalence-final-bad
+signoff: check-base check-base-bad check-base-layers check-base-layers-bad eco-paths eco-paths-bad
