@@ -307,6 +307,38 @@ The CORDIC does not normalize its input, so its phase error grows as the level
 falls (at most 8 LSB of 2^16 a turn at -18 dBFS and 34 LSB at -30 dBFS, from a
 one-off model run).
 
+Metal-only changes
+------------------
+
+Release 1.2 is release 1.1 with the REVISION register added in metal alone,
+so its cells, clock trees, ports, pins, power grid and scan chains are those
+of release 1.1, and a chip that placed release 1.1 can take release 1.2 with
+the same floorplan and grid. Software tells the releases apart by REVISION
+(interface specification, clk_dsp registers): zero in releases 1.0 and 1.1,
+0x0000_1200 in release 1.2, and 0x000n_1200 after the n-th metal-only change
+of release 1.2.
+
+The next metal-only change follows the same steps:
+
+1. Start from release 1.2's final database, rebuilt from its commit, and
+   check its DEF against the checksum recorded in the release run, as
+   ``tools/base.mk`` does for release 1.1 (``make check-base``).
+2. Make the change in the RTL as well, so that the RTL stays the source and
+   the final netlist can be proved equal to it.
+3. Write the change as connections in the change stage (``make eco-metal``,
+   flow/eco_metal.tcl), and raise ``metal_revision`` in flow/settings.tcl by
+   one. The stage moves each metal revision bit's mux input between the low
+   and high outputs of its group's tie cell. It names every spare that it
+   uses and every connection that it makes and breaks, and stops if any cell
+   differs from the start or a rewired net exceeds the slew limit less the
+   repair margin.
+4. Sign off with the ``[frozen]`` section pointing at the previous release's
+   final DEF, and run ``make check-base-layers``, which compares every GDS
+   layer with the previous release and allows differences only on mcon, met1
+   to met4 and the vias between them.
+5. Add the new value to the REVISION table and the spares used to the table
+   in doc/floorplan.rst.
+
 Known weaknesses
 ----------------
 
@@ -323,4 +355,5 @@ These matter to the chip and are listed in the README with the rest:
   load on every cycle stay on the root clock (specification, Test), and their
   registers take 8.0 mW by estimate. Release 1.0 gated 514.
 - The block keeps 96 groups of spare gates for metal fixes (doc/floorplan.rst)
-  and no spare flop.
+  and no spare flop. Release 1.2 used 17 gates of six groups in the
+  north-west quarter.

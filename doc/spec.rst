@@ -608,3 +608,31 @@ Floorplan
 ---------
 
 The floorplan, with its sizes and margins, is in doc/floorplan.rst.
+
+Releases and metal-only changes
+-------------------------------
+
+Release 1.2 adds the REVISION register (interface specification, clk_dsp
+registers) and nothing else. It is built as a metal-only change of release
+1.1: the routed layout of release 1.1 is rebuilt from its own commit, and the
+register's decode and read-data muxes are made from the spare cells placed in
+that layout (doc/floorplan.rst, Spare cells). The RTL carries the same
+change, so that it stays the source of the design, and the final netlist is
+proved equal to it.
+
+A metal-only change leaves every mask below the first metal layer alone. In
+sky130 these base layers are the wells, diffusion and taps, the implants,
+poly, licon and li1. The standard cells are drawn in them, li1 included,
+because li1 is the cells' local interconnect. Our router draws no wire on li1
+(signals are routed on met1 to met4), so li1 changes only where a new mcon
+lands on a cell pin, and such a landing is the size of the mcon cut and lies
+inside the pin's own li1. A metal-only change may therefore draw on mcon,
+met1 to met4 and the vias between them. met5 and via4 carry the power grid
+alone and stay unchanged as well, so the grid and its sign-off figures carry
+over.
+
+No cell is added, removed, moved or resized, fillers, taps, decaps, ties,
+spares and clock cells included. Only the inputs of spare cells leave their
+group's tie net, spare outputs are joined, tie outputs are joined to spare
+inputs, and register inputs move from their old driver to a spare's output.
+The scan chains, clock trees and ports are those of release 1.1.

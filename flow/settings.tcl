@@ -58,6 +58,19 @@ set spare_tie sky130_fd_sc_hd__conb_1
 set spare_cells {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
   sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4}
 
+# Metal-only change
+# REVISION reads release 1.2 and the metal revision below. Each metal
+# revision bit takes the low or high output of its spare group's tie cell.
+set revision_major 1
+set revision_minor 2
+set metal_revision 0
+set metal_revision_lsb 16
+# A spare lies no farther from the cell that drives it than this many um,
+# Manhattan, for each unit of that cell's drive size. At the slow corner a
+# buf_1 reached 0.81 ns of slew over 202 um of wire and 0.73 ns over 144 um.
+set eco_reach 140.0
+set eco_select_fanout 3
+
 # Clock trees
 set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set strong_clock_buffer sky130_fd_sc_hd__clkbuf_16

@@ -1,15 +1,5 @@
 # Clock-gating checks of every clock gate in one mode at one corner
-source flow/settings.tcl
-set mode $::env(MODE)
-set corner $::env(CORNER)
-
-define_corners $corner
-read_liberty $::env(CELL_LIB)
-read_liberty $::env(SRAM_LIB)
-read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $constraints($mode)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source scripts/corner_session.tcl
 read_spef $::env(SPEF)
 
 # Setup and hold slack at each gate's enable pin, with the derates on. A
