@@ -548,6 +548,16 @@ layout-image: $(FINAL_GDS)
 	  || { tail $(BUILD)/logs/layout_image.log; exit 1; }
 	@ls -l $(LAYOUT_IMAGE)
 
+# Picture of the metal-only change over release 1.1's layout
+ECO_IMAGE := runs/fmeq_eco_1_2.png
+
+.PHONY: layout-image-eco
+layout-image-eco: $(FINAL_GDS) $(BASE_FINAL_GDS)
+	taskset -c $(PIN_CPUS) klayout -zz -r scripts/eco_image.py -rd start=$(BASE_FINAL_GDS) -rd final=$(FINAL_GDS) \
+	  -rd output=$(ECO_IMAGE) -rd width=1000 > $(BUILD)/logs/eco_image.log 2>&1 \
+	  || { tail $(BUILD)/logs/eco_image.log; exit 1; }
+	@tail -1 $(BUILD)/logs/eco_image.log
+
 # Routed timing, one session per mode on the final SPEF files
 ROUTE_REPORTS := $(foreach mode,$(MODES),$(REPORTS)/final_$(mode).txt)
 
