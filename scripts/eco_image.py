@@ -51,7 +51,8 @@ while not layer.at_end():
         colour = int(BACKGROUND[name][1:], 16)
         properties.fill_color = colour
         properties.frame_color = colour
-        properties.dither_pattern = 0
+        # Outlines are drawn hollow, the metals solid
+        properties.dither_pattern = 1 if name == "235/4" else 0
     else:
         properties.visible = False
     view.set_layer_properties(layer, properties)
