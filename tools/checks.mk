@@ -102,7 +102,7 @@ check-four-state-netlist:
 	  $(call verdict,$(CHECKS_DIR)/four_state_netlist/run.log,FOUR STATE)
 
 # The bench's revision case on the final netlist, in Poppy. The copy of the
-# metal-only change with metal revision bit 0 on the high tie must fail it.
+# metal-only change with metal revision bit 16 on the high tie must fail it.
 # The bench reports a failed check with a BENCH FAIL line and exit 0.
 REVISION_NETLIST ?= build/flow/final/fmeq.v
 REVISION_ARGS := +test=revision +period_ns=13.333
@@ -124,7 +124,7 @@ check-revision-netlist-bad: $(ECO_WRONG_TIE_NETLIST)
 	  > $(CHECKS_DIR)/revision_bad/run.log 2>&1; \
 	  if grep -q '^BENCH FAIL' $(CHECKS_DIR)/revision_bad/run.log && ! grep -q '^BENCH PASS' $(CHECKS_DIR)/revision_bad/run.log; then \
 	    grep -m 3 '^BENCH FAIL' $(CHECKS_DIR)/revision_bad/run.log; \
-	    echo "metal revision bit 0 on the high tie: the revision case failed, as it must"; \
+	    echo "metal revision bit 16 on the high tie: the revision case failed, as it must"; \
 	  else \
-	    tail -5 $(CHECKS_DIR)/revision_bad/run.log; echo "metal revision bit 0 on the high tie: the revision case passed"; exit 1; \
+	    tail -5 $(CHECKS_DIR)/revision_bad/run.log; echo "metal revision bit 16 on the high tie: the revision case passed"; exit 1; \
 	  fi

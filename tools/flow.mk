@@ -469,7 +469,7 @@ $(ECO_METAL_DB): $(BASE_FINAL_DB) $(SRAM_LIB) $(SRAM_LEF) $(STAMPS)/eco_metal.sh
 	@grep -E "^eco: (REVISION|spare|bit|wires|cells|worst)" $(BUILD)/logs/8_eco_metal.log
 
 # Variants that must fail: one resizes a cell as well (sign-off's frozen
-# check), one puts metal revision bit 0 on the high tie (the revision case)
+# check), one puts metal revision bit 16 on the high tie (the revision case)
 ECO_BAD := build/eco_bad
 ECO_RESIZE_DB := $(ECO_BAD)/resize/fmeq.odb
 ECO_WRONG_TIE_NETLIST := $(ECO_BAD)/wrong_tie/fmeq.v
