@@ -299,4 +299,5 @@ of the layout with the tree built through the gates
        spare cells (doc/spec.rst, Releases and metal-only changes).
      - ``revision`` run on the RTL and both netlists (gatesim),
        ``check-revision-netlist`` and its copy with a bit on the wrong tie,
-       and sign-off's frozen check against release 1.1's layout.
+       sign-off's frozen check against release 1.1's layout and
+       ``check-base-layers``, in run R8 (runs/release_1_2.rst).

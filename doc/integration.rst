@@ -100,7 +100,7 @@ delay between 2.6 and 3.2 ns from the block pin to every sink, with a skew of
 3.5 ns to match the audio DSP. The chip's trees must bring the neighbours into
 the same windows.
 
-The insertion delays of the released layout (release 1.1, run T2, from
+The insertion delays of the released layout (release 1.2, run R8, from
 ``make insertion-report`` on the extracted parasitics) are below, from the
 clock pin to every sink, in func mode. Capture mode gives the same figures for
 clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
@@ -116,8 +116,8 @@ clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
      - Skew, plain (ns)
    * - clk_dsp
      - ss_100C_1v60
-     - 2.732 to 2.990
-     - 2.595 to 3.139
+     - 2.733 to 2.991
+     - 2.596 to 3.140
      - 0.258
    * - clk_dsp
      - tt_025C_1v80
@@ -127,18 +127,18 @@ clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
    * - clk_dsp
      - ff_n40C_1v95
      - 1.007 to 1.112
-     - 0.957 to 1.167
+     - 0.957 to 1.168
      - 0.105
    * - clk_aud
      - ss_100C_1v60
-     - 2.781 to 3.051
+     - 2.781 to 3.050
      - 2.642 to 3.203
      - 0.269
    * - clk_aud
      - tt_025C_1v80
      - 1.519 to 1.682
      - 1.443 to 1.766
-     - 0.163
+     - 0.162
    * - clk_aud
      - ff_n40C_1v95
      - 1.022 to 1.141
@@ -146,8 +146,8 @@ clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
      - 0.119
    * - hclk
      - ss_100C_1v60
-     - 3.100 to 3.237
-     - 2.945 to 3.399
+     - 3.100 to 3.238
+     - 2.945 to 3.400
      - 0.137
    * - hclk
      - tt_025C_1v80
@@ -160,8 +160,10 @@ clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
      - 1.078 to 1.262
      - 0.067
 
-At ss_100C_1v60 the earliest clk_dsp sink keeps 0.132 ns to the 2.6 ns floor
-and the latest keeps 0.210 ns to the 3.2 ns ceiling. Two thirds of the
+At ss_100C_1v60 the earliest clk_dsp sink keeps 0.133 ns to the 2.6 ns floor
+and the latest keeps 0.209 ns to the 3.2 ns ceiling. In release 1.1 both
+came 1 ps earlier. Release 1.2 changed no clock wire, and the difference is
+the coupling of the new wires beside them. Two thirds of the
 registers sit behind a copy of their bank's clock gate (sky130_fd_sc_hd__sdlclkp_4),
 which the tree counts as its last stage.
 
@@ -190,8 +192,8 @@ The chip grid's own drop adds to the block's, so the chip must budget the two
 together.
 
 Power is 76.4 mW at tt_025C_1v80 on the workload run in func mode (``make
-power-report`` on run T2, the released layout of release 1.1; release 1.0 took
-87.0 mW). Every power figure is an estimate, because the SRAMs have a
+power-report`` on run T2, the released layout of release 1.1, and the same in
+run R8 of release 1.2; release 1.0 took 87.0 mW). Every power figure is an estimate, because the SRAMs have a
 typical-only view and each carries a fixed 3 mW on top of it. Glitch power is
 left out.
 

@@ -169,6 +169,16 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 45.5%
      - `release_1_1.rst`_
+   * - R8, release 1.2, metal-only change on release 1.1's layout, commit e6587e1
+     - routed, sign-off OPEN (``--record``, the host case's read of 0x40
+       listed); every own check PASS
+     - +0.595
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `release_1_2.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
@@ -185,6 +195,7 @@ The records beside this file give the paths and the reasons.
 .. _cts_3_gates.rst: cts_3_gates.rst
 .. _gating_3_tree.rst: gating_3_tree.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _release_1_2.rst: release_1_2.rst
 
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is

@@ -7,11 +7,11 @@ fmeq,core_area_um2,4.30998e+06
 fmeq,die_area_um2,4.40149e+06
 fmeq,excepted_endpoints,9580
 fmeq,exceptions,52
-fmeq,hold_slack_ns,0.087334
+fmeq,hold_slack_ns,0.087355
 fmeq,max_delays_ns,33.333
 fmeq,period_ns,13.333
-fmeq,power_mw,76.4093
-fmeq,setup_slack_ns,0.594591
-fmeq,synth_cells,35922
+fmeq,power_mw,76.4101
+fmeq,setup_slack_ns,0.594577
+fmeq,synth_cells,35841
 fmeq,timed_endpoints,51630
-fmeq,wire_length_um,2.54098e+06
+fmeq,wire_length_um,2.54449e+06
