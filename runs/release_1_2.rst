@@ -43,8 +43,10 @@ buf_4 where the driver's muxes are taken by other bits (bits 18 and 19).
 The stage used 17 gates of six groups in the north-west quarter and the
 outputs of their tie cells (doc/floorplan.rst, Spare cells). It broke 36
 connections and made 55, took up the wires of 18 nets and routed them with
-19 new ones in about two seconds of ``detailed_route``, with no router
-violation and no antenna violation. Every cell of the start kept its master,
+19 new ones in 8 s of detailed routing. The router cleared the six
+violations of its first pass in its second, and put in five jumpers where
+antenna ratios needed them, so no router or antenna violation is left and
+no diode was added. Every cell of the start kept its master,
 place, orientation and status. The stage's own report
 (build/flow/reports/eco_metal.txt) gives each net:
 
