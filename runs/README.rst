@@ -179,6 +179,16 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 45.5%
      - `release_1_2.rst`_
+   * - R9, release 1.2, commit 898c5b5, clean clone
+     - routed, sign-off FAIL under the release bars (the four listed misses
+       of R8, nothing else); every own check PASS
+     - +0.595
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `release_1_2.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst

@@ -306,3 +306,52 @@ with no mutant on, so they stop without a figure. tb/pending lists the four
 items, and the bench and the case are not edited. Release 1.2 therefore has
 no coverage or mutant figure of its own; those of release 1.1 (R6) were
 measured on an RTL that differs only in the REVISION read.
+
+R9: release run
+---------------
+
+R9 is ``make -k signoff SIGNOFF_FLAGS=--release THREADS=8`` in a clean clone
+of commit 898c5b5 (R8's record) beside the lock, with an empty build folder.
+It took 5,305 s. ``make base`` took release 1.1 out of commit 5f3c59c and
+rebuilt it, and the start check passed with sha256 a599a053 again. The change
+stage and ``make final`` then gave a final DEF equal to R8's byte for byte
+(sha256 5057de1d). Under the release bars nothing may be open, so the listed
+misses fail the run::
+
+   PASS  lock         3 of 3 items passed, 3 s
+   FAIL  bench        15 of 16 items passed, 148 s
+   ERROR coverage     1 of 2 items passed, 167 s
+   PASS  equiv        6 of 6 items passed, 212 s
+   PASS  slack        66 of 66 items passed, 321 s
+   PASS  frozen       7 of 7 items passed, 398 s
+   ERROR mutants      0 of 1 items passed, 1262 s
+   PASS  lvs          10 of 10 items passed, 1481 s
+   PASS  rtl          7 of 7 items passed, 1788 s
+   FAIL  gatesim      18 of 20 items passed, 2077 s
+   PASS  drc          3 of 3 items passed, 3032 s
+   PASS  faults       2 of 2 items passed, 63 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fmeq (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels
+
+(the lines of the other 19 passing checks are left out). The four failed
+checks are the four rows of tb/pending, and each fails on the host case's
+read of 0x40 alone; every other check passed, the record compared all 18
+figures with R8's, and the lock passed. ``make -k`` went on after the failed
+sign-off run, and every own check of ``make signoff`` passed, with the same
+figures as R8 (insertion, gate checks, port read-back 0.064 ns, new-path
+slack +3.799 and +0.602 ns, layer comparison, revision case on the final
+netlist) and each bad case failing as it must. make exited 2, for the
+sign-off run alone. Release 1.2 is therefore not signed off under the
+release bars: it can be only once the host case is generated again with
+release 1.2's register map, which is a change to a locked case.
+
+What was not run or not checked
+-------------------------------
+
+- Coverage and mutants have no figure for release 1.2 (listed misses).
+- The frozen check does not name li1, and the layer comparison stands in
+  for it there. Text labels are not compared by the layer comparison.
+- DRC and LVS do not look inside the SRAMs, and the deck's density rules
+  were not run, as in release 1.1.
+- The timing of paths through the SRAMs, the power and the IR figures are
+  estimates, as in release 1.1.
