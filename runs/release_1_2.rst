@@ -345,6 +345,13 @@ sign-off run alone. Release 1.2 is therefore not signed off under the
 release bars: it can be only once the host case is generated again with
 release 1.2's register map, which is a change to a locked case.
 
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME passed 5 of 5 steps on
+56424eb (9 minutes) and on f171420 (453 s). Its function step ends
+SIGNOFF OPEN on the listed items, which exits 0.
+
 What was not run or not checked
 -------------------------------
 
