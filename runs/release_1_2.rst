@@ -350,7 +350,8 @@ CI
 
 ``.ci/run`` in a fresh clone with an empty HOME passed 5 of 5 steps on
 56424eb (9 minutes) and on f171420 (453 s). Its function step ends
-SIGNOFF OPEN on the listed items, which exits 0.
+SIGNOFF PARTIAL with bench, coverage and mutants open on the listed items,
+which exits 0.
 
 What was not run or not checked
 -------------------------------
