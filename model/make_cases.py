@@ -93,10 +93,12 @@ CONVERTER_UNDERRUNS = AUD_REGISTERS + 0x0C
 CONVERTER_CONTROL_RESET = 0x0000_08C6
 CONVERTER_CONTROL_MASK = 0x0000_0FFF
 
-# The cases written before release 1.2 keep release 1.1's map, so that their
-# committed vectors stay exactly as they were. The host case writes all ones to
-# 0x40 and expects zero back, which holds only before REVISION was added.
-EARLIER_RELEASE = "1.1"
+# Every case is written with the newest release's register map. Only the host
+# case reads an offset that the releases map differently: it writes all ones to
+# 0x40 and reads back zero before release 1.2 and REVISION (0x0000_1200) from
+# release 1.2 on, so it checks in either map that the write is ignored.
+# --release 1.1 writes the cases of releases 1.0 and 1.1.
+DEFAULT_RELEASE = fm.RELEASE
 
 AUDIO_RATE = 48_000.0
 AUDIO_WINDOW = 96
@@ -132,12 +134,12 @@ def write_hex(path, words, digits):
 class Case:
     """A bench run: its script, stimulus and MPX words, kept in step with the model."""
 
-    def __init__(self, name, limit_us, release=EARLIER_RELEASE):
+    def __init__(self, name, limit_us, release=None):
         self.name = name
         self.lines = []
         self.stimulus = []
         self.mpx = []
-        self.model = fm.Model(release=release)
+        self.model = fm.Model(release=release or DEFAULT_RELEASE)
         self.converter_control = CONVERTER_CONTROL_RESET
         self.converter_memory = [None] * 256
         self.segment_line = None
@@ -1091,10 +1093,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--release", choices=fm.RELEASES, default=fm.RELEASE,
+                        help="register map the cases are written with (1.1 also serves release 1.0)")
     arguments = parser.parse_args()
+
+    global DEFAULT_RELEASE
+    DEFAULT_RELEASE = arguments.release
 
     out = pathlib.Path(arguments.out)
     for name in arguments.names or CASES:
+        if name == "revision" and arguments.release != "1.2":
+            print(f"{name}: left out, REVISION is not in release {arguments.release}'s map")
+            continue
         case = CASES[name]()
         case.finish()
         case.save(out / name)

@@ -189,6 +189,17 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 45.5%
      - `release_1_2.rst`_
+   * - R10, release 1.2 with the host case on its own register map, on
+       R8's layout
+     - sign-off PARTIAL (``--only bench,coverage,mutants,gatesim``), all
+       four passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release_1_2_signoff.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
@@ -206,6 +217,7 @@ The records beside this file give the paths and the reasons.
 .. _gating_3_tree.rst: gating_3_tree.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _release_1_2_signoff.rst: release_1_2_signoff.rst
 
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is

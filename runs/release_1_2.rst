@@ -356,7 +356,9 @@ which exits 0.
 What was not run or not checked
 -------------------------------
 
-- Coverage and mutants have no figure for release 1.2 (listed misses).
+- Coverage and mutants have no figure for release 1.2 in R8 and R9 (listed
+  misses); run R10 gave them once the host case was on release 1.2's map
+  (release_1_2_signoff.rst).
 - The frozen check does not name li1, and the layer comparison stands in
   for it there. Text labels are not compared by the layer comparison.
 - DRC and LVS do not look inside the SRAMs, and the deck's density rules
