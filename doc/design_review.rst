@@ -300,4 +300,7 @@ of the layout with the tree built through the gates
      - ``revision`` run on the RTL and both netlists (gatesim),
        ``check-revision-netlist`` and its copy with a bit on the wrong tie,
        sign-off's frozen check against release 1.1's layout and
-       ``check-base-layers``, in run R8 (runs/release_1_2.rst).
+       ``check-base-layers``, in run R8 (runs/release_1_2.rst); closed by
+       run R12, the release run of commit 00c7395 in a clean clone, with
+       SIGNOFF PASS under the release bars and every own check passing
+       (runs/release_1_2_signoff.rst).

@@ -200,6 +200,25 @@ The records beside this file give the paths and the reasons.
      -
      -
      - `release_1_2_signoff.rst`_
+   * - R11, release 1.2, commit 00c7395, on R8's build
+     - routed, sign-off PASS (``--record``, runs/signoff.csv unchanged)
+     - +0.595
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `release_1_2_signoff.rst`_
+   * - R12, release 1.2, commit 00c7395, clean clone
+     - routed, sign-off PASS (release); every own check PASS, every view
+       read back
+     - +0.595
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `release_1_2_signoff.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
