@@ -30,7 +30,12 @@ module fmeq_dsp_registers
   localparam logic [3:0] RELEASE_MAJOR = 4'd1;
   localparam logic [3:0] RELEASE_MINOR = 4'd2;
   localparam logic [3:0] METAL_REVISION = 4'd0;
-  localparam logic [31:0] REVISION_VALUE = {12'h000, METAL_REVISION, RELEASE_MAJOR, RELEASE_MINOR, 8'h00};
+
+  // Variant code in bits 27:24: 0 for the two-lane block, 1 for the
+  // three-lane derivative. It stays 0 at two lanes, so that the two-lane
+  // block reads exactly what it did before the derivative.
+  localparam logic [3:0] VARIANT = (LANES == 3) ? 4'd1 : 4'd0;
+  localparam logic [31:0] REVISION_VALUE = {4'h0, VARIANT, 4'h0, METAL_REVISION, RELEASE_MAJOR, RELEASE_MINOR, 8'h00};
 
   // 19 kHz at 234.375 ksps
   localparam logic [31:0] PILOT_FREQUENCY_RESET = 32'd348178682;

@@ -1,9 +1,18 @@
 package fmeq_pkg;
 
   // Sizing
+  // A derivative's design file sets its lane and chain counts by define.
+`ifdef FMEQ_LANES
+  localparam int LANES = `FMEQ_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int TAPS_PER_ANTENNA = 32;
+`ifdef FMEQ_SCAN_CHAINS
+  localparam int SCAN_CHAINS = `FMEQ_SCAN_CHAINS;
+`else
   localparam int SCAN_CHAINS = 40;
+`endif
 
   // Frame
   localparam int FRAME_CYCLES = 80;
