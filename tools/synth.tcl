@@ -23,7 +23,14 @@ set_keep_registers
 # enables of most banks anyway (runs/gating_1_cause.rst).
 set_clock_gating -not_behind_gates -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits $::env(CLOCK_GATE_MIN_BITS)
 
-read_rtl -top fmeq {*}$::env(RTL_FILES)
+# A derivative's defines (LANES, the scan chain count)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top fmeq {*}$defines {*}$::env(RTL_FILES)
 link_design fmeq
 
 read_sdc -read_dir /opt/signoff -read_dir $::env(CONSTRAINTS_DIR) $::env(SYNTH_SDC)
