@@ -6,8 +6,9 @@ car-radio IF receiver. It removes multipath from the two complex baseband
 streams with a fractionally spaced constant-modulus (CMA) equalizer,
 demodulates FM, blanks ignition spikes, delivers the multiplex (MPX) signal to
 the RDS decoder, decodes stereo and delivers 48 kHz audio. It is one flat block
-in sky130hd, clocked at 75 MHz, with eight 256x32 SRAM macros at the planned
-two equalizer lanes.
+in sky130hd, clocked at 75 MHz, with eight 256x32 SRAM macros at two
+equalizer lanes. Its derivative ``fmeq_l3`` has three lanes and ten macros
+(`Three-lane derivative`_).
 
 Ports, registers and the outcome of colliding requests are in the interface
 specification (doc/interface.rst). The reference model in ``model/`` follows
@@ -27,7 +28,7 @@ Data flow and rates
      - clk_dsp
      - 937.5 ksps, one pair per 80 cycles
      -
-   * - Equalizer lanes (``LANES`` = 2)
+   * - Equalizer lanes (``LANES`` = 2, 3 in ``fmeq_l3``)
      - clk_dsp
      - one 64-tap pass per lane per pair
      - weights and history per lane
@@ -94,8 +95,9 @@ Lane ``l`` (0 to ``LANES``-1) holds the taps for delays ``d = 32 l + k``,
 lanes the line spans 64 samples, or 68 us, which covers the multipath delays
 of up to 40 us measured in Design Considerations and Implementation of a
 DSP-Based Car-Radio IF Processor (IEEE Journal of Solid-State Circuits, 2004),
-Section IV, with margin. The constant-modulus error and the blanking by linear
-interpolation follow Section II-A of the same paper.
+Section IV, with margin. At three lanes it spans 96 samples, or 102 us. The
+constant-modulus error and the blanking by linear interpolation follow
+Section II-A of the same paper.
 
 Samples ``x_a(n)`` are 16-bit I and Q in Q1.15. Weights ``w`` are 16-bit I and
 Q in Q2.14, so 1.0 is 0x4000. One complex weight fills a 32-bit word, with I in
@@ -636,3 +638,76 @@ spares and clock cells included. Only the inputs of spare cells leave their
 group's tie net, spare outputs are joined, tie outputs are joined to spare
 inputs, and register inputs move from their old driver to a spare's output.
 The scan chains, clock trees and ports are those of release 1.1.
+
+Three-lane derivative
+---------------------
+
+``fmeq_l3`` is ``fmeq`` built with ``LANES`` = 3, for receivers that must
+equalize echoes longer than two lanes reach. Each lane keeps its 32 taps per
+antenna, and lane 2 holds delays 64 to 95. The taps are one pair apart
+(1/937.5 ksps, or 1.0667 us), so a lane spans 34 us, and the delay line grows
+from 68 us to 102 us at the same sample rate. Everything else in this
+specification holds for both variants.
+
+The frame is the same. The three lanes step through the same 64-cycle pass
+side by side, and a pair still arrives every 80 clk_dsp cycles. The cross-lane
+sum takes a third input and the error fans out to a third lane, and both keep
+their register at each end. The third input widens the lane sum inside the
+same stage, so the error loop is the RTL path of ``fmeq``, 10 cycles against
+the 12 allowed. The history rings of 128 words per antenna hold the 97
+samples that three lanes need (32 ``LANES`` + 1).
+
+The derivative has ten 256x32 SRAM macros
+(sky130_sram_1kbyte_1rw1r_32x256_8): the weights and the history of each of
+lanes 0, 1 and 2, the decimator pair and the converter pair.
+
+Its level is ``fmeq_l3``, and the top module is still ``fmeq``. The design
+file designs/fmeq_l3.json sets the defines FMEQ_LANES to 3 and
+FMEQ_SCAN_CHAINS to 47, and without them the package ``fmeq_pkg`` keeps the
+values of ``fmeq``, 2 and 40. At these defaults the synthesized netlist of
+``fmeq`` is the same byte for byte as before the defines were added (sha256
+9b39dd64). The sign-off configuration is signoff/fmeq_l3.toml, which includes
+the specification's limits from signoff/fmeq_l3.limits.toml.
+
+Software sees lane 2's weights at 0x1800 to 0x1BFF, by the same rule of
+0x1000 + 0x400 l. A transfer to 0x1C00 to 0x1FFF, where a fourth lane would
+sit, ends with ERROR in both variants. CONTROL.spike_tap keeps its fields, and
+its lane field reaches lane 2 (0x80 is delay 64 of antenna A). ID reads
+0x464D_4551 in both variants, and software tells them apart by the variant
+code in REVISION bits 27:24, which is 0 in ``fmeq`` and 1 in ``fmeq_l3``
+(interface specification, clk_dsp registers). Every value that ``fmeq``
+returns is unchanged, REVISION's 0x0000_1200 included.
+
+Run V1 is the trial synthesis of the derivative's RTL, with the synthesis
+script and settings of ``fmeq``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fmeq``, same script
+     - ``fmeq_l3``, run V1
+   * - Synthesized cells
+     - 35,849
+     - 46,146
+   * - Registers
+     - 5,908
+     - 7,051
+   * - Cell area as synthesis counts it, macros included
+     -
+     - 2,359,674 um2
+   * - Placed logic cells
+     - 42,692
+     - about 55,000, scaled from ``fmeq``
+
+The plan estimated about 50,000 placed cells. ``fmeq`` placed 42,692 logic
+cells from its 35,849 synthesized ones, and the same ratio gives about 55,000
+for the derivative, which is within a quarter of the estimate. The outline
+will be derived, as that of ``fmeq`` was, from 46% utilization at W = 1.3 H
+of the scan-inserted netlist.
+
+The scan chains follow the register count (design review D1). With 7,051
+registers, 40 chains cannot all stay within 10% of the longest, so the
+derivative has 47 (``SCAN_CHAINS``): 41 on clk_dsp, 5 on clk_aud and 1 on
+hclk, where ``fmeq`` has 34, 5 and 1. The seven added scan_in and scan_out
+pins are placed on the south edge beside the others.
