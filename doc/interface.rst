@@ -2,7 +2,9 @@ fmeq interface specification
 ============================
 
 This is what a user of ``fmeq`` sees at its ports and registers. The
-processing behind them is in the block specification (doc/spec.rst).
+processing behind them is in the block specification (doc/spec.rst). The
+three-lane derivative ``fmeq_l3`` has the same ports and registers, and the
+few values that differ are given where they occur.
 
 Ports
 -----
@@ -126,7 +128,7 @@ Ports
      - capture domain: 01 clk_dsp, 10 clk_aud
    * - scan_in, scan_out
      - in, out
-     - 40 each
+     - 40 each, 47 in fmeq_l3
      - scan_clk
      - south
      - scan chains; scan_out is 0 while test_mode is 0
@@ -163,9 +165,9 @@ AHB-Lite slave
 
 Only 32-bit transfers (hsize = 010) to word-aligned addresses are supported. A
 transfer of another size, to an unaligned or unmapped address, to a lane at or
-above ``LANES``, or to a domain that is in reset or initializing, ends with a
-two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
-Accesses to memory and registers of the clk_dsp and clk_aud domains pass
+above ``LANES`` (from 0x1800 in fmeq and from 0x1C00 in fmeq_l3), or to a
+domain that is in reset or initializing, ends with a two-cycle ERROR response.
+IDLE and BUSY transfers get a zero-wait OKAY. Accesses to memory and registers of the clk_dsp and clk_aud domains pass
 through a four-phase bridge and insert wait states. A register access takes
 about 10 hclk cycles. A weight access waits at most one frame (80 clk_dsp
 cycles) for its slot. Undefined offsets within a register page read as zero,
@@ -196,7 +198,8 @@ Address map
      - converter registers
      - clk_aud
    * - 0x1000 + 0x400 l to 0x13FF + 0x400 l
-     - weights of lane l, 256 words
+     - weights of lane l, 256 words (in fmeq_l3 lane 2 is at 0x1800 to
+       0x1BFF)
      - clk_dsp
    * - 0x2000 to 0x23FF
      - MPX decimator coefficients, 256 words
@@ -303,19 +306,20 @@ clk_dsp registers
    * - 0x40
      - REVISION
      - RO
-     - 0x0000_1200
-     - 19:16 metal revision, 15:12 release major, 11:8 release minor
+     - 0x0000_1200 (fmeq)
+     - 27:24 variant code, 19:16 metal revision, 15:12 release major,
+       11:8 release minor
 
 The settings take effect at the next frame or sample that starts after the
 write is served. A write with restart = 1 also writes the other CONTROL fields,
 and the sweep uses the new spike_tap. Every other offset of the page reads
 zero with OKAY and ignores writes, as do the reserved bits of every register.
 
-REVISION tells software which release of the block it runs on. The release
-fields give the release whose RTL the block was built from, and the metal
-revision counts the changes made to that release in metal alone, starting
-from 0. Writes to REVISION are ignored, and it reads the same value in every
-mode and after every reset.
+REVISION tells software which release and which variant of the block it
+runs on. The release fields give the release whose RTL the block was built
+from, and the metal revision counts the changes made to that release in metal
+alone, starting from 0. Writes to REVISION are ignored, and it reads the same
+value in every mode and after every reset.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +339,22 @@ connections between the low and high tie outputs (see the integration notes,
 Metal-only changes). The field sits in bits 19:16 and not in the low bits,
 because the read-data registers of bits 3:0 are driven by buf_1 cells that no
 spare mux of release 1.1 lies within reach of, while those of bits 19:16 are.
+
+The variant code is 0 in ``fmeq`` and 1 in the three-lane ``fmeq_l3``. ID
+reads 0x464D_4551 in both, so software reads REVISION to tell them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - LANES
+     - REVISION reads, release 1.2
+   * - fmeq
+     - 2
+     - 0x0000_1200
+   * - fmeq_l3
+     - 3
+     - 0x0100_1200
 
 Converter registers
 ~~~~~~~~~~~~~~~~~~~
