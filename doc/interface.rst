@@ -167,14 +167,14 @@ Only 32-bit transfers (hsize = 010) to word-aligned addresses are supported. A
 transfer of another size, to an unaligned or unmapped address, to a lane at or
 above ``LANES`` (from 0x1800 in fmeq and from 0x1C00 in fmeq_l3), or to a
 domain that is in reset or initializing, ends with a two-cycle ERROR response.
-IDLE and BUSY transfers get a zero-wait OKAY. Accesses to memory and registers of the clk_dsp and clk_aud domains pass
-through a four-phase bridge and insert wait states. A register access takes
-about 10 hclk cycles. A weight access waits at most one frame (80 clk_dsp
-cycles) for its slot. Undefined offsets within a register page read as zero,
-and writes to them and to read-only registers are ignored with OKAY. The
-ranges 0x0200 to 0x0FFF, 0x2400 to 0x2FFF and 0x3400 to 0x3FFF are unmapped
-and end with ERROR. hrdata holds the last read value during writes and ERROR
-responses.
+IDLE and BUSY transfers get a zero-wait OKAY. Accesses to memory and registers
+of the clk_dsp and clk_aud domains pass through a four-phase bridge and insert
+wait states. A register access takes about 10 hclk cycles. A weight access
+waits at most one frame (80 clk_dsp cycles) for its slot. Undefined offsets
+within a register page read as zero, and writes to them and to read-only
+registers are ignored with OKAY. The ranges 0x0200 to 0x0FFF, 0x2400 to 0x2FFF
+and 0x3400 to 0x3FFF are unmapped and end with ERROR. hrdata holds the last
+read value during writes and ERROR responses.
 
 The decision that a domain is down is taken in the address phase, from the
 synchronized state of the far side. A transfer that is already waiting when the
