@@ -304,3 +304,56 @@ of the layout with the tree built through the gates
        run R12, the release run of commit 00c7395 in a clean clone, with
        SIGNOFF PASS under the release bars and every own check passing
        (runs/release_1_2_signoff.rst).
+
+Derivative review
+-----------------
+
+These findings were worked through the plan of the three-lane derivative
+``fmeq_l3`` (block specification, Three-lane derivative). Its runs are V1, the
+trial synthesis, V2, the floorplan candidates, V3, the clock-tree trial, V4,
+the first full pass, and V5 and later for closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - D1
+     - With a third lane, 40 scan chains cannot all stay within 10% of the
+       longest. ``fmeq`` has 5,908 registers and 40 chains of 144 to 151
+       flops, with the hclk domain on one chain. A third lane adds about
+       1,050 clk_dsp flops, so 40 chains would average about 174 and every
+       chain would need at least 157. The hclk chain cannot grow to that, and no
+       split of 40 chains among the domains meets the rule.
+     - high
+     - The chain count ``SCAN_CHAINS`` follows the register count, as a
+       parameter whose default is the 40 of ``fmeq``. The derivative sets
+       47: 41 clk_dsp, 5 clk_aud and 1 hclk chain.
+     - The derivative's chain report from the scan stage, with every chain
+       within 10% of the longest, and the scan shift simulation through all
+       47 chains, in run V4.
+   * - D2
+     - The first floorplan candidate turned lane 2's macro pair a quarter
+       turn, but the macros are placed only unrotated or mirrored. Their
+       read-data pins are on met4 along the north and south edges, and no
+       mirror turns those edges to face east, so a pair in the middle band
+       reads into the strips above and below it, which hold the logic of
+       lanes 0 and 1.
+     - medium
+     - The pair is placed unrotated. Lane 2's read-data registers are placed
+       at the pair's edge nearest its east end, and their distance to the
+       combiner is one of the figures that choose between the candidates.
+     - Run V2, both candidates placed, with that distance recorded for
+       each.
+   * - D3
+     - The finding took release 1.2's change to exist only as a patch on a
+       copy of the RTL, so that a derivative built from the main RTL would
+       have no REVISION register.
+     - rejected
+     - The main RTL carries REVISION, and only the layout of ``fmeq`` got it
+       in metal alone, so the derivative is built with it. No change.
+     - None, as nothing changes.
