@@ -646,15 +646,15 @@ Three-lane derivative
 equalize echoes longer than two lanes reach. Each lane keeps its 32 taps per
 antenna, and lane 2 holds delays 64 to 95. The taps are one pair apart
 (1/937.5 ksps, or 1.0667 us), so a lane spans 34 us, and the delay line grows
-from 68 us to 102 us at the same sample rate. Everything else in this
-specification holds for both variants.
+from 68 us to 102 us at the same sample rate. The rest of this specification
+holds for both variants, except where this section says otherwise.
 
 The frame is the same. The three lanes step through the same 64-cycle pass
 side by side, and a pair still arrives every 80 clk_dsp cycles. The cross-lane
 sum takes a third input and the error fans out to a third lane, and both keep
 their register at each end. The third input widens the lane sum inside the
-same stage, so the error loop is the RTL path of ``fmeq``, 10 cycles against
-the 12 allowed. The history rings of 128 words per antenna hold the 97
+same stage, so the error loop is the RTL path of ``fmeq``, 10 cycles by
+design against the 12 allowed. The history rings of 128 words per antenna hold the 97
 samples that three lanes need (32 ``LANES`` + 1).
 
 The derivative has ten 256x32 SRAM macros
