@@ -50,9 +50,12 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um at
 
 # Frozen outline
 # Later RTL keeps the outline of the freeze. The rows and sites then trim the
-# core as before, so the die and every row stay where they were.
-lassign $frozen_core core_width core_height
-puts [format "floorplan: frozen core %.1f x %.1f um, %.1f%% utilization at the start" $core_width $core_height \
+# core as before, so the die and every row stay where they were. A
+# derivative before its own freeze takes the core derived above.
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
+puts [format "floorplan: core %.1f x %.1f um, %.1f%% utilization at the start" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_width * $core_height) + 100.0 * $tap_share}]]
 
 initialize_floorplan -site $site \
@@ -62,13 +65,12 @@ make_tracks
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Macro placement
-# Data run west to east. Each lane's pair sits at a west corner with the lane
-# band between them, the decimator pair at the north-east corner and the
-# converter pair at the south-east corner. Every unit reads its macros through
-# port 1, whose data pins (dout1) line the top edge in R0, so southern macros
-# stay R0 and northern ones are mirrored (MX) to face the band. Top edges sit
-# 0.8 um above a multiple of 6.9 um, which is known to route cleanly beside
-# these macros on this kit.
+# Data run west to east. The settings' plan puts each macro in a column and
+# a row. North and south rows lie along the core edges, the middle row is
+# centred on the core, and the upper and lower rows stack two macros about
+# the middle with a channel between them. Top edges sit 0.8 um above a
+# multiple of 6.9 um, which is known to route cleanly beside these macros on
+# this kit.
 set sram_width [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
 set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
 set core_box [$block getCoreArea]
@@ -76,6 +78,7 @@ set core_left [expr {[$core_box xMin] / double($dbu)}]
 set core_right [expr {[$core_box xMax] / double($dbu)}]
 set core_bottom [expr {[$core_box yMin] / double($dbu)}]
 set core_top [expr {[$core_box yMax] / double($dbu)}]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
 
 set west_x [expr {ceil(($core_left + $macro_edge_margin) / $site_width) * $site_width}]
 set east_x [expr {floor(($core_right - $macro_edge_margin - $sram_width) / $site_width) * $site_width}]
@@ -83,21 +86,16 @@ set column_x [list $west_x \
   [expr {ceil(($west_x + $sram_width + $macro_channel) / $site_width) * $site_width}] \
   [expr {floor(($east_x - $macro_channel - $sram_width) / $site_width) * $site_width}] \
   $east_x]
+proc grid_top {top} {
+  expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}
+}
 set row_y(north) [expr {floor(($core_top - $macro_edge_margin - 0.8) / 6.9) * 6.9 + 0.8 - $sram_height}]
 set row_y(south) [expr {ceil(($core_bottom + $macro_edge_margin + $sram_height - 0.8) / 6.9) * 6.9 + 0.8 - $sram_height}]
+set row_y(middle) [expr {[grid_top [expr {$core_middle + $sram_height / 2}]] - $sram_height}]
+set row_y(upper) [expr {ceil(($core_middle + $macro_channel / 2 + $sram_height - 0.8) / 6.9) * 6.9 + 0.8 - $sram_height}]
+set row_y(lower) [expr {floor(($core_middle - $macro_channel / 2 - 0.8) / 6.9) * 6.9 + 0.8 - $sram_height}]
 
 # Macros are found by their wrapper's place in the hierarchy
-set macro_plan {
-  {u_equalizer.*0*history*}     0 north MX
-  {u_equalizer.*0*weight*}      1 north MX
-  {u_equalizer.*1*history*}     0 south R0
-  {u_equalizer.*1*weight*}      1 south R0
-  {u_decimator.*history*}       2 north MX
-  {u_decimator.*coefficient*}   3 north MX
-  {u_converter.*history*}       2 south R0
-  {u_converter.*coefficient*}   3 south R0
-}
-# With one lane the south-west slots stay empty. A third lane has no slots.
 set placed 0
 foreach {pattern column row orientation} $macro_plan {
   set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $pattern]
@@ -116,14 +114,28 @@ if {$placed != [llength $macros]} {
 # Halos and channels
 # Rows are cut back around every macro by the halo, which keeps cells off its
 # pins and leaves a routing ring. Soft blockages over the channels between
-# the macros of a pair keep the placer from filling them, since global routing
-# overflows at their mouths otherwise.
-foreach row {north south} {
-  foreach {left right} {0 1 2 3} {
-    set channel [odb::dbBlockage_create $block \
-      [expr {round(([lindex $column_x $left] + $sram_width) * $dbu)}] [expr {round($row_y($row) * $dbu)}] \
-      [expr {round([lindex $column_x $right] * $dbu)}] [expr {round(($row_y($row) + $sram_height) * $dbu)}]]
-    $channel setSoft
+# neighbouring macros keep the placer from filling them, since global
+# routing overflows at their mouths otherwise.
+set channel_limit [expr {round(2 * $macro_channel * $dbu)}]
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set a [[lindex $macros $first] getBBox]
+    set b [[lindex $macros $second] getBBox]
+    set low_y [expr {max([$a yMin], [$b yMin])}]
+    set high_y [expr {min([$a yMax], [$b yMax])}]
+    set low_x [expr {max([$a xMin], [$b xMin])}]
+    set high_x [expr {min([$a xMax], [$b xMax])}]
+    set gap_x [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]
+    set gap_y [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]
+    if {$high_y > $low_y && $gap_x > 0 && $gap_x < $channel_limit} {
+      set channel [odb::dbBlockage_create $block [expr {min([$a xMax], [$b xMax])}] $low_y \
+        [expr {max([$a xMin], [$b xMin])}] $high_y]
+      $channel setSoft
+    } elseif {$high_x > $low_x && $gap_y > 0 && $gap_y < $channel_limit} {
+      set channel [odb::dbBlockage_create $block $low_x [expr {min([$a yMax], [$b yMax])}] \
+        $high_x [expr {max([$a yMin], [$b yMin])}]]
+      $channel setSoft
+    }
   }
 }
 
@@ -138,8 +150,35 @@ set middle_x [expr {$die_width / 2}]
 set middle_y [expr {$die_height / 2}]
 set clock_pins {clk_dsp clk_aud hclk scan_clk rst_dsp_n rst_aud_n}
 
-set_io_pin_constraint -pin_names [get_ports {bb_data* bb_valid}] \
-  -region left:[expr {$middle_y - 400}]-[expr {$middle_y + 400}]
+# A macro at the middle of the west edge splits the baseband pins, antenna
+# A above it and antenna B with bb_valid below.
+set west_block {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < ($core_left + 2 * $macro_edge_margin) * $dbu && [$box yMin] < $middle_y * $dbu
+      && [$box yMax] > $middle_y * $dbu} {
+    set west_block [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+if {[llength $west_block]} {
+  lassign $west_block block_bottom block_top
+  set antenna_a {}
+  set antenna_b {bb_valid}
+  for {set bit 0} {$bit < 64} {incr bit} {
+    if {$bit >= 32} {
+      lappend antenna_a "bb_data\[$bit\]"
+    } else {
+      lappend antenna_b "bb_data\[$bit\]"
+    }
+  }
+  set_io_pin_constraint -pin_names [get_ports $antenna_a] \
+    -region left:[expr {$block_top + $macro_halo}]-[expr {$block_top + $macro_halo + 200}]
+  set_io_pin_constraint -pin_names [get_ports $antenna_b] \
+    -region left:[expr {$block_bottom - $macro_halo - 200}]-[expr {$block_bottom - $macro_halo}]
+} else {
+  set_io_pin_constraint -pin_names [get_ports {bb_data* bb_valid}] \
+    -region left:[expr {$middle_y - 400}]-[expr {$middle_y + 400}]
+}
 set_io_pin_constraint -pin_names [get_ports {mpx_data* mpx_valid}] \
   -region right:[expr {$middle_y + 100}]-[expr {$die_height - 100}]
 set_io_pin_constraint -pin_names [get_ports {aud_data* aud_valid}] \

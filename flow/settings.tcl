@@ -21,6 +21,22 @@ set macro_channel 60.0
 set macro_halo 15.0
 set tap_distance 14
 
+# Macro plan: wrapper pattern, column, row and orientation. Columns 0 and 1
+# are the western pair, 2 and 3 the eastern one. Every unit reads its
+# macros through port 1, whose data pins (dout1) line the top edge in R0,
+# so southern macros stay R0 and northern ones are mirrored (MX) to face
+# the band. With one lane the south-west slots stay empty.
+set macro_plan {
+  {u_equalizer.*0*history*}     0 north MX
+  {u_equalizer.*0*weight*}      1 north MX
+  {u_equalizer.*1*history*}     0 south R0
+  {u_equalizer.*1*weight*}      1 south R0
+  {u_decimator.*history*}       2 north MX
+  {u_decimator.*coefficient*}   3 north MX
+  {u_converter.*history*}       2 south R0
+  {u_converter.*coefficient*}   3 south R0
+}
+
 # Routing layers
 # Global routing keeps part of met1 and met2 back for pin access, which
 # shortens detailed routing. There is room, since a route of the placed
@@ -37,11 +53,18 @@ set met5_width 3.2
 set met5_pitch 27.2
 
 # Scan
-# The chain count is the RTL's SCAN_CHAINS, which fixes the scan ports.
-set package_file [lsearch -inline -glob $::env(RTL_FILES) *fmeq_pkg.sv]
-set package_channel [open $package_file]
-regexp {SCAN_CHAINS\s*=\s*(\d+)} [read $package_channel] -> scan_chains
-close $package_channel
+# The chain count is the RTL's SCAN_CHAINS, which fixes the scan ports. A
+# derivative sets it by define, else the package's default holds.
+set scan_chains ""
+if {[info exists ::env(RTL_DEFINES)]} {
+  regexp {FMEQ_SCAN_CHAINS=(\d+)} $::env(RTL_DEFINES) -> scan_chains
+}
+if {$scan_chains eq ""} {
+  set package_file [lsearch -inline -glob $::env(RTL_FILES) *fmeq_pkg.sv]
+  set package_channel [open $package_file]
+  regexp {SCAN_CHAINS\s*=\s*(\d+)} [read $package_channel] -> scan_chains
+  close $package_channel
+}
 set scan_domains {clk_dsp clk_aud hclk}
 set scan_balance 0.10
 
@@ -146,3 +169,9 @@ set eco_rounds 3
 # ours
 set eco_long_net 400
 set eco_long_net_margin 15
+
+# Derivative
+# A derivative's own file changes what differs from fmeq and is read last.
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne "fmeq"} {
+  source flow/$::env(VARIANT).tcl
+}

@@ -20,12 +20,14 @@ PORT_SIDES = [
 ]
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain one-line settings; a later file overrides an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -180,9 +182,17 @@ def check_floorplan(check, design, settings, sizes, macro_pins, start):
                    and r[2] > box[0] - halo + 0.01 and r[0] < box[2] + halo - 0.01]
         check.rule("halo", not blocked, f"{name}: no row within {halo:.0f} um of the macro")
         side = read_side(macro_pins[sram], height, macros[name][3])
-        facing = "bottom" if (box[1] + box[3]) / 2 > (core[1] + core[3]) / 2 else "top"
-        check.rule("orientation", side == facing,
-                   f"{name} ({macros[name][3]}): read data (dout1) on the {side} edge, logic band to the {facing}")
+        middle = (core[1] + core[3]) / 2
+        if box[1] < middle < box[3]:
+            # A macro across the middle has logic on both sides and stays
+            # unrotated, with its read data to the north
+            check.rule("orientation", macros[name][3] == "N" and side == "top",
+                       f"{name} ({macros[name][3]}) across the core's middle: read data (dout1) on the {side} "
+                       f"edge, unrotated wanted")
+        else:
+            facing = "bottom" if (box[1] + box[3]) / 2 > middle else "top"
+            check.rule("orientation", side == facing,
+                       f"{name} ({macros[name][3]}): read data (dout1) on the {side} edge, logic band to the {facing}")
 
     names = sorted(boxes)
     for index, first in enumerate(names):
@@ -196,6 +206,12 @@ def check_floorplan(check, design, settings, sizes, macro_pins, start):
                 low, high = (a, b) if a[0] < b[0] else (b, a)
                 covered = any(soft and r[0] <= low[2] + 0.5 and r[2] >= high[0] - 0.5
                               and r[1] <= max(low[1], high[1]) + 0.5 and r[3] >= min(low[3], high[3]) - 0.5
+                              for soft, r in design["blockages"])
+                check.rule("channel blockage", covered, f"soft blockage between {first} and {second}")
+            elif gap_x < 0 and gap_y < 2 * channel:
+                low, high = (a, b) if a[1] < b[1] else (b, a)
+                covered = any(soft and r[1] <= low[3] + 0.5 and r[3] >= high[1] - 0.5
+                              and r[0] <= max(low[0], high[0]) + 0.5 and r[2] >= min(low[2], high[2]) - 0.5
                               for soft, r in design["blockages"])
                 check.rule("channel blockage", covered, f"soft blockage between {first} and {second}")
 
@@ -344,8 +360,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--start", help="DEF of the scan-inserted netlist before placement, for utilization")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="layout settings, a derivative's after fmeq's")
     parser.add_argument("--package", default="rtl/fmeq_pkg.sv", help="RTL package with SCAN_CHAINS")
+    parser.add_argument("--defines", default="", help="a derivative's defines, NAME=VALUE with spaces between")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref")
     parser.add_argument("--lef", nargs="+", default=[
         f"{kit}/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef",
@@ -357,7 +375,10 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    if "scan_chains" not in settings:
+    defined = re.search(r"FMEQ_SCAN_CHAINS=(\d+)", args.defines)
+    if defined:
+        settings["scan_chains"] = defined.group(1)
+    elif not settings.get("scan_chains", "").isdigit():
         package = open(args.package).read()
         settings["scan_chains"] = re.search(r"SCAN_CHAINS\s*=\s*(\d+)", package).group(1)
     sizes, macro_pins = read_lef_sizes(args.lef)

@@ -15,6 +15,7 @@ from check_floorplan import read_def, read_lef_sizes  # noqa: E402
 UNIT_COLOURS = [
     (r"u_equalizer\.g_lane\[0\]|u_equalizer\.g_lane\\\[0\\\]", (214, 39, 40)),
     (r"u_equalizer\.g_lane\[1\]|u_equalizer\.g_lane\\\[1\\\]", (255, 127, 14)),
+    (r"u_equalizer\.g_lane\[2\]|u_equalizer\.g_lane\\\[2\\\]", (148, 103, 189)),
     (r"u_equalizer", (227, 119, 194)),
     (r"u_discriminator|u_blanker|u_indicator", (140, 86, 75)),
     (r"u_decimator", (31, 119, 180)),

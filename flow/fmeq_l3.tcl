@@ -1,0 +1,24 @@
+# fmeq_l3 layout settings, where they differ from fmeq's
+
+# Floorplan
+# The outline joins the settings at the derivative's RTL freeze. Until then
+# the core follows from the utilization and aspect of fmeq's settings.
+unset -nocomplain frozen_core
+
+# Lane 2's pair sits in the middle band of the western half, either side by
+# side in its middle (middle) or stacked against the west edge (west). Both
+# are unrotated, so their read ports (dout1) face north. The floorplan
+# candidates of the make include set LANE2_PLACEMENT to place both.
+set lane2_placement middle
+if {[info exists ::env(LANE2_PLACEMENT)] && $::env(LANE2_PLACEMENT) ne ""} {
+  set lane2_placement $::env(LANE2_PLACEMENT)
+}
+set lane2_plan(middle) {
+  {u_equalizer.*2*history*}     0 middle R0
+  {u_equalizer.*2*weight*}      1 middle R0
+}
+set lane2_plan(west) {
+  {u_equalizer.*2*history*}     0 upper R0
+  {u_equalizer.*2*weight*}      0 lower MX
+}
+set macro_plan [concat $macro_plan $lane2_plan($lane2_placement)]
