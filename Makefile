@@ -22,6 +22,12 @@ help:
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
 	@echo "             bank-activity bank-activity-bad (load duty and gating of each register bank)"
 	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above)"
+	@echo "fmeq_l3:     fmeq_l3-TARGET builds any target above for the three-lane derivative in build/fmeq_l3,"
+	@echo "             fmeq_l3-candidates places both floorplan candidates of lane 2's pair"
+
+# The three-lane derivative, in a build folder of its own
+fmeq_l3-%:
+	@$(MAKE) --no-print-directory VARIANT=fmeq_l3 $*
 
 # Picture of the placed floorplan, registers coloured by unit
 .PHONY: image
@@ -31,7 +37,7 @@ image: $(PLACE_DB)
 # Power breakdown of the last sign-off run
 # The netlist must be the one that the sign-off run read, since every cell of
 # either file must be found in the other.
-SIGNOFF_DIR := build/signoff/fmeq
+SIGNOFF_DIR := build/signoff/$(VARIANT)
 BREAKDOWN_NETLIST ?= $(FINAL_NETLIST)
 POWER_INPUTS := $(SIGNOFF_DIR)/power/instances.tsv $(BREAKDOWN_NETLIST) $(SIGNOFF_DIR)/report.json
 
@@ -73,6 +79,9 @@ bank-activity-bad:
 # The breakdown follows the sign-off run that the signoff target makes
 signoff: power-report
 signoff: bank-activity
-signoff: views-readback
 signoff: sim-converter-lead sim-converter-lead-bad
-signoff: check-revision-netlist check-revision-netlist-bad
+signoff: check-revision-netlist
+ifeq ($(VARIANT),fmeq)
+signoff: views-readback
+signoff: check-revision-netlist-bad
+endif
