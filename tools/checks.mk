@@ -3,13 +3,13 @@
 POPPY ?= poppy
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(if $(RTL_DEFINES),$(BUILD)/checks,build/checks)
 CHECK_SIM_THREADS ?= 4
 CHECK_SECONDS ?= 300
 CHECK_SEED ?= 1
 
-SCAN_NETLIST ?= build/flow/3_place.v
-FOUR_STATE_NETLIST ?= build/flow/synth/fmeq.v
+SCAN_NETLIST ?= $(BUILD)/3_place.v
+FOUR_STATE_NETLIST ?= $(BUILD)/synth/fmeq.v
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -20,14 +20,14 @@ SCAN_FAULTS := swap ungate bypass
 NETLIST_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify
 
 POPPY_CHECK = timeout $(CHECK_SECONDS) $(POPPY) sim --timescale 1ns/1ps --seed $(CHECK_SEED) \
-  --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS)
+  --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) $(addprefix -D ,$(RTL_DEFINES))
 
 # File lists
 # $(call netlist_files,NETLIST,BENCH)
 netlist_files = -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL) \
   rtl/fmeq_pkg.sv $(1) $(2)
 
-RTL_LIST = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+RTL_LIST = $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["files"]))'
 
 # Verdict of one run
 # A run passes on exit 0 with the bench's PASS line. A crash, a compile error
@@ -104,7 +104,7 @@ check-four-state-netlist:
 # The bench's revision case on the final netlist, in Poppy. The copy of the
 # metal-only change with metal revision bit 16 on the high tie must fail it.
 # The bench reports a failed check with a BENCH FAIL line and exit 0.
-REVISION_NETLIST ?= build/flow/final/fmeq.v
+REVISION_NETLIST ?= $(BUILD)/final/fmeq.v
 REVISION_ARGS := +test=revision +period_ns=13.333
 
 .PHONY: check-revision-netlist check-revision-netlist-bad

@@ -2,6 +2,25 @@
 
 THREADS ?= 8
 CHECK_THREADS ?= 4
+
+# Derivatives
+# VARIANT names a derivative of fmeq. Its design file sets its defines, its
+# settings file flow/VARIANT.tcl what differs in the layout, and it is built
+# in a folder of its own.
+VARIANT ?= fmeq
+ifeq ($(VARIANT),fmeq)
+DESIGN_FILE := design.json
+RTL_DEFINES :=
+VARIANT_SETTINGS :=
+else
+DESIGN_FILE := designs/$(VARIANT).json
+BUILD := build/$(VARIANT)
+RTL_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["defines"]; \
+  print(" ".join(f"{name}={value}" for name, value in sorted(defines.items())))' $(DESIGN_FILE))
+VARIANT_SETTINGS := flow/$(VARIANT).tcl
+endif
+export VARIANT RTL_DEFINES
+
 BUILD ?= build/flow
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -60,7 +79,7 @@ $(STAMPS)/%.sha: FORCE
 
 SOURCES_sram := scripts/sram_liberty.py scripts/sram_lef.py
 SOURCES_synth := $(RTL_FILES) tools/synth.tcl constraints/fmeq_func.sdc constraints/fmeq_common.sdc
-SETTINGS_synth := $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN_BITS)
+SETTINGS_synth := $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN_BITS) $(RTL_DEFINES)
 
 # Run-time SRAM views
 # The Liberty copy has no 0.04 ns pin slew limit, and the LEF copy gives each
@@ -89,15 +108,15 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha $(SRAM_LIB)
 # and2_0, which broke npc.2 beside fillers and other cells in eight places.
 LAYOUT_DONT_USE ?= sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
   sky130_fd_sc_hd__*_0
-export FLOW_HOME LAYOUT_DONT_USE
+export FLOW_HOME LAYOUT_DONT_USE LANE2_PLACEMENT
 # Layout runs are pinned to THREADS cores, and the reports to CHECK_THREADS
 PIN_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 LAYPNR = taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(THREADS)
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(VARIANT_SETTINGS) $(wildcard constraints/*.sdc)
 
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 SOURCES_floorplan := flow/floorplan.tcl $(FLOW_SCRIPTS) $(TECH_LEF) $(CELL_LEF)
-SETTINGS_floorplan := $(LAYOUT_DONT_USE)
+SETTINGS_floorplan := $(LAYOUT_DONT_USE) $(LANE2_PLACEMENT)
 
 .PHONY: floorplan
 floorplan: $(FLOORPLAN_DB)
@@ -201,10 +220,11 @@ EQ_REFERENCE := $(EQ_DIR)/reference/fmeq.v
 EQ_CLOCKS := clk_dsp, clk_aud, hclk, scan_clk
 
 SOURCES_reference := $(RTL_FILES)
+SETTINGS_reference := $(RTL_DEFINES)
 
 $(EQ_REFERENCE): $(STAMPS)/reference.sha $(SRAM_LIB)
 	@mkdir -p $(@D)
-	gatesyn ref --top fmeq --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	gatesyn ref --top fmeq --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
 	  --findings $(EQ_DIR)/reference/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/reference/ref.log 2>&1 \
 	  || (tail -20 $(EQ_DIR)/reference/ref.log; exit 1)
 
@@ -331,9 +351,13 @@ equivalence-bad: $(EQ_DIR)/job.yaml
 
 # Floorplan and scan targets
 .PHONY: check-floorplan
+# The derivative's settings file is read over fmeq's, and its defines give
+# the chain count
+FLOORPLAN_CHECK_ARGS = --settings flow/settings.tcl $(VARIANT_SETTINGS) \
+  --package $(filter %fmeq_pkg.sv,$(RTL_FILES)) $(if $(RTL_DEFINES),--defines "$(RTL_DEFINES)")
+
 check-floorplan: $(PLACE_DB)
-	python3 scripts/check_floorplan.py $(PLACE_DEF) --start $(GRID_DEF) \
-	  --package $(filter %fmeq_pkg.sv,$(RTL_FILES))
+	python3 scripts/check_floorplan.py $(PLACE_DEF) --start $(GRID_DEF) $(FLOORPLAN_CHECK_ARGS)
 
 # The floorplan check must see its bad case fail on the rule that the case breaks
 .PHONY: check-floorplan-bad
@@ -529,7 +553,14 @@ SOURCES_final := flow/final.tcl $(FLOW_SCRIPTS)
 .PHONY: final
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ECO_METAL_DB) $(STAMPS)/final.sha
+# fmeq's final layout is the metal-only change, a derivative's the ECO stage
+ifeq ($(VARIANT),fmeq)
+FINAL_START := $(ECO_METAL_DB)
+else
+FINAL_START := $(ECO_DB)
+endif
+
+$(FINAL_DB): $(FINAL_START) $(STAMPS)/final.sha
 	@mkdir -p $(FINAL)
 	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SDC=$(FINAL_SDC) OUTPUT_LEF=$(FINAL_LEF) \
@@ -583,10 +614,20 @@ $(ANTENNA_REPORT): $(FINAL_DB) flow/check_antennas.tcl
 	  > $(BUILD)/logs/7_antennas.log 2>&1 || { tail $(BUILD)/logs/7_antennas.log; rm -f $@; exit 1; }
 
 .PHONY: check-route
+# The last detailed route of fmeq is the metal-only change's. A derivative's
+# is the ECO stage's when it made a round, else the routing stage's.
+ifeq ($(VARIANT),fmeq)
+LAST_ROUTE_LOG = $(BUILD)/logs/8_eco_metal.log
+LAST_ROUTE_DRC = $(REPORTS)/eco_metal_drc.rpt
+else
+LAST_ROUTE_LOG = $(shell grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null && echo $(BUILD)/logs/6_eco.log || echo $(BUILD)/logs/5_route.log)
+LAST_ROUTE_DRC = $(shell grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null && echo $(REPORTS)/eco_drc.rpt || echo $(REPORTS)/route_drc.rpt)
+endif
+
 check-route: $(FINAL_DB) $(ANTENNA_REPORT)
-	@grep -h "Number of violations" $(BUILD)/logs/8_eco_metal.log | tail -1
-	@test -f $(REPORTS)/eco_metal_drc.rpt || { echo "no router report: $(REPORTS)/eco_metal_drc.rpt"; exit 1; }
-	@test ! -s $(REPORTS)/eco_metal_drc.rpt || { echo "router violations: $(REPORTS)/eco_metal_drc.rpt"; exit 1; }
+	@grep -h "Number of violations" $(LAST_ROUTE_LOG) | tail -1
+	@test -f $(LAST_ROUTE_DRC) || { echo "no router report: $(LAST_ROUTE_DRC)"; exit 1; }
+	@test ! -s $(LAST_ROUTE_DRC) || { echo "router violations: $(LAST_ROUTE_DRC)"; exit 1; }
 	@grep -h "ANT-000[12]" $(BUILD)/logs/7_antennas.log
 	@grep -q "ANT-0002\] Found 0 net violations" $(BUILD)/logs/7_antennas.log || { echo "antenna violations: $(ANTENNA_REPORT)"; exit 1; }
 
@@ -598,7 +639,7 @@ INSERTION_MODES := func capture shift
 INSERTION_WINDOW ?= --window clk_dsp=2.6:3.2:0.6 --window clk_aud=0:3.5:0.7
 INSERTION_MARGIN ?= 0.1
 INSERTION_TABLES := $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(CORNERS),$(INSERTION_DIR)/$(mode)_$(corner).tsv))
-SOURCES_insertion := scripts/insertion_delays.tcl scripts/corner_session.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+SOURCES_insertion := scripts/insertion_delays.tcl scripts/corner_session.tcl flow/settings.tcl $(VARIANT_SETTINGS) $(wildcard constraints/*.sdc)
 
 $(INSERTION_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/insertion.sha
 	@mkdir -p $(@D)
@@ -632,7 +673,7 @@ insertion-report-bad: $(INSERTION_TABLES)
 # its enable pin, and the report holds them to zero.
 GATE_CHECK_DIR := $(REPORTS)/gate_checks
 GATE_CHECK_TABLES := $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(CORNERS),$(GATE_CHECK_DIR)/$(mode)_$(corner).tsv))
-SOURCES_gatechecks := scripts/gate_checks.tcl scripts/corner_session.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+SOURCES_gatechecks := scripts/gate_checks.tcl scripts/corner_session.tcl flow/settings.tcl $(VARIANT_SETTINGS) $(wildcard constraints/*.sdc)
 
 $(GATE_CHECK_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/gatechecks.sha
 	@mkdir -p $(@D)
@@ -685,19 +726,30 @@ eco-paths-bad: $(ECO_PATH_TABLES)
 	@grep "^FAIL" $(REPORTS)/eco_paths_bad.txt
 	@echo "the spare path report failed the setup miss, as it must"
 
-SIGNOFF_CONFIG := signoff/fmeq.toml
+SIGNOFF_CONFIG := signoff/$(VARIANT).toml
+
+# The start of placement and the feed points: release 1.1's for fmeq, whose
+# layout is that release's, and the derivative's own
+ifeq ($(VARIANT),fmeq)
+START_GRID_DEF = $(BASE_GRID_DEF)
+START_FEEDS = $(BASE_FEEDS)
+START_FEEDS_DB = $(BASE_FINAL_DB)
+else
+START_GRID_DEF = $(GRID_DEF)
+START_FEEDS = $(BUILD)/supply_feeds.txt
+START_FEEDS_DB = $(GRID_DB)
+endif
 
 # Floorplan and utilization on the final layout
 .PHONY: check-floorplan-final
 check-floorplan-final: $(FINAL_DB)
-	python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(BASE_GRID_DEF) \
-	  --package $(filter %fmeq_pkg.sv,$(RTL_FILES))
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(START_GRID_DEF) $(FLOORPLAN_CHECK_ARGS)
 
 # The clock-gate rule must fail a limit of no gate, which the bank gates break
 .PHONY: check-floorplan-final-bad
 check-floorplan-final-bad: $(FINAL_DB)
-	@if python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(BASE_GRID_DEF) --max-clock-gates 0 \
-	    --package $(filter %fmeq_pkg.sv,$(RTL_FILES)) > $(BUILD)/floorplan_final_bad.txt 2>&1; then \
+	@if python3 scripts/check_floorplan.py $(FINAL_DEF) --start $(START_GRID_DEF) --max-clock-gates 0 \
+	    $(FLOORPLAN_CHECK_ARGS) > $(BUILD)/floorplan_final_bad.txt 2>&1; then \
 	  echo "the floorplan check passed registers behind a clock gate with a limit of none"; exit 1; fi
 	@grep "^FAIL clock gates" $(BUILD)/floorplan_final_bad.txt || { cat $(BUILD)/floorplan_final_bad.txt; exit 1; }
 	@echo "the clock-gate rule failed the limit of none, as it must"
@@ -705,12 +757,12 @@ check-floorplan-final-bad: $(FINAL_DB)
 # Supply sources of the sign-off configuration against the grid's feed points.
 # The points move with the core, so a new floorplan needs a new list.
 .PHONY: check-feeds check-feeds-bad
-check-feeds: $(BASE_FINAL_DB)
-	python3 scripts/check_feeds.py $(BASE_FEEDS) $(SIGNOFF_CONFIG)
+check-feeds: $(START_FEEDS_DB)
+	python3 scripts/check_feeds.py $(START_FEEDS) $(SIGNOFF_CONFIG)
 
 # The check must fail a feed list with one point moved
-check-feeds-bad: $(BASE_FINAL_DB)
-	@sed '1s/ [0-9.]*$$/ 1.000/' $(BASE_FEEDS) > $(BUILD)/supply_feeds_bad.txt
+check-feeds-bad: $(START_FEEDS_DB)
+	@sed '1s/ [0-9.]*$$/ 1.000/' $(START_FEEDS) > $(BUILD)/supply_feeds_bad.txt
 	@if python3 scripts/check_feeds.py $(BUILD)/supply_feeds_bad.txt $(SIGNOFF_CONFIG); then \
 	  echo "the supply source check passed a moved feed point"; exit 1; fi
 	@echo "the supply source check failed the moved feed point, as it must"
@@ -729,4 +781,28 @@ signoff-run: $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST)
 signoff: SCAN_NETLIST = $(FINAL_NETLIST)
 signoff: signoff-run insertion-report gate-checks check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
   sim-clock-control equivalence-final equivalence-final-bad
+ifeq ($(VARIANT),fmeq)
 signoff: check-base check-base-bad check-base-layers check-base-layers-bad eco-paths eco-paths-bad
+endif
+
+# Floorplan candidates of the derivative
+# Each candidate for lane 2's pair is placed in a folder of its own, and its
+# figures are read from the placed database.
+CANDIDATES ?= middle west
+CANDIDATE_ROOT := build/$(VARIANT)/candidates
+SOURCES_figures := flow/candidate_figures.tcl $(FLOW_SCRIPTS)
+
+.PHONY: candidates candidate-figures
+candidates:
+	@for candidate in $(CANDIDATES); do \
+	  $(MAKE) --no-print-directory candidate-figures BUILD=$(CANDIDATE_ROOT)/$$candidate LANE2_PLACEMENT=$$candidate \
+	    || exit 1; \
+	done
+	@grep -H "^candidate\|GRT-9010" $(foreach candidate,$(CANDIDATES),$(CANDIDATE_ROOT)/$(candidate)/reports/figures.txt)
+
+candidate-figures: $(REPORTS)/figures.txt
+
+$(REPORTS)/figures.txt: $(PLACE_DB) $(STAMPS)/figures.sha
+	@mkdir -p $(REPORTS)
+	INPUT_DB=$< REPORTS=$(REPORTS) laypnr -exit -no_splash -threads $(CHECK_THREADS) flow/candidate_figures.tcl > $@ 2>&1 \
+	  || { tail -20 $@; exit 1; }
