@@ -112,6 +112,9 @@ RELEASES = ("1.1", "1.2")
 RELEASE = "1.2"
 ADDED_IN = {"REVISION": "1.2"}
 
+# Variant code in REVISION 27:24, by lane count
+VARIANTS = {2: 0, 3: 1}
+
 CONTROL_ADAPT = 1 << 0
 CONTROL_LEAK = 1 << 1
 CONTROL_BLANK = 1 << 2
@@ -586,7 +589,8 @@ class Model:
 
     Register writes, weight and coefficient writes and restarts made between
     two push_pair calls apply to everything the second call computes. The
-    host sees the register map of the given release ("1.1" or "1.2").
+    host sees the register map of the given release ("1.1" or "1.2"), and
+    REVISION carries the variant code of the lane count.
     """
 
     def __init__(self, lanes=LANES, decimator_coefficients=None, release=RELEASE):
@@ -596,6 +600,7 @@ class Model:
         self.absent = {name for name, added in ADDED_IN.items()
                        if RELEASES.index(added) > RELEASES.index(release)}
         self.lanes = lanes
+        self.variant = VARIANTS.get(lanes, 0)
         if decimator_coefficients is None:
             decimator_coefficients = default_mpx_coefficients()
         self.decimator_memory = [c & 0xFFFF_FFFF for c in decimator_coefficients] + \
@@ -679,6 +684,8 @@ class Model:
             return (self.blend << 16) | self.mute
         if name == "PILOT_FREQUENCY":
             return self.stereo.frequency
+        if name == "REVISION":
+            return self.registers[name] | self.variant << 24
         return self.registers[name]
 
     @property

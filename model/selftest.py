@@ -355,6 +355,32 @@ def revision_by_release():
 
 
 @check
+def three_lane_derivative():
+    model = fm.Model(lanes=3)
+    model.write_register("REVISION", 0xFFFF_FFFF)
+    assert model.read_register(0x40) == 0x0100_1200
+    model.reset()
+    assert model.read_register("REVISION") == 0x0100_1200
+    assert fm.Model(lanes=2).read_register("REVISION") == 0x0000_1200
+    for word in (0, 31, 63, 64, 255):
+        model.host_write_weight(2, word, 0x5678_0000 + word)
+        assert model.host_read_weight(2, word) == 0x5678_0000 + word
+    try:
+        model.host_write_weight(3, 0, 1)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("lane 3 accepted at LANES = 3")
+
+    # Spike on lane 2, antenna B, k = 31, which is delay 95
+    model.write_register("CONTROL", 0x0F | fm.CONTROL_RESTART | (0xBF << 8))
+    assert model.host_read_weight(2, 63) == fm.SPIKE_WEIGHT
+    assert model.host_read_weight(0, 0) == 0
+    assert model.equalizer.weights().shape == (2, 96)
+    assert model.equalizer.lfsr[2] == fm.LFSR_SEED ^ 2
+
+
+@check
 def stimulus_level_and_seed():
     first = fm.Stimulus(seed=2, level_dbfs=-18.0, snr_db=30.0).pairs(4000)
     second = fm.Stimulus(seed=2, level_dbfs=-18.0, snr_db=30.0).pairs(4000)
