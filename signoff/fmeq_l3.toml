@@ -88,9 +88,90 @@ reason = "test_occ_sel picks the domain that a capture pattern pulses and is set
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM Liberty's 0.04 ns transition limit on address and mask pins is below what any sky130hd cell can drive; the pins are held to the 0.75 ns limit of the SDC"
 
-# Power on the bench's workload run
+# Power on the bench's workload run, fed at both ends of every met5 strap,
+# where the chip grid meets the block. The points are written by
+# scripts/power_sources.py from the grid stage's feed list.
 [power]
 workload = "test=l3_workload"
+sources.VDD = [
+  ["met5", 10.12, 2023.68], ["met5", 2647.30, 2023.68], ["met5", 10.12, 1996.48], ["met5", 2647.30, 1996.48],
+  ["met5", 10.12, 1969.28], ["met5", 2647.30, 1969.28], ["met5", 10.12, 1942.08], ["met5", 2647.30, 1942.08],
+  ["met5", 10.12, 1914.88], ["met5", 2647.30, 1914.88], ["met5", 10.12, 1887.68], ["met5", 2647.30, 1887.68],
+  ["met5", 10.12, 1860.48], ["met5", 2647.30, 1860.48], ["met5", 10.12, 1833.28], ["met5", 2647.30, 1833.28],
+  ["met5", 10.12, 1806.08], ["met5", 2647.30, 1806.08], ["met5", 10.12, 1778.88], ["met5", 2647.30, 1778.88],
+  ["met5", 10.12, 1751.68], ["met5", 2647.30, 1751.68], ["met5", 10.12, 1724.48], ["met5", 2647.30, 1724.48],
+  ["met5", 10.12, 1697.28], ["met5", 2647.30, 1697.28], ["met5", 10.12, 1670.08], ["met5", 2647.30, 1670.08],
+  ["met5", 10.12, 1642.88], ["met5", 2647.30, 1642.88], ["met5", 10.12, 1615.68], ["met5", 2647.30, 1615.68],
+  ["met5", 10.12, 1588.48], ["met5", 2647.30, 1588.48], ["met5", 10.12, 1561.28], ["met5", 2647.30, 1561.28],
+  ["met5", 10.12, 1534.08], ["met5", 2647.30, 1534.08], ["met5", 10.12, 1506.88], ["met5", 2647.30, 1506.88],
+  ["met5", 10.12, 1479.68], ["met5", 2647.30, 1479.68], ["met5", 10.12, 1452.48], ["met5", 2647.30, 1452.48],
+  ["met5", 10.12, 1425.28], ["met5", 2647.30, 1425.28], ["met5", 10.12, 1398.08], ["met5", 2647.30, 1398.08],
+  ["met5", 10.12, 1370.88], ["met5", 2647.30, 1370.88], ["met5", 10.12, 1343.68], ["met5", 2647.30, 1343.68],
+  ["met5", 10.12, 1316.48], ["met5", 2647.30, 1316.48], ["met5", 10.12, 1289.28], ["met5", 2647.30, 1289.28],
+  ["met5", 10.12, 1262.08], ["met5", 2647.30, 1262.08], ["met5", 10.12, 1234.88], ["met5", 2647.30, 1234.88],
+  ["met5", 10.12, 1207.68], ["met5", 2647.30, 1207.68], ["met5", 10.12, 1180.48], ["met5", 2647.30, 1180.48],
+  ["met5", 10.12, 1153.28], ["met5", 2647.30, 1153.28], ["met5", 10.12, 1126.08], ["met5", 2647.30, 1126.08],
+  ["met5", 10.12, 1098.88], ["met5", 2647.30, 1098.88], ["met5", 10.12, 1071.68], ["met5", 2647.30, 1071.68],
+  ["met5", 10.12, 1044.48], ["met5", 2647.30, 1044.48], ["met5", 10.12, 1017.28], ["met5", 2647.30, 1017.28],
+  ["met5", 10.12, 990.08], ["met5", 2647.30, 990.08], ["met5", 10.12, 962.88], ["met5", 2647.30, 962.88],
+  ["met5", 10.12, 935.68], ["met5", 2647.30, 935.68], ["met5", 10.12, 908.48], ["met5", 2647.30, 908.48],
+  ["met5", 10.12, 881.28], ["met5", 2647.30, 881.28], ["met5", 10.12, 854.08], ["met5", 2647.30, 854.08],
+  ["met5", 10.12, 826.88], ["met5", 2647.30, 826.88], ["met5", 10.12, 799.68], ["met5", 2647.30, 799.68],
+  ["met5", 10.12, 772.48], ["met5", 2647.30, 772.48], ["met5", 10.12, 745.28], ["met5", 2647.30, 745.28],
+  ["met5", 10.12, 718.08], ["met5", 2647.30, 718.08], ["met5", 10.12, 690.88], ["met5", 2647.30, 690.88],
+  ["met5", 10.12, 663.68], ["met5", 2647.30, 663.68], ["met5", 10.12, 636.48], ["met5", 2647.30, 636.48],
+  ["met5", 10.12, 609.28], ["met5", 2647.30, 609.28], ["met5", 10.12, 582.08], ["met5", 2647.30, 582.08],
+  ["met5", 10.12, 554.88], ["met5", 2647.30, 554.88], ["met5", 10.12, 527.68], ["met5", 2647.30, 527.68],
+  ["met5", 10.12, 500.48], ["met5", 2647.30, 500.48], ["met5", 10.12, 473.28], ["met5", 2647.30, 473.28],
+  ["met5", 10.12, 446.08], ["met5", 2647.30, 446.08], ["met5", 10.12, 418.88], ["met5", 2647.30, 418.88],
+  ["met5", 10.12, 391.68], ["met5", 2647.30, 391.68], ["met5", 10.12, 364.48], ["met5", 2647.30, 364.48],
+  ["met5", 10.12, 337.28], ["met5", 2647.30, 337.28], ["met5", 10.12, 310.08], ["met5", 2647.30, 310.08],
+  ["met5", 10.12, 282.88], ["met5", 2647.30, 282.88], ["met5", 10.12, 255.68], ["met5", 2647.30, 255.68],
+  ["met5", 10.12, 228.48], ["met5", 2647.30, 228.48], ["met5", 10.12, 201.28], ["met5", 2647.30, 201.28],
+  ["met5", 10.12, 174.08], ["met5", 2647.30, 174.08], ["met5", 10.12, 146.88], ["met5", 2647.30, 146.88],
+  ["met5", 10.12, 119.68], ["met5", 2647.30, 119.68], ["met5", 10.12, 92.48], ["met5", 2647.30, 92.48],
+  ["met5", 10.12, 65.28], ["met5", 2647.30, 65.28], ["met5", 10.12, 38.08], ["met5", 2647.30, 38.08],
+]
+sources.VSS = [
+  ["met5", 10.12, 2037.28], ["met5", 2647.30, 2037.28], ["met5", 10.12, 2010.08], ["met5", 2647.30, 2010.08],
+  ["met5", 10.12, 1982.88], ["met5", 2647.30, 1982.88], ["met5", 10.12, 1955.68], ["met5", 2647.30, 1955.68],
+  ["met5", 10.12, 1928.48], ["met5", 2647.30, 1928.48], ["met5", 10.12, 1901.28], ["met5", 2647.30, 1901.28],
+  ["met5", 10.12, 1874.08], ["met5", 2647.30, 1874.08], ["met5", 10.12, 1846.88], ["met5", 2647.30, 1846.88],
+  ["met5", 10.12, 1819.68], ["met5", 2647.30, 1819.68], ["met5", 10.12, 1792.48], ["met5", 2647.30, 1792.48],
+  ["met5", 10.12, 1765.28], ["met5", 2647.30, 1765.28], ["met5", 10.12, 1738.08], ["met5", 2647.30, 1738.08],
+  ["met5", 10.12, 1710.88], ["met5", 2647.30, 1710.88], ["met5", 10.12, 1683.68], ["met5", 2647.30, 1683.68],
+  ["met5", 10.12, 1656.48], ["met5", 2647.30, 1656.48], ["met5", 10.12, 1629.28], ["met5", 2647.30, 1629.28],
+  ["met5", 10.12, 1602.08], ["met5", 2647.30, 1602.08], ["met5", 10.12, 1574.88], ["met5", 2647.30, 1574.88],
+  ["met5", 10.12, 1547.68], ["met5", 2647.30, 1547.68], ["met5", 10.12, 1520.48], ["met5", 2647.30, 1520.48],
+  ["met5", 10.12, 1493.28], ["met5", 2647.30, 1493.28], ["met5", 10.12, 1466.08], ["met5", 2647.30, 1466.08],
+  ["met5", 10.12, 1438.88], ["met5", 2647.30, 1438.88], ["met5", 10.12, 1411.68], ["met5", 2647.30, 1411.68],
+  ["met5", 10.12, 1384.48], ["met5", 2647.30, 1384.48], ["met5", 10.12, 1357.28], ["met5", 2647.30, 1357.28],
+  ["met5", 10.12, 1330.08], ["met5", 2647.30, 1330.08], ["met5", 10.12, 1302.88], ["met5", 2647.30, 1302.88],
+  ["met5", 10.12, 1275.68], ["met5", 2647.30, 1275.68], ["met5", 10.12, 1248.48], ["met5", 2647.30, 1248.48],
+  ["met5", 10.12, 1221.28], ["met5", 2647.30, 1221.28], ["met5", 10.12, 1194.08], ["met5", 2647.30, 1194.08],
+  ["met5", 10.12, 1166.88], ["met5", 2647.30, 1166.88], ["met5", 10.12, 1139.68], ["met5", 2647.30, 1139.68],
+  ["met5", 10.12, 1112.48], ["met5", 2647.30, 1112.48], ["met5", 10.12, 1085.28], ["met5", 2647.30, 1085.28],
+  ["met5", 10.12, 1058.08], ["met5", 2647.30, 1058.08], ["met5", 10.12, 1030.88], ["met5", 2647.30, 1030.88],
+  ["met5", 10.12, 1003.68], ["met5", 2647.30, 1003.68], ["met5", 10.12, 976.48], ["met5", 2647.30, 976.48],
+  ["met5", 10.12, 949.28], ["met5", 2647.30, 949.28], ["met5", 10.12, 922.08], ["met5", 2647.30, 922.08],
+  ["met5", 10.12, 894.88], ["met5", 2647.30, 894.88], ["met5", 10.12, 867.68], ["met5", 2647.30, 867.68],
+  ["met5", 10.12, 840.48], ["met5", 2647.30, 840.48], ["met5", 10.12, 813.28], ["met5", 2647.30, 813.28],
+  ["met5", 10.12, 786.08], ["met5", 2647.30, 786.08], ["met5", 10.12, 758.88], ["met5", 2647.30, 758.88],
+  ["met5", 10.12, 731.68], ["met5", 2647.30, 731.68], ["met5", 10.12, 704.48], ["met5", 2647.30, 704.48],
+  ["met5", 10.12, 677.28], ["met5", 2647.30, 677.28], ["met5", 10.12, 650.08], ["met5", 2647.30, 650.08],
+  ["met5", 10.12, 622.88], ["met5", 2647.30, 622.88], ["met5", 10.12, 595.68], ["met5", 2647.30, 595.68],
+  ["met5", 10.12, 568.48], ["met5", 2647.30, 568.48], ["met5", 10.12, 541.28], ["met5", 2647.30, 541.28],
+  ["met5", 10.12, 514.08], ["met5", 2647.30, 514.08], ["met5", 10.12, 486.88], ["met5", 2647.30, 486.88],
+  ["met5", 10.12, 459.68], ["met5", 2647.30, 459.68], ["met5", 10.12, 432.48], ["met5", 2647.30, 432.48],
+  ["met5", 10.12, 405.28], ["met5", 2647.30, 405.28], ["met5", 10.12, 378.08], ["met5", 2647.30, 378.08],
+  ["met5", 10.12, 350.88], ["met5", 2647.30, 350.88], ["met5", 10.12, 323.68], ["met5", 2647.30, 323.68],
+  ["met5", 10.12, 296.48], ["met5", 2647.30, 296.48], ["met5", 10.12, 269.28], ["met5", 2647.30, 269.28],
+  ["met5", 10.12, 242.08], ["met5", 2647.30, 242.08], ["met5", 10.12, 214.88], ["met5", 2647.30, 214.88],
+  ["met5", 10.12, 187.68], ["met5", 2647.30, 187.68], ["met5", 10.12, 160.48], ["met5", 2647.30, 160.48],
+  ["met5", 10.12, 133.28], ["met5", 2647.30, 133.28], ["met5", 10.12, 106.08], ["met5", 2647.30, 106.08],
+  ["met5", 10.12, 78.88], ["met5", 2647.30, 78.88], ["met5", 10.12, 51.68], ["met5", 2647.30, 51.68],
+  ["met5", 10.12, 24.48], ["met5", 2647.30, 24.48],
+]
 
 # Planted faults of the project
 # The halved rounding constant moves about one audio word in four by one LSB,
