@@ -59,6 +59,8 @@ foreach pin [get_pins -of_objects [get_nets scan_clk] -filter "direction == inpu
     -buffer_name scan_clk_buffer_$index -net_name scan_clk_branch_$index
   incr index
 }
+# Where the builder has already buffered scan_clk on its way to the host
+# muxes, none of them hangs on the port net and the buffer it put in stays.
 set xs {}
 set ys {}
 foreach pin $host_inputs {
@@ -66,10 +68,14 @@ foreach pin $host_inputs {
   lappend xs $x
   lappend ys $y
 }
-insert_buffer -buffer_cell $strong_clock_buffer -load_pins $host_inputs \
-  -location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]] \
-  -buffer_name scan_clk_buffer_host -net_name scan_clk_branch_host
+if {[llength $host_inputs]} {
+  insert_buffer -buffer_cell $strong_clock_buffer -load_pins $host_inputs \
+    -location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]] \
+    -buffer_name scan_clk_buffer_host -net_name scan_clk_branch_host
+} else {
+  puts "scan_clk branches: no host mux on the port net"
+}
 
 detailed_placement
 
