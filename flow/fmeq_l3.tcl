@@ -22,3 +22,9 @@ set lane2_plan(west) {
   {u_equalizer.*2*weight*}      0 lower MX
 }
 set macro_plan [concat $macro_plan $lane2_plan($lane2_placement)]
+
+# Spare cells
+# fmeq's first metal-only change drew nets of 450 um and more to the clk_dsp
+# page's read muxes from groups 100 to 190 um away, so both register pages
+# get groups of their own.
+set spare_pages {u_dsp_registers u_aud_registers}

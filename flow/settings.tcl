@@ -80,6 +80,11 @@ set spare_clearance 20.0
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_cells {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
   sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4}
+# Register pages whose read-data registers get groups of their own, on this
+# finer pitch over their box and the margin round it
+set spare_pages {}
+set spare_page_pitch 50.0
+set spare_page_margin 75.0
 
 # Metal-only change
 # REVISION reads release 1.2 and the metal revision below. Each metal
