@@ -82,16 +82,14 @@
   ],
   "seconds": 30,
   "plusargs": [
-   "+test=workload",
-   "+test=lanes",
-   "+test=spikes",
-   "+test=reset_dsp",
-   "+test=reset_aud",
-   "+test=reset_host",
-   "+test=host",
-   "+test=review",
-   "+test=scan",
-   "+test=revision"
+   "+test=l3_workload",
+   "+test=l3_lanes",
+   "+test=l3_spikes",
+   "+test=l3_resets",
+   "+test=l3_host",
+   "+test=l3_review",
+   "+test=l3_scan",
+   "+test=l3_revision"
   ]
  },
  "spec": "doc/spec.rst",
