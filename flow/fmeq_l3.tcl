@@ -6,10 +6,13 @@
 unset -nocomplain frozen_core
 
 # Lane 2's pair sits in the middle band of the western half, either side by
-# side in its middle (middle) or stacked against the west edge (west). Both
-# are unrotated, so their read ports (dout1) face north. The floorplan
-# candidates of the make include set LANE2_PLACEMENT to place both.
-set lane2_placement middle
+# side in its middle (middle) or stacked against the west edge (west), each
+# macro's read port (dout1) facing the strip beside it. The floorplan
+# candidates of the make include set LANE2_PLACEMENT to place both. The
+# stacked pair is kept because its clk_dsp tree came 0.17 ns earlier at the
+# latest sink in the clock-tree trial, where the window is tightest
+# (runs/l3_2_clock.rst).
+set lane2_placement west
 if {[info exists ::env(LANE2_PLACEMENT)] && $::env(LANE2_PLACEMENT) ne ""} {
   set lane2_placement $::env(LANE2_PLACEMENT)
 }
