@@ -1,0 +1,142 @@
+V3: clock-tree trial of fmeq_l3 on the first placed netlist
+============================================================
+
+The tree stage (``make fmeq_l3-cts``) builds a tree with each of the six
+option sets of the make include on the placed database and keeps the one
+that flow/cts.tcl scores closest to the insertion windows. The figures are
+plain arrivals at ss_100C_1v60 on a global route, from the clock pin to every
+clk_dsp sink (registers, bank-gate outputs' registers, SRAM clock pins and
+the controllers' own registers), as cts.tcl and the insertion report read
+them. The window is 2.6 to 3.2 ns with 0.1 ns kept to each bound, and the
+score also keeps a 0.05 ns guard for the move to extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option set
+     - clk_dsp, lane 2's pair in the middle (ns)
+     - clk_dsp, pair stacked at the west edge (ns)
+   * - 1, inverters, clusters of 30 in 150 um
+     - 3.268 to 3.649
+     - 3.313 to 3.831
+   * - 2, inverters, clusters of 20 in 100 um
+     - 4.183 to 4.820
+     - 3.675 to 4.031
+   * - 3, buffers and inverters
+     - 3.194 to 3.515 (kept)
+     - 2.950 to 3.348, 20 pins over the slew aim
+   * - 4, inverters, clusters of 25 in 120 um
+     - 3.710 to 4.270
+     - 3.136 to 3.403
+   * - 5, inverters, skew bound 0.4 ns
+     - 4.062 to 4.368
+     - 3.079 to 3.434 (kept)
+   * - 6, inverters, slew aim 0.22 ns
+     - 3.398 to 3.759
+     - 3.347 to 3.802
+
+clk_aud stays inside its ceiling in both (3.117 to 3.355 ns in the kept
+west tree, against 3.5 ns), but no tree brings clk_dsp under 3.2 ns, let
+alone 3.1 ns. The extrapolation of fmeq's tree (about 3.17 ns at the far
+corners) did not hold: the latest sinks of the kept trees lie in the middle
+of the logic, not at the corners, and the whole distribution sits high
+(median 3.13 ns in the west tree, 6,186 sinks).
+
+Cause
+-----
+
+The worst path of the middle floorplan's kept tree, from the clock pin:
+
+::
+
+   clk_dsp (in)                       0.11
+   clkbuf_0_clk_dsp (inv_12)          0.14   trunk to the controller, 1,100 um
+   clkbuf_leaf_0_clk_dsp (inv_6)      0.20
+   u_dsp_clock.u_gate (sdlclkp_4)     0.30
+   u_dsp_clock.u_mux (mux2_8)         0.36   mux output at 1.10 ns
+   clkbuf_0 (clkinv_16)               0.18
+   clkbuf_2_0_0 (clkinv_16)           0.33   6 loads, 0.38 pF
+   clkbuf_3_1_0 (buf_16)              0.60   3 loads, 0.29 pF, input slew 0.37 ns
+   clkbuf_4_3 (clkinv_16)             0.50
+   clkbuf_5_2 (inv_4)                 0.36
+   clkbuf_leaf_145 (clkbuf_4)         0.44   lane 0 register at 3.52 ns (derated)
+
+fmeq's tree, built by the same stage, passes four inverters and a bank gate
+to a gated register and six inverters to an ungated one. The derivative's
+trees pass six inverters and the gate, and eight inverters, which is one
+more pair of levels: 383 leaf buffers for 6,186 sinks against fmeq's 204 for
+5,039, since the third lane adds 1,143 registers, most of them in the
+ungated lane pass pipelines (2,748 ungated clk_dsp registers against 1,905).
+The root controller and trunk take 1.06 to 1.43 ns to the mux output, the
+tree below it 1.9 to 2.3 ns, and the bank gate 0.46 ns of that.
+
+Attempts
+--------
+
+Each was built on the middle floorplan's placed database unless noted, with
+four threads, and judged by the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - clk_dsp (ns)
+     - Reading
+   * - Own trunk: an inverter pair on non-default rules from the clock pin
+       to the controller, the tree built only below the root muxes
+     - 3.26 to 3.63, mux output at 1.15
+     - the trunk is as good as the builder's best, the tree below the mux
+       takes 2.1 to 2.5 ns
+   * - Larger clusters (64 sinks in 250 um)
+     - 3.39 to 3.73
+     - gated registers come up to four inverters, but each stage drives
+       more and the trunk is slower
+   * - A bound on the distance between tree cells (250 and 300 um)
+     - 4.90 to 8.55
+     - many more stages
+   * - Non-default rules on the root only, or none
+     - 3.26 to 3.76
+     - no change: the upper nets are load-bound, not resistance-bound
+   * - Skew bound 0.2, 0.25 and 0.3 ns
+     - 3.19 to 4.63
+     - the builder pads the early branches
+   * - Only the largest inverters, or only strong leaf buffers
+     - 3.47 to 4.02
+     - the stronger leaves load the levels above
+   * - Root controller fixed at the sinks' centroid or at the north centre
+     - builder's estimate 3.23 to 3.49 and 3.28 to 3.48
+     - the root's place hardly matters
+   * - Placement density 0.5 and 0.72 in place of 0.6
+     - builder's estimate 3.23 to 3.46 and 3.15 to 3.37
+     - no gain
+   * - Lane 2's pair stacked at the west edge (the second floorplan
+       candidate)
+     - 3.079 to 3.434 kept, 2.950 to 3.348 best maximum
+     - the logic lies nearer the north-centre pin (mean sink distance from
+       it 1,332 against 1,432 um) and the mux output comes at 1.06 ns
+
+The stacked pair takes 0.08 to 0.17 ns off the latest sink with the same
+stage, so the derivative's floorplan moves to it (flow/fmeq_l3.tcl), although
+the placed figures of V2 favoured the middle. A tree of our own above the
+builder's leaf clusters was estimated and not built: an H-tree to 16 or 32
+region taps needs five or six inverter stages of about 0.2 ns, and the
+builder's subtrees below them are deepest in the dense middle regions, so it
+would not come earlier than the builder's tree.
+
+Result
+------
+
+The plan's tree (trunk, at most four buffer levels, one bank gate) does not
+bring clk_dsp inside 3.2 ns at this size. The best tree's latest sink is
+3.43 ns on the global route with 0.35 ns of skew, 0.23 ns past the ceiling
+and 0.33 ns past the margin. The floor is met by 0.35 ns. This stays open
+after the attempts above, with its best figure in the README, and the flow
+goes on with the kept tree.
+
+Not checked
+-----------
+
+Every figure here is on a global route, not on extracted parasitics, and the
+builder's trees changed with the thread count on fmeq, so the four-thread
+trials above are indications. The insertion report counts the clock port's
+driving cell into each arrival (0.11 to 0.17 ns), as fmeq's does.
