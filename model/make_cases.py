@@ -428,12 +428,12 @@ TONE_PROBES = ((0, 1500.0), (1, 3000.0), (0, 3000.0), (1, 1500.0), (0, 0.0), (1,
 
 # Cases
 
-# TARGET_LEAD stepped from 8 to 15 with KP 3 in a tracked window. The lead of 15
-# keeps the converter running for about 12 words into the gap after the
-# stream, where a lead left at 8 would last about 6, so a loop that never
-# moves the lead underruns within LEAD_STEP_WORDS.
+# TARGET_LEAD stepped from 8 to 15 with KP 3 in a tracked window. After the
+# stream the loop slows the read position as the lead falls, so the converter
+# runs on through LEAD_STEP_WORDS words of the gap, where a lead left at 8 by
+# a loop that never moves it runs out after about 9.
 LEAD_STEP_CONTROL = 0x0000_0FC3
-LEAD_STEP_WORDS = 10
+LEAD_STEP_WORDS = 14
 
 
 def workload(count=4800, tone_start=2600, tone_words=AUDIO_WINDOW, lead_step=None, limit_us=12_000):
