@@ -118,7 +118,33 @@ proc eco_round {} {
       lappend held $inst
     }
   }
-  detailed_placement
+  # A new cell can find no room among the held ones (DPL-0036 on the
+  # derivative's second pass). The held cells near every new cell are then
+  # set free, and placement runs again.
+  if {[catch {detailed_placement} message]} {
+    puts "eco: placement among held cells failed ($message), neighbours of new cells set free"
+    set reach [expr {round($::eco_free_radius * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set new_cells {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $places [$inst getName]]} {
+        lappend new_cells [$inst getLocation]
+      }
+    }
+    set freed 0
+    foreach inst $held {
+      lassign [$inst getLocation] x y
+      foreach location $new_cells {
+        lassign $location new_x new_y
+        if {abs($x - $new_x) < $reach && abs($y - $new_y) < $reach} {
+          $inst setPlacementStatus PLACED
+          incr freed
+          break
+        }
+      }
+    }
+    puts "eco: $freed cells set free within $::eco_free_radius um of [llength $new_cells] new cells"
+    detailed_placement
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

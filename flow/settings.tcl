@@ -174,6 +174,9 @@ set eco_rounds 3
 # ours
 set eco_long_net 400
 set eco_long_net_margin 15
+# Where a new cell finds no room among the held ones, the held cells this
+# near (um) to every new cell are set free
+set eco_free_radius 20.0
 
 # Derivative
 # A derivative's own file changes what differs from fmeq and is read last.
