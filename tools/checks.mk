@@ -105,7 +105,7 @@ check-four-state-netlist:
 # metal-only change with metal revision bit 16 on the high tie must fail it.
 # The bench reports a failed check with a BENCH FAIL line and exit 0.
 REVISION_NETLIST ?= $(BUILD)/final/fmeq.v
-REVISION_ARGS := +test=revision +period_ns=13.333
+REVISION_ARGS := +test=$(CASE_PREFIX)revision +period_ns=13.333
 
 .PHONY: check-revision-netlist check-revision-netlist-bad
 

@@ -19,6 +19,8 @@ RTL_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sy
   print(" ".join(f"{name}={value}" for name, value in sorted(defines.items())))' $(DESIGN_FILE))
 VARIANT_SETTINGS := flow/$(VARIANT).tcl
 endif
+# A derivative's bench cases are tests/cases/PREFIX_NAME (l3_ for fmeq_l3)
+CASE_PREFIX := $(if $(RTL_DEFINES),$(patsubst fmeq_%,%_,$(VARIANT)))
 export VARIANT RTL_DEFINES
 
 BUILD ?= build/flow
@@ -371,7 +373,13 @@ check-floorplan-bad:
 # CI: synthesis through placement, the gates above, equivalence and the DEF
 # for the early sign-off run
 .PHONY: ci-flow
+ifeq ($(VARIANT),fmeq)
 ci-flow: check-place check-place-bad check-floorplan check-floorplan-bad equivalence equivalence-bad
+else
+# A derivative's CI flow leaves out the bad inputs, which judge the same
+# scripts on fmeq's run
+ci-flow: check-place check-floorplan equivalence
+endif
 	@grep -h "^summary" $(PLACE_REPORTS)
 	@echo "placed DEF: $(PLACE_DEF)"
 

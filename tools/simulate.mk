@@ -1,7 +1,7 @@
 # Simulation: the top-level testbench in Verilator, the clock controllers in Poppy
 
-BENCH_DIR ?= build/bench
-BENCH_CONFIG ?= design.json
+BENCH_DIR ?= $(if $(RTL_DEFINES),$(BUILD)/bench,build/bench)
+BENCH_CONFIG ?= $(DESIGN_FILE)
 BENCH_PERIOD ?= 13.333
 BENCH_BUILD_JOBS ?= 4
 BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
@@ -12,9 +12,9 @@ PYTHON ?= python3
 
 .PHONY: sim-cases sim-bench sim-bench-build sim-clock-control
 
-# Vectors from the reference model
+# Vectors from the reference model, a derivative's with its lane count
 sim-cases:
-	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/make_cases.py $(if $(filter FMEQ_LANES=%,$(RTL_DEFINES)),--lanes $(patsubst FMEQ_LANES=%,%,$(filter FMEQ_LANES=%,$(RTL_DEFINES))))
 
 # Every run of the bench entry, built and judged as sign-off does it. Verilator's
 # own report lines start with a dash and follow the bench's verdict.
@@ -26,7 +26,7 @@ sim-bench-build:
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_CONFIG)"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/runs.txt
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique -j $(BENCH_BUILD_JOBS) \
+	  --x-initial unique --x-assign unique -j $(BENCH_BUILD_JOBS) $(addprefix -D,$(RTL_DEFINES)) \
 	  --top-module $$($(PYTHON) -c 'import json; print(json.load(open("$(BENCH_CONFIG)"))["bench"]["top"])') \
 	  -Mdir $(BENCH_DIR)/obj -o bench \
 	  $(BENCH_MODELS) -f $(BENCH_DIR)/bench.f > $(BENCH_DIR)/build.log 2>&1 \
