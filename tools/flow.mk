@@ -578,7 +578,7 @@ $(FINAL_SPEF)/ss_100C_1v60.spef: $(FINAL_DB) $(STAMPS)/extract.sha
 	INPUT_DB=$< SPEF_DIR=$(@D) $(LAYPNR) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
 
 # Picture of the layout
-LAYOUT_IMAGE := runs/fmeq_layout.png
+LAYOUT_IMAGE := runs/$(VARIANT)_layout.png
 
 .PHONY: layout-image
 layout-image: $(FINAL_GDS)
