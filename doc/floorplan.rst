@@ -262,3 +262,67 @@ The chip grid feeds each met5 strap at its west and east ends only, so the
 static IR-drop figure is computed with those feed points and none along the
 straps. The list of feed points is written by the grid step, and the sign-off
 configuration names the same points.
+
+Three-lane derivative
+---------------------
+
+``fmeq_l3`` keeps fmeq's floorplan rules: the same margins, channels, halos,
+pin sides, power grid and spare grid, set by flow/settings.tcl. What differs
+is in flow/fmeq_l3.tcl, which the scripts read after it.
+
+The floorplan step sizes the core from the derivative's netlist in the same
+way. The figures below are those of the derivative's second full pass (run
+V5), whose outline is the one frozen with its RTL. The first pass (run V4)
+had the same core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, scan-inserted estimate
+     - 497,075 um2
+   * - Macros, 10 x 479.78 x 397.5 um
+     - 1,907,126 um2
+   * - Core (W x H), as built
+     - 2637.18 x 2026.40 um, W/H = 1.301
+   * - Die (W x H)
+     - 2657.64 x 2049.12 um, die_area_um2 = 5,445,823
+   * - Utilization at the start of placement
+     - 46.0%, taps included
+
+fmeq's two rows of four macros stay where their columns and rows put them.
+Lane 2's pair is stacked against the west edge in the middle band, the
+history macro above the channel unrotated (R0) and the weight macro below it
+mirrored (MX), so that each read port faces the strip beside it and their
+port 0 edges face the 60 um channel between them, which a soft blockage
+keeps free of cells. The baseband pins are split around the pair: antenna A
+(bb_data[63:32]) in the 200 um above it, antenna B and bb_valid in the 200
+um below it. The other candidate, the pair side by side in the middle of the
+band, was placed and compared too, and the choice between them is recorded
+in runs/l3_1_floorplan.rst and runs/l3_2_clock.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (um)
+     - Orientation
+   * - lane 2 history
+     - (50.63, 1059.59)
+     - R0
+   * - lane 2 weights
+     - (50.63, 590.39)
+     - MX
+
+Both register pages get spare groups of their own. A metal-only change to a
+register map rewires a page's read-data registers and the read mux ahead of
+them, and fmeq's first such change drew nets of 450 um and more from groups
+100 to 190 um away. The spare stage therefore puts groups on a 50 um grid over
+the box of each page's read-data registers and 75 um round it, in place of
+the 150 um grid there. On the second pass that gave 159 groups (1,113
+cells, 6,764 um2), 46 of them at the two pages.
+
+The scan stage stitches 47 chains: 41 for clk_dsp, 5 for clk_aud and 1 for
+hclk, with 6,163, 721 and 151 flops, so every chain holds 144 to 151 flops
+(the shortest 95.4% of the longest).

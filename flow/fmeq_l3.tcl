@@ -1,9 +1,9 @@
 # fmeq_l3 layout settings, where they differ from fmeq's
 
 # Floorplan
-# The outline joins the settings at the derivative's RTL freeze. Until then
-# the core follows from the utilization and aspect of fmeq's settings.
-unset -nocomplain frozen_core
+# Core of the derivative's RTL freeze, as 46% at W = 1.3 H gave it on its
+# first pass. The floorplan document derives it.
+set frozen_core {2637.64 2029.12}
 
 # Lane 2's pair sits in the middle band of the western half, either side by
 # side in its middle (middle) or stacked against the west edge (west), each
