@@ -238,6 +238,75 @@ The records beside this file give the paths and the reasons.
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_2_signoff.rst: release_1_2_signoff.rst
 
+Three-lane derivative
+---------------------
+
+Runs of ``fmeq_l3`` (``make fmeq_l3-TARGET``, build/fmeq_l3), with the same
+columns. Its core is 2637.2 x 2026.4 um as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS clk_dsp (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core (um), utilization
+     - Record
+   * - V1, trial synthesis, commit e0b4dbd
+     - synthesis, 46,146 cells, 7,051 registers
+     -
+     -
+     -
+     -
+     -
+     - 2637.6 x 2029.1 derived, 46.0%
+     - `l3_1_floorplan.rst`_
+   * - V2, lane 2's pair in the middle
+     - placement
+     - +0.790
+     - 0
+     - not recorded
+     - 0 (151 gcell edges over the adjusted capacity)
+     - not run
+     - 2637.2 x 2026.4, 46.0%
+     - `l3_1_floorplan.rst`_
+   * - V2, pair stacked at the west edge
+     - placement
+     - +0.678
+     - 0
+     - not recorded
+     - 0 (51 gcell edges over the adjusted capacity)
+     - not run
+     - 2637.2 x 2026.4, 46.0%
+     - `l3_1_floorplan.rst`_
+   * - V3, clock-tree trial on both placements
+     - clock tree, clk_dsp 3.079 to 3.434 ns at best
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 2637.2 x 2026.4, 46.0%
+     - `l3_2_clock.rst`_
+   * - V4, first full pass, pair in the middle
+     - routed, sign-off PARTIAL (28 passed, coverage, mutants and record not
+       run, none failed)
+     - +0.961
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 2637.2 x 2026.4, 46.0%
+     - `l3_3_first_pass.rst`_
+
+.. _l3_1_floorplan.rst: l3_1_floorplan.rst
+.. _l3_2_clock.rst: l3_2_clock.rst
+.. _l3_3_first_pass.rst: l3_3_first_pass.rst
+
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is
 repaired with the clock tree, where the clock latency is known. The routed
