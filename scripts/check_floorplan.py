@@ -7,6 +7,9 @@ import sys
 from collections import defaultdict
 
 UTILIZATION_TOLERANCE = 0.01
+# Room ahead of a macro's read port for its logic, more than a channel or
+# an edge margin
+READ_ROOM = 100.0
 ASPECT_TOLERANCE = 0.01
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "dout0", "dout1"}
 
@@ -181,18 +184,20 @@ def check_floorplan(check, design, settings, sizes, macro_pins, start):
         blocked = [r for r in rows if r[1] + row_height > box[1] - halo + 0.01 and r[1] < box[3] + halo - 0.01
                    and r[2] > box[0] - halo + 0.01 and r[0] < box[2] + halo - 0.01]
         check.rule("halo", not blocked, f"{name}: no row within {halo:.0f} um of the macro")
+        # The read data must face a band of logic, not the core edge or a
+        # channel to the next macro
         side = read_side(macro_pins[sram], height, macros[name][3])
-        middle = (core[1] + core[3]) / 2
-        if box[1] < middle < box[3]:
-            # A macro across the middle has logic on both sides and stays
-            # unrotated, with its read data to the north
-            check.rule("orientation", macros[name][3] == "N" and side == "top",
-                       f"{name} ({macros[name][3]}) across the core's middle: read data (dout1) on the {side} "
-                       f"edge, unrotated wanted")
+        if side == "top":
+            ahead = [b[1] for other, b in boxes.items() if other != name and b[1] >= box[3] - 0.5
+                     and b[0] < box[2] and b[2] > box[0]]
+            room = min(ahead + [core[3]]) - box[3]
         else:
-            facing = "bottom" if (box[1] + box[3]) / 2 > middle else "top"
-            check.rule("orientation", side == facing,
-                       f"{name} ({macros[name][3]}): read data (dout1) on the {side} edge, logic band to the {facing}")
+            ahead = [b[3] for other, b in boxes.items() if other != name and b[3] <= box[1] + 0.5
+                     and b[0] < box[2] and b[2] > box[0]]
+            room = box[1] - max(ahead + [core[1]])
+        check.rule("orientation", room >= READ_ROOM,
+                   f"{name} ({macros[name][3]}): read data (dout1) on the {side} edge, {room:.0f} um of room "
+                   f"ahead of it (at least {READ_ROOM:.0f})")
 
     names = sorted(boxes)
     for index, first in enumerate(names):
