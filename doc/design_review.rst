@@ -334,8 +334,9 @@ the first full pass, and V5 and later for closure.
        parameter whose default is the 40 of ``fmeq``. The derivative sets
        47: 41 clk_dsp, 5 clk_aud and 1 hclk chain.
      - The derivative's chain report from the scan stage, with every chain
-       within 10% of the longest, and the scan shift simulation through all
-       47 chains, in run V4.
+       within 10% of the longest (144 to 151 flops, 95.4%), and the scan
+       shift simulation through all 47 chains of the final netlist, in run
+       V5.
    * - D2
      - The first floorplan candidate turned lane 2's macro pair a quarter
        turn, but the macros are placed only unrotated or mirrored. Their

@@ -5,6 +5,12 @@ read_sdc $constraints(func)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# scan_en and test_mode are left free, as in the routing stage, so that the
+# nets they fan out to are timed for slew. Held by the functional
+# constraints, the scan enable tree kept a buf_2 on 414 um at 0.777 ns,
+# which only sign-off saw (run V5).
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Timing and limit misses on the parasitics loaded. Slew misses are counted
 # against the design limit less the repair margin, since sign-off's
 # extraction read an SRAM address pin 5% above ours.
@@ -118,15 +124,15 @@ proc eco_round {} {
       lappend held $inst
     }
   }
-  # A new cell can find no room among the held ones (DPL-0036 on the
-  # derivative's second pass). The held cells near every new cell are then
-  # set free, and placement runs again.
+  # A new or resized cell can find no room among the held ones (DPL-0036
+  # on the derivative's second pass). The held cells near every free cell
+  # are then set free, and placement runs again.
   if {[catch {detailed_placement} message]} {
-    puts "eco: placement among held cells failed ($message), neighbours of new cells set free"
+    puts "eco: placement among held cells failed ($message), neighbours of new and resized cells set free"
     set reach [expr {round($::eco_free_radius * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set new_cells {}
     foreach inst [$block getInsts] {
-      if {![dict exists $places [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
         lappend new_cells [$inst getLocation]
       }
     }
@@ -142,7 +148,7 @@ proc eco_round {} {
         }
       }
     }
-    puts "eco: $freed cells set free within $::eco_free_radius um of [llength $new_cells] new cells"
+    puts "eco: $freed cells set free within $::eco_free_radius um of [llength $new_cells] new and resized cells"
     detailed_placement
   }
   foreach inst $held {
