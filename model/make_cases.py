@@ -564,21 +564,10 @@ def spikes(setting=640, overload=384, close=CLOSE_SPIKES, limit_us=5_000):
     return case
 
 
-def reset_dsp():
-    case = Case("reset_dsp", limit_us=6_000)
-    registers = (("MU", 0x47), ("R2", R2_AT_6_DBFS))
-    setup(case, registers)
-    stimulus = stereo_stimulus(seed=14)
-    first = stimulus.pairs(800)
-    second = stimulus.pairs(1000, start=800)
-    stray = 200
-
-    case.segment()
-    case.stream(first)
-    case.track_begin(400)
-    case.track_end(780)
-
-    # Weight write caught waiting behind the pass of the last pair
+def dsp_reset_behind_pass(case, first, stray, registers, audio_strobes):
+    """rst_dsp_n while a weight write waits behind the pass of the last pair
+    of the stream, then the reset values, the sweep's weights and the
+    converter starving while the source restarts."""
     case.sync_pair(len(first) - 1, 2)
     case.issue_write(weight(0, stray), 0x1234_5678)
     case.emit("WAIT_DSP", 0, 30)
@@ -598,14 +587,30 @@ def reset_dsp():
     case.read(REGISTER["MU"])
     case.read(REGISTER["DROP_COUNT"])
 
-    # The converter starves while the source restarts
-    case.emit("WAIT_AUDIO", 0, 1)
+    case.emit("WAIT_AUDIO", 0, audio_strobes)
     case.emit("SILENCE_BEGIN")
     load_coefficients(case, converter_too=False)
     for name, value in registers:
         case.write(REGISTER[name], value)
     case.emit("WAIT_DSP", 0, 6000)
     case.emit("SILENCE_END", 0, 3)
+
+
+def reset_dsp():
+    case = Case("reset_dsp", limit_us=6_000)
+    registers = (("MU", 0x47), ("R2", R2_AT_6_DBFS))
+    setup(case, registers)
+    stimulus = stereo_stimulus(seed=14)
+    first = stimulus.pairs(800)
+    second = stimulus.pairs(1000, start=800)
+    stray = 200
+
+    case.segment()
+    case.stream(first)
+    case.track_begin(400)
+    case.track_end(780)
+
+    dsp_reset_behind_pass(case, first, stray, registers, audio_strobes=1)
 
     case.segment()
     case.stream(second)
@@ -768,35 +773,10 @@ def resets():
     case.track_begin(560, step_word=3, control=0x0000_0CC6)
     case.track_end(700)
 
-    # rst_dsp_n while a weight write waits behind the pass of the last pair
-    case.sync_pair(len(first) - 1, 2)
-    case.issue_write(weight(0, stray), 0x1234_5678)
-    case.emit("WAIT_DSP", 0, 30)
-    case.emit("RESET_ASSERT", DSP << 20)
-    case.streaming = False
-    case.emit("IGNORED", 20, 6)
-    case.wait_issued(ERROR)
-    case.emit("WAIT_NS", 0, 200)
-    case.release_read(DSP, REGISTER["ID"], error=True)
-    case.emit("IGNORED", 30, 3)
-    case.read(CONVERTER_CONTROL)
-
-    case.model.reset()
-    case.emit("POLL_DSP", 0, 100)
-    case.read(weight(0, stray), 0)
-    case.read(REGISTER["MU"])
-    case.read(REGISTER["DROP_COUNT"])
-
-    # The converter starves while the source restarts. The word computed before
-    # the reset may still be ahead, because the reads after the release can end
-    # before its strobe, so two strobes pass before the silence is checked.
-    case.emit("WAIT_AUDIO", 0, 2)
-    case.emit("SILENCE_BEGIN")
-    load_coefficients(case, converter_too=False)
-    for name, value in registers:
-        case.write(REGISTER[name], value)
-    case.emit("WAIT_DSP", 0, 6000)
-    case.emit("SILENCE_END", 0, 3)
+    # The word computed before the reset may still be ahead, because the
+    # reads after the release can end before its strobe, so two strobes pass
+    # before the silence is checked.
+    dsp_reset_behind_pass(case, first, stray, registers, audio_strobes=2)
 
     case.segment()
     case.stream(second)
