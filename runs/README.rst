@@ -304,7 +304,7 @@ columns. Its core is 2637.2 x 2026.4 um as built.
      - `l3_3_first_pass.rst`_
 
    * - V5, second pass, pair stacked at the west edge, outline frozen,
-       commit fc00384
+       commit d1a37d1
      - routed, sign-off stopped after electrical failed (4 pins at 0.777 ns
        on the scan enable tree)
      - met (slack 66 of 66; figure not kept)
@@ -314,7 +314,7 @@ columns. Its core is 2637.2 x 2026.4 um as built.
      - 0 router, deck not reached
      - 2637.2 x 2026.4, 46.0%
      - `l3_4_closure.rst`_
-   * - V6, ECO stage with scan_en free on V5's route, commit 97ce939
+   * - V6, ECO stage with scan_en free on V5's route, commit fe19f8e
      - routed, SIGNOFF PASS (``--record``, 30 passed); every own check PASS
        but the insertion report (clk_dsp 3.066 to 3.407 ns)
      - +1.010

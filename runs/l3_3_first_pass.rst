@@ -70,7 +70,7 @@ so the second pass (V5) moves lane 2's pair to the west edge. V4 also
 declared the derivative's RTL freeze: the RTL is that of commit b93b9b4, and
 the outline of V4's floorplan step (core 2637.64 x 2029.12 um, die 2657.64 x
 2049.12 um, die_area_um2 5,445,823) is held in flow/fmeq_l3.tcl from commit
-fc00384 on.
+d1a37d1 on.
 
 Not checked
 -----------

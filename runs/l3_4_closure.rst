@@ -2,7 +2,7 @@ V5 and V6: fmeq_l3's second pass and its closure
 =================================================
 
 V5 is the second full pass of the derivative, with lane 2's pair stacked
-against the west edge and the outline frozen (commit fc00384): every stage
+against the west edge and the outline frozen (commit d1a37d1): every stage
 from synthesis to the GDS (``make fmeq_l3-gds``), whose final DEF equals that
 of the same flow before the outline was frozen byte for byte (sha256
 2275f5a7), then ``make -k -j3 fmeq_l3-signoff SIGNOFF_FLAGS=--record``. The
@@ -23,7 +23,7 @@ read the functional constraints, whose case analysis holds scan_en at 0, so
 the net had no slew there, and the stage reported no miss. With the case
 analysis taken off, our own extraction reads 0.763 ns on it, and sign-off's
 0.777 ns. The routing stage already frees scan_en and test_mode for this
-reason, and the ECO stage now does the same (commit 97ce939).
+reason, and the ECO stage now does the same (commit fe19f8e).
 
 The own checks of V5 that ran before the stop:
 
@@ -52,7 +52,7 @@ The own checks of V5 that ran before the stop:
    * - Floorplan check on the final layout
      - FAIL on lane 2's orientation under the old rule, which held every
        read port to the core's middle; the rule now asks for 100 um of room
-       ahead of the read port (commit 1a8c32b), and the layout passes it
+       ahead of the read port (commit 38b7d15), and the layout passes it
 
 V6 is the ECO stage again on V5's routed database with that change (only
 the ECO stage and the ones after it reran), then the sign-off run with
