@@ -698,13 +698,15 @@ script and settings of ``fmeq``:
      - 2,359,674 um2
    * - Placed logic cells
      - 42,692
-     - about 55,000, scaled from ``fmeq``
+     - about 55,000, scaled from ``fmeq``; 54,092 placed in run V5
 
 The plan estimated about 50,000 placed cells. ``fmeq`` placed 42,692 logic
 cells from its 35,849 synthesized ones, and the same ratio gives about 55,000
-for the derivative, which is within a quarter of the estimate. The outline
-will be derived, as that of ``fmeq`` was, from 46% utilization at W = 1.3 H
-of the scan-inserted netlist.
+for the derivative, which is within a quarter of the estimate. The placed
+count of run V5 (spare, tap and filler cells aside) is 8% above it. The
+outline was derived, as that of ``fmeq`` was, from 46% utilization at W = 1.3
+H of the scan-inserted netlist, and is frozen with the derivative's RTL (core
+2637.64 x 2029.12 um, floorplan document, Three-lane derivative).
 
 The scan chains follow the register count (design review D1). With 7,051
 registers, 40 chains cannot all stay within 10% of the longest, so the
