@@ -219,6 +219,17 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 45.5%
      - `release_1_2_signoff.rst`_
+   * - R13, release 1.2's layout after the derivative's changes, commit
+       fe19f8e, on R8's build with the metal-only change rerun
+     - routed, sign-off PASS (32 checks, record 18 of 18); final DEF
+       5057de1d as before
+     - +0.595
+     - 0
+     - +0.087
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%
+     - `l3_4_closure.rst`_
 
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst

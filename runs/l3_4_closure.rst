@@ -129,6 +129,22 @@ report pass and fail their cut inputs. The last two ran after the sign-off
 run, since they read its output; in V5 they had been started beside it and
 found nothing to read.
 
+fmeq after the derivative
+-------------------------
+
+The derivative's changes reach fmeq's layout only through the settings file
+that the metal-only change stage reads. ``make final`` for fmeq reran that
+stage on it and wrote the final DEF of release 1.2 again (sha256 5057de1d),
+and fmeq's synthesized netlist is the same byte for byte (9b39dd64). Run R13,
+``signoff run signoff/fmeq.toml -j 4`` on that layout at commit fe19f8e,
+ended as release 1.2's runs did:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 2063 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fmeq: 32 passed; not applicable: rebuilt, levels
+
 Not checked
 -----------
 
