@@ -359,3 +359,35 @@ These matter to the chip and are listed in the README with the rest:
 - The block keeps 96 groups of spare gates for metal fixes (doc/floorplan.rst)
   and no spare flop. Release 1.2 used 17 gates of six groups in the
   north-west quarter.
+
+Three-lane derivative
+---------------------
+
+``fmeq_l3`` has fmeq's ports but for the scan chains, which number 47
+(scan_in[46:0] and scan_out[46:0], 41 on clk_dsp, 5 on clk_aud and 1 on
+hclk, 144 to 151 flops each). Its die is 2657.64 x 2049.12 um, with the same
+pin sides, clock pins at the north centre and supply feeds at both ends of
+every met5 strap. Software tells it from fmeq by REVISION bits 27:24, which
+read 1 (interface specification, clk_dsp registers). Its hand-off views are
+not made yet, so the figures below come from its sign-off run V6
+(runs/l3_4_closure.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss_100C_1v60
+     - fmeq_l3
+   * - clk_dsp insertion, func and capture
+     - 3.066 to 3.407 ns, skew 0.341 ns
+   * - clk_aud insertion
+     - 3.018 to 3.248 ns, skew 0.230 ns
+   * - hclk insertion
+     - 3.281 to 3.433 ns
+
+The clk_dsp insertion lies up to 0.21 ns past the 3.2 ns that the
+neighbours' window allows, so a chip that places the derivative must
+either give clk_dsp that much more latency ahead of the neighbours or take
+the difference into the paths between them. Its power on the workload run
+is 94.55 mW at tt_025C_1v80 by estimate, of which the ten SRAMs take 57.1
+mW: the 3 mW each that the specification sets, and 27.1 mW from their
+typical Liberty (``make fmeq_l3-power-report``).
