@@ -1,0 +1,227 @@
+# Clock trees of our own, for the derivative's clock-tree trials
+# (flow/tree_trial.tcl, runs/l3_2_clock.rst); no layout stage uses them.
+# The builder's tree grows two branches at each level of its H-tree, so that
+# fmeq_l3's 6,000 clk_dsp sinks pass eight inverters below the root mux, or
+# six and a bank gate. The tree here has a fixed depth instead: the ungated
+# registers climb two inverter levels of their own to the level of the bank
+# gates, each SRAM clock pin gets a buffer there, and a fixed number of
+# inverter levels joins all of these to the root, so that every sink keeps
+# the edge of the root. Each level gathers up to its fanout of the cells
+# below within its span, in groups cut across the longer side of their box,
+# in proportion to the number of groups.
+
+# Tree cells that the builder put in below a net: buffers, inverters and its
+# dummy loads
+proc own_tree_is_tree_cell {inst} {
+  expr {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+# Takes out every tree cell below a net and hangs the sinks that they drove
+# on the net itself. Returns the number of cells taken out.
+proc own_tree_strip {root} {
+  set pending [list $root]
+  set moved {}
+  set cells {}
+  set nets {}
+  # Collect first and change after, so that no walk crosses a changed net
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[own_tree_is_tree_cell $inst]} {
+        lappend cells $inst
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend pending [$other getNet]
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {$net ne $root} {
+        lappend moved $iterm
+      }
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  return [llength $cells]
+}
+
+# Splits items {x y payload} across the longer side of their box until each
+# group holds at most limit items within span (width plus height, database
+# units), in groups of even size
+proc own_tree_split {items limit span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  if {$count == 1 || ($count <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
+  # As many groups as the limit needs, at least two, cut in proportion
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set first [expr {$groups / 2}]
+  set cut [expr {max(1, min($count - 1, round($count * double($first) / $groups)))}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  concat [own_tree_split [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [own_tree_split [lrange $sorted $cut end] $limit $span]
+}
+
+# One cell of master at the centre of a group's box, driving the group's
+# pins on a new net. Returns the cell's input {x y iterm}.
+proc own_tree_drive {group master name} {
+  set block [ord::get_db_block]
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal]} {
+      $other connect $net
+    }
+  }
+  foreach item $group {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $x $y [$inst findITerm A]]
+}
+
+# Builds the tree below the output net of a root cell. flop_levels, a list
+# of {master fanout span} from the leaves up, takes the ungated registers up
+# to the level of the bank gates; an SRAM clock pin gets a buffer of master
+# macro there. levels then joins all of them to the root, from the bank
+# gates' level up; the last level's cells stand beside the root cell. Spans
+# are in um.
+proc own_tree_build {root_name flop_levels macro levels} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set root_inst [$block findInst $root_name]
+  set root NULL
+  foreach iterm [$root_inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root [$iterm getNet]
+    }
+  }
+  set removed [own_tree_strip $root]
+  # The root net's loads by kind
+  set flops {}
+  set leaves {}
+  set macros 0
+  set gates 0
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leaves [own_tree_drive [list [list $x $y $iterm]] [$db findMaster $macro] own_tree_macro_$macros]
+      incr macros
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      lappend leaves [list $x $y $iterm]
+      incr gates
+    } else {
+      lappend flops [list $x $y $iterm]
+    }
+  }
+  puts "own tree $root_name: $removed builder cells out, [llength $flops] ungated registers, $gates bank gates, $macros SRAM clock pins"
+  set level [expr {[llength $flop_levels] + [llength $levels]}]
+  set cells $flops
+  foreach step [concat $flop_levels [list JOIN] $levels] {
+    if {$step eq "JOIN"} {
+      set cells [concat $cells $leaves]
+      continue
+    }
+    lassign $step master_name fanout span
+    set master [$db findMaster $master_name]
+    set upper {}
+    set index 0
+    foreach group [own_tree_split $cells $fanout [expr {round($span * $dbu)}]] {
+      lappend upper [own_tree_drive $group $master own_tree_${level}_$index]
+      incr index
+    }
+    puts "own tree $root_name: level $level, $index [regsub {.*__} $master_name {}]"
+    set cells $upper
+    incr level -1
+  }
+  # The top level stands beside the root cell, so that the root drives a
+  # short net and each top cell a long one
+  lassign [$root_inst getLocation] x y
+  foreach cell $cells {
+    set iterm [lindex $cell 2]
+    [$iterm getInst] setLocation $x $y
+    $iterm disconnect
+    $iterm connect $root
+  }
+  puts "own tree $root_name: root drives [llength $cells] cells"
+}
+
+# Spreads the inverters between a clock port and a root gate evenly along
+# the way from the port to the gate, each at master. The builder puts the
+# first beside the port and the last beside the gate, so that the first
+# drives the whole way.
+proc even_trunk {gate_pin_name master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set iterm [$block findITerm $gate_pin_name]
+  lassign [$iterm getAvgXY] found gx gy
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    if {[$net getBTerms] ne ""} {
+      break
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {__(clk)?inv_[0-9]+$} [[$driver getMaster] getName]]} {
+      puts "even trunk $gate_pin_name: stops at [expr {$driver eq "NULL" ? "no driver" : [$driver getName]}]"
+      return
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  lassign [$bterm getFirstPinLocation] found px py
+  set count [llength $chain]
+  set index 0
+  foreach inst $chain {
+    # Along the Manhattan way, down first, then across
+    set share [expr {double($index) / $count}]
+    set way [expr {abs($py - $gy) + abs($px - $gx)}]
+    set along [expr {$share * $way}]
+    if {$along <= abs($py - $gy)} {
+      set x $px
+      set y [expr {round($py + ($gy > $py ? 1 : -1) * $along)}]
+    } else {
+      set x [expr {round($px + ($gx > $px ? 1 : -1) * ($along - abs($py - $gy)))}]
+      set y $gy
+    }
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+    $inst setLocation $x $y
+    incr index
+  }
+  puts "even trunk $gate_pin_name: $count inverters spread over [expr {$way / 1000.0}] um"
+}
