@@ -814,3 +814,22 @@ $(REPORTS)/figures.txt: $(PLACE_DB) $(STAMPS)/figures.sha
 	@mkdir -p $(REPORTS)
 	INPUT_DB=$< REPORTS=$(REPORTS) laypnr -exit -no_splash -threads $(CHECK_THREADS) flow/candidate_figures.tcl > $@ 2>&1 \
 	  || { tail -20 $@; exit 1; }
+
+# Clock-tree trials of the derivative
+# Each trial builds the tree stage's tree with the kept option set on the
+# placed database, changes it as flow/tree_trial.tcl names, and reports
+# plain arrivals on a global route (runs/l3_2_clock.rst).
+TREE_TRIALS ?= builder trunk own_a own_b own_c
+TREE_TRIAL_ARGS ?= $(CTS_ARGS_5)
+TREE_TRIAL_DIR := $(BUILD)/tree_trials
+SOURCES_tree_trial := flow/tree_trial.tcl flow/clock_tree.tcl flow/gate_leaves.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+SETTINGS_tree_trial := $(TREE_TRIAL_ARGS)
+
+.PHONY: tree-trials
+tree-trials: $(foreach trial,$(TREE_TRIALS),$(TREE_TRIAL_DIR)/$(trial).log)
+	@grep -h "^trial" $^
+
+$(TREE_TRIAL_DIR)/%.log: $(PLACE_DB) $(STAMPS)/tree_trial.sha
+	@mkdir -p $(@D)
+	TREE_TRIAL=$* INPUT_DB=$< CTS_ARGS='$(TREE_TRIAL_ARGS)' $(LAYPNR) -log $@ flow/tree_trial.tcl > /dev/null \
+	  || { tail -20 $@; exit 1; }
