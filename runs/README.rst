@@ -336,6 +336,18 @@ columns. Its core is 2637.2 x 2026.4 um as built.
      - 2637.2 x 2026.4, 46.0%
      - `l3_4_closure.rst`_
 
+   * - V7, clock-tree trials on V6's placement (``make fmeq_l3-tree-trials``),
+       commit 658324d
+     - clock tree on a global route: builder 3.089 to 3.326 ns (registers),
+       even trunk 3.099 to 3.340, trees of fixed depth 2.904 to 3.741 at best
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 2637.2 x 2026.4, 46.0%
+     - `l3_2_clock.rst`_
+
 .. _l3_1_floorplan.rst: l3_1_floorplan.rst
 .. _l3_4_closure.rst: l3_4_closure.rst
 .. _l3_2_clock.rst: l3_2_clock.rst

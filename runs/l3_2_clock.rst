@@ -140,3 +140,131 @@ Every figure here is on a global route, not on extracted parasitics, and the
 builder's trees changed with the thread count on fmeq, so the four-thread
 trials above are indications. The insertion report counts the clock port's
 driving cell into each arrival (0.11 to 0.17 ns), as fmeq's does.
+
+V7: trials of a tree of fixed depth and of an even trunk
+=========================================================
+
+Run V6 ended with every sign-off check passing but clk_dsp at 3.066 to
+3.407 ns (extracted, ss_100C_1v60, no derates) against the window's 3.2 ns
+ceiling. These trials asked whether a tree of our own, rather than another
+option set of the builder, could bring it inside.
+
+Where the time goes
+-------------------
+
+Read from V6's final database with its extracted ss parasitics (arrival
+properties of OpenSTA, by a scratch script that is not kept), on the path
+to the median register (3.216 ns):
+
+::
+
+   clk_dsp pin to the root gate's clock pin      0.589   two inverters over 1,273 um
+   root gate (sdlclkp_4)                         0.302
+   root mux (mux2_8), output at                  1.248   0.357 for the mux
+   eight inverters below the mux                 1.968   0.42 to 0.57 a pair,
+                                                         loads 0.02 to 0.29 pF
+
+The arrivals are even over the die: cut into tiles of 332 x 342 um, every
+tile with more than 20 clk_dsp sinks has its mean between 3.14 and 3.24 ns
+(read by a second scratch script on the same data), so no region or branch
+is late on its own. The builder balances every branch to its slowest, eight inverters
+for an ungated register and six and a bank gate for a gated one, at 0.2 to
+0.3 ns a stage, and the whole distribution sits 0.3 ns above that of fmeq's released
+layout (2.733 to 2.991 ns).
+
+The trials
+----------
+
+``make fmeq_l3-tree-trials`` (flow/tree_trial.tcl, flow/clock_tree.tcl)
+builds the tree stage's tree with V6's kept option set on V6's placed
+database (3_place.odb, sha256 90f07e49), changes it, and reports plain
+arrivals on a global route, with 8 threads. The controller's registers and
+the SRAM clock pins are left where the builder put them; the tree stage
+brings their branches to the registers afterwards, so only the registers
+count here.
+
+- builder: the builder's tree alone.
+- trunk: the two inverters between the clk_dsp pin and the root gate moved
+  to spread evenly along the way, both at clkinv_16, where the builder puts
+  the first beside the pin to drive the whole 1,273 um.
+- own_a, own_b, own_c: the builder's clk_dsp tree below the root mux taken
+  out and replaced by a tree of fixed depth. The ungated registers climb two
+  inverter levels of their own (groups of 20 in 120 um, then 4 in 300 um)
+  to the level of the bank gates, each SRAM clock pin gets a clkbuf_8, and
+  four inverter levels join these to the root mux, the top level standing
+  beside the mux. So a gated register passes four inverters and its gate,
+  an ungated one six inverters: two fewer than the builder's tree. The
+  three differ in the levels' fanouts and spans; own_c also gives each bank
+  gate copy up to 16 registers in 100 um, which halves the gate copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - root mux output (ns)
+     - registers (ns)
+     - median (ns)
+     - stage delays, median by level (ns)
+   * - builder
+     - 1.244
+     - 3.089 to 3.326
+     - 3.218
+     - bank gate 0.365
+   * - trunk
+     - 1.258
+     - 3.099 to 3.340
+     - 3.231
+     - the root gate's clock at 0.573, against 0.585
+   * - own_a (levels from the top: 4, 10, 39, 166 cells)
+     - 1.470
+     - 3.004 to 3.741
+     - 3.319
+     - 0.490, 0.418, 0.269, 0.183; gate 0.353; ungated levels 0.242, 0.154
+   * - own_b (4, 20, 58, 198 cells)
+     - 1.475
+     - 2.904 to 3.666
+     - 3.316
+     - 0.593, 0.409, 0.221, 0.149; gate 0.343; ungated levels 0.223, 0.152
+   * - own_c (3, 13, 37, 133 cells; 549 gate copies)
+     - 1.416
+     - 2.966 to 3.699
+     - 3.368
+     - 0.554, 0.435, 0.254, 0.171; gate 0.403; ungated levels 0.217, 0.179
+
+Reading
+-------
+
+- The trunk is not wire-bound. Spread over the way, its two inverters
+  reach the root gate 12 ps earlier and leave every register where it was:
+  each stage costs 0.25 to 0.3 ns at this corner with or without the long
+  wire.
+- The trees of fixed depth save two stages and lose them again at the top.
+  Their lower levels run at 0.15 to 0.27 ns a stage, as planned, but the two
+  upper levels must cover the die with few cells: their nets carry 1,000 to
+  2,000 um of wire and three to five inputs of clkinv_16, so they take 0.41
+  to 0.59 ns a stage with slews up to 0.6 ns, and the root mux, driving three
+  or four of them, comes 0.17 to 0.23 ns later. With no balancing between
+  near and far groups, the registers also spread over 0.7 ns, beyond the
+  0.6 ns skew limit.
+- A fifth level at the top would lighten those nets, but every inverter
+  level added above the bank gates must come with a second to keep the
+  clock's edge, which gives back the builder's depth.
+
+So the builder's tree is within about 0.1 ns of what these inverters can
+do over this die from this root, and the window's ceiling of 3.2 ns is not
+reachable by the tree alone: the root gate and mux take 0.66 ns and the
+trunk 0.59 ns before the tree starts, against the plan's 0.7 ns for both,
+and the plan's four buffer levels do not reach 6,186 sinks over 2.6 x 2.0 mm
+at 0.25 ns a stage. What could move it is a change to the budget rather
+than the tree: a root mux of two NAND stages in place of mux2_8 (an estimate
+from the Liberty tables gives about 0.1 ns), the clock pins nearer the
+sinks' middle, or a window for the derivative that its neighbours' trees
+match. Each of these changes the architecture or the specification, and
+none is made here.
+
+Not checked
+-----------
+
+The trials are on a global route, not on extracted parasitics, and the
+trees of fixed depth got no branch balancing, repair or routing; the trial
+figures compare trees and do not stand for a layout.
