@@ -225,3 +225,61 @@ proc even_trunk {gate_pin_name master_name} {
   }
   puts "even trunk $gate_pin_name: $count inverters spread over [expr {$way / 1000.0}] um"
 }
+
+# Gives the ungated registers below a root cell clock gates of their own,
+# always open (enable tied high, test enable low), in groups of at most
+# limit within span (um), like the bank gates' copies. The builder then sees
+# a gate in the place of each group, as it does for the gated registers.
+# Returns the number of gates.
+proc own_tree_leaf_gates {root_name gate_name tie_name limit span} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gate_master [$db findMaster $gate_name]
+  set tie_master [$db findMaster $tie_name]
+  set root NULL
+  foreach iterm [[$block findInst $root_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root [$iterm getNet]
+    }
+  }
+  set flops {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $iterm]
+  }
+  set index 0
+  foreach group [split_sinks $flops $limit [expr {round($span * $dbu)}]] {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set gate [odb::dbInst_create $block $gate_master own_tree_gate_$index]
+    set tie [odb::dbInst_create $block $tie_master own_tree_gate_${index}_tie]
+    set high [odb::dbNet_create $block own_tree_gate_${index}_high]
+    set low [odb::dbNet_create $block own_tree_gate_${index}_low]
+    set clock [odb::dbNet_create $block own_tree_gate_${index}_clock]
+    $clock setSigType CLOCK
+    [$tie findITerm HI] connect $high
+    [$tie findITerm LO] connect $low
+    [$gate findITerm GATE] connect $high
+    [$gate findITerm SCE] connect $low
+    [$gate findITerm CLK] connect $root
+    [$gate findITerm GCLK] connect $clock
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $clock
+    }
+    foreach inst [list $gate $tie] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr index
+  }
+  puts "own tree $root_name: [llength $flops] ungated registers behind $index open gates"
+  return $index
+}

@@ -8,6 +8,9 @@
 #   trunk    the inverters from the clk_dsp pin to the root gate spread evenly
 #   own_*    clk_dsp's tree below the root mux replaced by a tree of fixed
 #            depth (flow/clock_tree.tcl) with the levels below
+#   open_gates  clk_dsp's ungated registers behind clock gates held open,
+#            in groups as the bank gates' copies, ahead of the builder
+#   open_gates_16  the same with every gate copy up to 16 registers in 100 um
 source flow/setup.tcl
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
@@ -25,7 +28,7 @@ set trial_levels(own_a) [list [list $inv8 8 300] [list $inv16 5 700] [list $inv1
 set trial_levels(own_b) [list [list $inv8 6 300] [list $inv16 4 600] [list $inv16 3 1200] [list $inv16 6 100000]]
 # own_c also gives each bank gate copy twice the registers and span
 set trial_levels(own_c) [list [list $inv8 6 300] [list $inv16 4 700] [list $inv16 3 1400] [list $inv16 5 100000]]
-if {$trial eq "own_c"} {
+if {$trial in {own_c open_gates_16}} {
   set gate_fanout 16
   set gate_span 100.0
   set trial_flop_levels [list [list $inv8 24 150] [list $inv8 4 300]]
@@ -33,6 +36,11 @@ if {$trial eq "own_c"} {
 
 source flow/gate_leaves.tcl
 source flow/clock_tree.tcl
+if {[string match open_gates* $trial]} {
+  own_tree_leaf_gates u_dsp_clock.u_mux.u_cell $clock_gate_cell sky130_fd_sc_hd__conb_1 $gate_fanout $gate_span
+  global_connect
+  detailed_placement
+}
 set bank_gates [split_bank_gates $gate_fanout [expr {round($gate_span * $dbu)}] $clock_gate_cell]
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 release_bank_gates $bank_gates
@@ -40,7 +48,7 @@ if {$trial eq "trunk"} {
   even_trunk u_dsp_clock.u_gate.u_cell/CLK $inv16
 } elseif {[info exists trial_levels($trial)]} {
   own_tree_build u_dsp_clock.u_mux.u_cell $trial_flop_levels sky130_fd_sc_hd__clkbuf_8 $trial_levels($trial)
-} elseif {$trial ne "builder"} {
+} elseif {$trial ne "builder" && ![string match open_gates* $trial]} {
   error "tree trial $trial: no such trial"
 }
 # Root gates and muxes at full size, as the tree stage has them
@@ -64,6 +72,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^own_tree_([0-9]+|macro)_} $name -> level]} {
     set key "own level $level"
+  } elseif {[regexp {^own_tree_gate_[0-9]+$} $name]} {
+    set key "open gate"
   } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master] && ![regexp {^u_(dsp|aud)_clock\.} $name]} {
     set key "bank gate"
   } else {
@@ -125,4 +135,7 @@ dict for {kind values} $kinds {
   set values [lsort -real $values]
   puts [format "trial %s clk_dsp %s: %d sinks, %.3f to %.3f ns, median %.3f ns" $trial $kind [llength $values] \
     [lindex $values 0] [lindex $values end] [trial_median $values]]
+}
+if {[info exists ::env(TRIAL_DB)]} {
+  write_db $::env(TRIAL_DB)
 }
