@@ -337,9 +337,10 @@ columns. Its core is 2637.2 x 2026.4 um as built.
      - `l3_4_closure.rst`_
 
    * - V7, clock-tree trials on V6's placement (``make fmeq_l3-tree-trials``),
-       commit 658324d
+       commit f2cf48c
      - clock tree on a global route: builder 3.089 to 3.326 ns (registers),
-       even trunk 3.099 to 3.340, trees of fixed depth 2.904 to 3.741 at best
+       even trunk 3.099 to 3.340, trees of fixed depth from 2.904 to 3.666
+       at best, open gates on the ungated registers 3.635 to 3.854
      - not recorded
      - not recorded
      - not recorded

@@ -196,6 +196,12 @@ count here.
   an ungated one six inverters: two fewer than the builder's tree. The
   three differ in the levels' fanouts and spans; own_c also gives each bank
   gate copy up to 16 registers in 100 um, which halves the gate copies.
+- open_gates, open_gates_16: the builder's tree again, but with clk_dsp's
+  2,748 ungated registers put behind clock gates held open (enable tied
+  high, test enable low) in groups like the bank gates' copies, so that the
+  builder sees gates alone below the mux, as in the question whether fewer
+  and more even sinks give it a shallower tree. open_gates_16 allows every
+  copy, bank or open, 16 registers in 100 um.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +236,16 @@ count here.
      - 2.966 to 3.699
      - 3.368
      - 0.554, 0.435, 0.254, 0.171; gate 0.403; ungated levels 0.217, 0.179
+   * - open_gates (808 open gates, 1,068 bank gate copies)
+     - 1.273
+     - 3.635 to 3.854
+     - 3.759
+     - gates 0.477 (bank), 0.479 (open); six inverters above every gate
+   * - open_gates_16 (420 open gates, 549 bank gate copies)
+     - 1.443
+     - 3.724 to 4.044
+     - 3.889
+     - gates 0.422 (bank), 0.440 (open); eight inverters above most gates
 
 Reading
 -------
@@ -246,6 +262,11 @@ Reading
   or four of them, comes 0.17 to 0.23 ns later. With no balancing between
   near and far groups, the registers also spread over 0.7 ns, beyond the
   0.6 ns skew limit.
+- Open gates make every path alike but not shorter: the builder put six
+  inverters above every gate, and with larger groups eight above most of
+  them and two more below some, and the gates slow to 0.44 to 0.48 ns behind
+  its leaf nets of up to 53 gates. The builder's depth does not follow the
+  number of sinks it is given in a way that these trials could use.
 - A fifth level at the top would lighten those nets, but every inverter
   level added above the bank gates must come with a second to keep the
   clock's edge, which gives back the builder's depth.
