@@ -283,3 +283,42 @@ proc own_tree_leaf_gates {root_name gate_name tie_name limit span} {
   puts "own tree $root_name: [llength $flops] ungated registers behind $index open gates"
   return $index
 }
+
+# Replaces a root mux (A0, A1, S, X) by two levels of NAND gates,
+# X = !(!(A0 & !S) & !(A1 & S)), with an inverter for the select. The
+# output stage is of master output_name, the others of input_name.
+proc nand_root_mux {mux_name input_name output_name inverter_name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set mux [$block findInst $mux_name]
+  foreach pin {A0 A1 S X} {
+    set net($pin) [[$mux findITerm $pin] getNet]
+  }
+  lassign [$mux getLocation] x y
+  odb::dbInst_destroy $mux
+  set cells {}
+  foreach {name master} [list ${mux_name}_select_n $inverter_name ${mux_name}_nand0 $input_name \
+      ${mux_name}_nand1 $input_name ${mux_name}_nand_out $output_name] {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set cells $name $inst
+  }
+  set select_n [odb::dbNet_create $block ${mux_name}_select_n]
+  set half0 [odb::dbNet_create $block ${mux_name}_half0]
+  set half1 [odb::dbNet_create $block ${mux_name}_half1]
+  $half0 setSigType CLOCK
+  $half1 setSigType CLOCK
+  [[dict get $cells ${mux_name}_select_n] findITerm A] connect $net(S)
+  [[dict get $cells ${mux_name}_select_n] findITerm Y] connect $select_n
+  [[dict get $cells ${mux_name}_nand0] findITerm A] connect $net(A0)
+  [[dict get $cells ${mux_name}_nand0] findITerm B] connect $select_n
+  [[dict get $cells ${mux_name}_nand0] findITerm Y] connect $half0
+  [[dict get $cells ${mux_name}_nand1] findITerm A] connect $net(A1)
+  [[dict get $cells ${mux_name}_nand1] findITerm B] connect $net(S)
+  [[dict get $cells ${mux_name}_nand1] findITerm Y] connect $half1
+  [[dict get $cells ${mux_name}_nand_out] findITerm A] connect $half0
+  [[dict get $cells ${mux_name}_nand_out] findITerm B] connect $half1
+  [[dict get $cells ${mux_name}_nand_out] findITerm Y] connect $net(X)
+  puts "root mux $mux_name: two levels of NAND gates"
+}
