@@ -202,6 +202,11 @@ count here.
   builder sees gates alone below the mux, as in the question whether fewer
   and more even sinks give it a shallower tree. open_gates_16 allows every
   copy, bank or open, 16 registers in 100 um.
+- nand_mux: the builder's tree, with clk_dsp's root mux then rebuilt as two
+  levels of NAND gates (nand2_4 on each input, nand2_8 at the output, an
+  inverter for the select), the first of the budget changes below. The mux
+  is an instance of the RTL; the trial measures it and changes nothing in
+  the layout.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +251,11 @@ count here.
      - 3.724 to 4.044
      - 3.889
      - gates 0.422 (bank), 0.440 (open); eight inverters above most gates
+   * - nand_mux
+     - 1.186
+     - 3.024 to 3.257
+     - 3.152
+     - bank gate 0.365
 
 Reading
 -------
@@ -277,11 +287,12 @@ reachable by the tree alone: the root gate and mux take 0.66 ns and the
 trunk 0.59 ns before the tree starts, against the plan's 0.7 ns for both,
 and the plan's four buffer levels do not reach 6,186 sinks over 2.6 x 2.0 mm
 at 0.25 ns a stage. What could move it is a change to the budget rather
-than the tree: a root mux of two NAND stages in place of mux2_8 (an estimate
-from the Liberty tables gives about 0.1 ns), the clock pins nearer the
-sinks' middle, or a window for the derivative that its neighbours' trees
-match. Each of these changes the architecture or the specification, and
-none is made here.
+than the tree: a root mux of two NAND stages in place of mux2_8, which took
+0.058 ns off the mux output and 0.066 ns off every register in the
+nand_mux trial (3.257 ns at the latest, still past 3.2 ns), the clock pins
+nearer the sinks' middle, or a window for the derivative that its
+neighbours' trees match. The first changes the root controller's cells,
+the others the architecture or the specification; none is made here.
 
 Not checked
 -----------
