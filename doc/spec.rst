@@ -574,7 +574,7 @@ gate is held open while the domain's reset is asserted. Other banks use
 ``fmeq_clock_gate``. Both are ``sdlclkp`` cells, and at most one of them lies
 between a root controller and any register.
 
-We hold the gate open in reset rather than let the reset shut it. The
+The gate is held open in reset rather than shut by it. The
 asynchronous clear gives the bank its reset value either way, but a
 simulation that starts in reset sees no clear edge, and only clock edges then
 give the bank its reset value. An open gate also needs no recovery check on
@@ -625,7 +625,7 @@ proved equal to it.
 A metal-only change leaves every mask below the first metal layer alone. In
 sky130 these base layers are the wells, diffusion and taps, the implants,
 poly, licon and li1. The standard cells are drawn in them, li1 included,
-because li1 is the cells' local interconnect. Our router draws no wire on li1
+because li1 is the cells' local interconnect. The flow's router draws no wire on li1
 (signals are routed on met1 to met4), so li1 changes only where a new mcon
 lands on a cell pin, and such a landing is the size of the mcon cut and lies
 inside the pin's own li1. A metal-only change may therefore draw on mcon,

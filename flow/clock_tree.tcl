@@ -1,4 +1,4 @@
-# Clock trees of our own, for the derivative's clock-tree trials
+# Clock trees built by script, for the derivative's clock-tree trials
 # (flow/tree_trial.tcl, runs/l3_2_clock.rst); no layout stage uses them.
 # The builder's tree grows two branches at each level of its H-tree, so that
 # fmeq_l3's 6,000 clk_dsp sinks pass eight inverters below the root mux, or

@@ -4,8 +4,8 @@ Clock trees for gated banks
 With every unit's banks behind RTL gates (commits dc40d8a to ac05a49, 136
 bank gates, 5,479 of 5,908 registers), the three candidate trees of the flow
 put clk_dsp at 3.36 to 4.37 ns at ss_100C_1v60, against the specification's
-window of 2.6 to 3.2 ns. Setup still had +1.08 ns. We then tried the tree
-structures below on the placement of that RTL (G1) and, from T1 on, of the
+window of 2.6 to 3.2 ns. Setup still had +1.08 ns. The tree
+structures below were then tried on the placement of that RTL (G1) and, from T1 on, of the
 RTL with the lanes' pass pipelines ungated (G2, 116 gates, 3,871 registers).
 Each figure is the tree stage's own report, plain, on the global route,
 before the margin of 0.1 ns and the guard of 0.05 ns that the stage keeps to

@@ -3,9 +3,9 @@ Why synthesis gated so few banks
 
 Release 1.0 has 514 of its 5,908 registers behind a bank clock gate, all of
 them inferred by synthesis. The synthesis log accounts for only 840 enable
-bits, so the other enables were never candidates. We ran scratch syntheses of
+bits, so the other enables were never candidates. Scratch syntheses ran on
 the release RTL with one change each, always with the release settings and
-the slow library, and counted the bits that got a gate. The tool's own lines
+the slow library, and the bits that got a gate were counted. The tool's own lines
 of each run are in tools/logs/gating_cause.txt.
 
 Cause
@@ -104,6 +104,6 @@ the pins stay asynchronous, and the mux stays.
 What was left unchecked
 -----------------------
 
-We did not try other synthesis versions, and did not look for a reset form
+Other synthesis versions were not tried, and no search was made for a reset form
 that keeps the bypass's function and still gives a clear that synthesis
 accepts, beyond G7, G8 and G14.

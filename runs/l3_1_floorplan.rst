@@ -55,7 +55,7 @@ antenna A above it and antenna B with bb_valid below.
      - 1,432 um, 3,355 um
      - 1,332 um, 3,294 um
 
-We take ``middle``. Its error fan-out is 15% shorter in all and its longest
+``middle`` is taken. Its error fan-out is 15% shorter in all and its longest
 error net 48 um shorter, lane 2's read registers lie 45 um closer to the
 combiner, and its worst placed path keeps 0.11 ns more. Neither overflows:
 the global route keeps a free track on every gcell edge, and the edges over

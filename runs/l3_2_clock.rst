@@ -117,7 +117,7 @@ four threads, and judged by the same figures.
 
 The stacked pair takes 0.08 to 0.17 ns off the latest sink with the same
 stage, so the derivative's floorplan moves to it (flow/fmeq_l3.tcl), although
-the placed figures of V2 favoured the middle. A tree of our own above the
+the placed figures of V2 favoured the middle. A scripted tree above the
 builder's leaf clusters was estimated and not built: an H-tree to 16 or 32
 region taps needs five or six inverter stages of about 0.2 ns, and the
 builder's subtrees below them are deepest in the dense middle regions, so it
@@ -146,7 +146,7 @@ V7: trials of a tree of fixed depth and of an even trunk
 
 Run V6 ended with every sign-off check passing but clk_dsp at 3.066 to
 3.407 ns (extracted, ss_100C_1v60, no derates) against the window's 3.2 ns
-ceiling. These trials asked whether a tree of our own, rather than another
+ceiling. These trials asked whether a scripted tree, rather than another
 option set of the builder, could bring it inside.
 
 Where the time goes

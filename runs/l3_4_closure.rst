@@ -21,7 +21,7 @@ tree: ``max_cap36209``, a buf_2 that design repair put in during the ECO
 stage, drives 414 um and 0.10 pF to two scan flops and a buffer. The ECO stage
 read the functional constraints, whose case analysis holds scan_en at 0, so
 the net had no slew there, and the stage reported no miss. With the case
-analysis taken off, our own extraction reads 0.763 ns on it, and sign-off's
+analysis taken off, the flow's extraction reads 0.763 ns on it, and sign-off's
 0.777 ns. The routing stage already frees scan_en and test_mode for this
 reason, and the ECO stage now does the same (commit fe19f8e).
 

@@ -42,7 +42,7 @@ No split of 24 chains can do it. The best split for each count is:
      - 35 / 5 / 1
      - 89.9%
 
-We asked for SCAN_CHAINS = 38, which keeps the most margin against small
+SCAN_CHAINS = 38 was set, which keeps the most margin against small
 changes in the register count. P2 ran with it.
 
 Scan enable

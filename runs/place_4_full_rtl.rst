@@ -41,8 +41,8 @@ gives clk_aud chains of 144 flops against clk_dsp chains of 157, which is
      - 37 / 5 / 1
      - 89.4%
 
-40 chains work for both register counts seen so far (92.4% on P1's RTL), so we
-asked for SCAN_CHAINS = 40 in place of 38.
+40 chains work for both register counts seen so far (92.4% on P1's RTL), so
+SCAN_CHAINS = 40 was set in place of 38.
 
 Results
 -------
