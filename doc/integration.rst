@@ -387,7 +387,11 @@ not made yet, so the figures below come from its sign-off run V6
 The clk_dsp insertion lies up to 0.21 ns past the 3.2 ns that the
 neighbours' window allows, so a chip that places the derivative must
 either give clk_dsp that much more latency ahead of the neighbours or take
-the difference into the paths between them. Its power on the workload run
+the difference into the paths between them. The clock-tree trials of run V7
+(runs/l3_2_clock.rst) found no tree that comes earlier within the present
+root controller and pin: a root mux of two NAND stages would take about
+0.07 ns off, and the rest needs the pins nearer the sinks or a window of the
+derivative's own. Its power on the workload run
 is 94.55 mW at tt_025C_1v80 by estimate, of which the ten SRAMs take 57.1
 mW: the 3 mW each that the specification sets, and 27.1 mW from their
 typical Liberty (``make fmeq_l3-power-report``).
