@@ -322,3 +322,51 @@ proc nand_root_mux {mux_name input_name output_name inverter_name} {
   [[dict get $cells ${mux_name}_nand_out] findITerm Y] connect $net(X)
   puts "root mux $mux_name: two levels of NAND gates"
 }
+
+# Replaces a root mux and the inverter that it alone drives by one inverting
+# cell: mux2i (A0, A1, S) or a22oi (A1 & A2 | B1 & B2, with an inverter for
+# the select), which drives the inverter's loads.
+proc inverting_root_mux {mux_name master_name inverter_name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set mux [$block findInst $mux_name]
+  foreach pin {A0 A1 S X} {
+    set net($pin) [[$mux findITerm $pin] getNet]
+  }
+  set loads {}
+  foreach iterm [$net(X) getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set inverter [lindex $loads 0]
+  if {[llength $loads] != 1 || ![regexp {__(clk)?inv_[0-9]+$} [[$inverter getMaster] getName]]} {
+    error "root mux $mux_name: its output drives more than one inverter"
+  }
+  set output [[$inverter findITerm Y] getNet]
+  lassign [$mux getLocation] x y
+  odb::dbInst_destroy $inverter
+  odb::dbInst_destroy $mux
+  odb::dbNet_destroy $net(X)
+  set cell [odb::dbInst_create $block [$db findMaster $master_name] ${mux_name}_inverting]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  if {[string match *mux2i* $master_name]} {
+    [$cell findITerm A0] connect $net(A0)
+    [$cell findITerm A1] connect $net(A1)
+    [$cell findITerm S] connect $net(S)
+  } else {
+    set select_n [odb::dbNet_create $block ${mux_name}_select_n]
+    set invert [odb::dbInst_create $block [$db findMaster $inverter_name] ${mux_name}_select_n]
+    $invert setLocation $x $y
+    $invert setPlacementStatus PLACED
+    [$invert findITerm A] connect $net(S)
+    [$invert findITerm Y] connect $select_n
+    [$cell findITerm A1] connect $net(A0)
+    [$cell findITerm A2] connect $select_n
+    [$cell findITerm B1] connect $net(A1)
+    [$cell findITerm B2] connect $net(S)
+  }
+  [$cell findITerm Y] connect $output
+  puts "root mux $mux_name: one $master_name in place of the mux and the inverter after it"
+}

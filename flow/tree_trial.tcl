@@ -13,6 +13,8 @@
 #   open_gates_16  the same with every gate copy up to 16 registers in 100 um
 #   nand_mux the builder's tree, with clk_dsp's root mux made of two levels
 #            of NAND gates after it
+#   mux2i, a22oi  the builder's tree, with clk_dsp's root mux and the
+#            builder's first inverter after it made one inverting cell
 source flow/setup.tcl
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
@@ -50,7 +52,7 @@ if {$trial eq "trunk"} {
   even_trunk u_dsp_clock.u_gate.u_cell/CLK $inv16
 } elseif {[info exists trial_levels($trial)]} {
   own_tree_build u_dsp_clock.u_mux.u_cell $trial_flop_levels sky130_fd_sc_hd__clkbuf_8 $trial_levels($trial)
-} elseif {$trial ni {builder nand_mux} && ![string match open_gates* $trial]} {
+} elseif {$trial ni {builder nand_mux mux2i a22oi} && ![string match open_gates* $trial]} {
   error "tree trial $trial: no such trial"
 }
 # Root gates and muxes at full size, as the tree stage has them
@@ -59,6 +61,11 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
 }
 foreach mux [get_cells {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell}] {
   replace_cell $mux $root_mux_cell
+}
+if {$trial eq "mux2i"} {
+  inverting_root_mux u_dsp_clock.u_mux.u_cell sky130_fd_sc_hd__mux2i_4 sky130_fd_sc_hd__clkinv_2
+} elseif {$trial eq "a22oi"} {
+  inverting_root_mux u_dsp_clock.u_mux.u_cell sky130_fd_sc_hd__a22oi_4 sky130_fd_sc_hd__clkinv_2
 }
 if {$trial eq "nand_mux"} {
   nand_root_mux u_dsp_clock.u_mux.u_cell sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8 sky130_fd_sc_hd__clkinv_2
@@ -119,7 +126,7 @@ foreach key [lsort [dict keys $stages]] {
 }
 puts [format "trial %s root gate clock %.3f ns, root mux output %.3f ns" $trial \
   [get_property [get_pins u_dsp_clock.u_gate.u_cell/CLK] arrival_max_rise] \
-  [get_property [get_pins -quiet {u_dsp_clock.u_mux.u_cell/X u_dsp_clock.u_mux.u_cell_nand_out/Y}] arrival_max_rise]]
+  [get_property [get_pins -quiet {u_dsp_clock.u_mux.u_cell/X u_dsp_clock.u_mux.u_cell_nand_out/Y u_dsp_clock.u_mux.u_cell_inverting/Y}] arrival_max_rise]]
 
 # Every clk_dsp sink by kind: the controllers' own registers, SRAM clock
 # pins and the rest. The branches of the first two are not yet brought to
