@@ -819,7 +819,7 @@ $(REPORTS)/figures.txt: $(PLACE_DB) $(STAMPS)/figures.sha
 # Each trial builds the tree stage's tree with the kept option set on the
 # placed database, changes it as flow/tree_trial.tcl names, and reports
 # plain arrivals on a global route (runs/l3_2_clock.rst).
-TREE_TRIALS ?= builder trunk own_a own_b own_c open_gates open_gates_16 nand_mux
+TREE_TRIALS ?= builder trunk own_a own_b own_c open_gates open_gates_16 nand_mux mux2i a22oi
 TREE_TRIAL_ARGS ?= $(CTS_ARGS_5)
 TREE_TRIAL_DIR := $(BUILD)/tree_trials
 SOURCES_tree_trial := flow/tree_trial.tcl flow/clock_tree.tcl flow/gate_leaves.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
