@@ -315,7 +315,7 @@ columns. Its core is 2637.2 x 2026.4 um as built.
      - `l3_3_first_pass.rst`_
 
    * - V5, second pass, pair stacked at the west edge, outline frozen,
-       commit 9a1a7c5
+       commit ab31ae2
      - routed, sign-off stopped after electrical failed (4 pins at 0.777 ns
        on the scan enable tree)
      - met (slack 66 of 66; figure not kept)
@@ -337,11 +337,12 @@ columns. Its core is 2637.2 x 2026.4 um as built.
      - `l3_4_closure.rst`_
 
    * - V7, clock-tree trials on V6's placement (``make fmeq_l3-tree-trials``),
-       commit 9a1a7c5
+       commit ab31ae2
      - clock tree on a global route: builder 3.089 to 3.326 ns (registers),
        even trunk 3.099 to 3.340, trees of fixed depth from 2.904 to 3.666
        at best, open gates on the ungated registers 3.635 to 3.854, a root
-       mux of NAND gates 3.024 to 3.257
+       mux of NAND gates 3.024 to 3.257, one inverting cell for mux and
+       first inverter 3.358 to 3.629 (tools/logs/l3_tree_trials.txt)
      - not recorded
      - not recorded
      - not recorded

@@ -178,7 +178,8 @@ The trials
 ``make fmeq_l3-tree-trials`` (flow/tree_trial.tcl, flow/clock_tree.tcl)
 builds the tree stage's tree with V6's kept option set on V6's placed
 database (3_place.odb, sha256 90f07e49), changes it, and reports plain
-arrivals on a global route, with 8 threads. The controller's registers and
+arrivals on a global route, with 8 threads, at commit ab31ae2. Its report lines
+are in tools/logs/l3_tree_trials.txt. The controller's registers and
 the SRAM clock pins are left where the builder put them; the tree stage
 brings their branches to the registers afterwards, so only the registers
 count here.
@@ -207,6 +208,10 @@ count here.
   inverter for the select), the first of the budget changes below. The mux
   is an instance of the RTL; the trial measures it and changes nothing in
   the layout.
+- mux2i, a22oi: the builder's tree, with clk_dsp's root mux and the
+  builder's first inverter after it, which together take 0.71 ns on the
+  median path of V6, replaced by one inverting cell (mux2i_4, or a22oi_4
+  with an inverter on the select) that drives the inverter's loads.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +261,16 @@ count here.
      - 3.024 to 3.257
      - 3.152
      - bank gate 0.365
+   * - mux2i
+     - (inverted)
+     - 3.358 to 3.601
+     - 3.492
+     - bank gate 0.365
+   * - a22oi
+     - (inverted)
+     - 3.400 to 3.629
+     - 3.523
+     - bank gate 0.365
 
 Reading
 -------
@@ -287,7 +302,9 @@ reachable by the tree alone: the root gate and mux take 0.66 ns and the
 trunk 0.59 ns before the tree starts, against the plan's 0.7 ns for both,
 and the plan's four buffer levels do not reach 6,186 sinks over 2.6 x 2.0 mm
 at 0.25 ns a stage. What could move it is a change to the budget rather
-than the tree: a root mux of two NAND stages in place of mux2_8, which took
+than the tree: a root mux of two NAND stages in place of mux2_8 (one inverting
+cell in place of the mux and the first inverter is 0.27 to 0.31 ns slower,
+its stacked transistors being too weak for the tree's first net), which took
 0.058 ns off the mux output and 0.066 ns off every register in the
 nand_mux trial (3.257 ns at the latest, still past 3.2 ns), the clock pins
 nearer the sinks' middle, or a window for the derivative that its
