@@ -167,10 +167,10 @@ to the median register (3.216 ns):
 The arrivals are even over the die: cut into tiles of 332 x 342 um, every
 tile with more than 20 clk_dsp sinks has its mean between 3.14 and 3.24 ns
 (read by a second scratch script on the same data), so no region or branch
-is late on its own. The builder balances every branch to its slowest, eight inverters
-for an ungated register and six and a bank gate for a gated one, at 0.2 to
-0.3 ns a stage, and the whole distribution sits 0.3 ns above that of fmeq's released
-layout (2.733 to 2.991 ns).
+is late on its own. The builder balances every branch to its slowest, eight
+inverters for an ungated register and six and a bank gate for a gated one,
+at 0.2 to 0.3 ns a stage, and the whole distribution sits 0.3 ns above that
+of fmeq's released layout (2.733 to 2.991 ns).
 
 The trials
 ----------
@@ -178,8 +178,8 @@ The trials
 ``make fmeq_l3-tree-trials`` (flow/tree_trial.tcl, flow/clock_tree.tcl)
 builds the tree stage's tree with V6's kept option set on V6's placed
 database (3_place.odb, sha256 90f07e49), changes it, and reports plain
-arrivals on a global route, with 8 threads, at commit ab31ae2. Its report lines
-are in tools/logs/l3_tree_trials.txt. The controller's registers and
+arrivals on a global route, with 8 threads, at commit ab31ae2. Its report
+lines are in tools/logs/l3_tree_trials.txt. The controller's registers and
 the SRAM clock pins are left where the builder put them; the tree stage
 brings their branches to the registers afterwards, so only the registers
 count here.
@@ -290,26 +290,32 @@ Reading
 - Open gates make every path alike but not shorter: the builder put six
   inverters above every gate, and with larger groups eight above most of
   them and two more below some, and the gates slow to 0.44 to 0.48 ns behind
-  its leaf nets of up to 53 gates. The builder's depth does not follow the
+  its leaf nets of up to 53 gates (the paths read from the trials'
+  databases, TRIAL_DB, by the first scratch script). The builder's depth does not follow the
   number of sinks it is given in a way that these trials could use.
 - A fifth level at the top would lighten those nets, but every inverter
   level added above the bank gates must come with a second to keep the
   clock's edge, which gives back the builder's depth.
 
-So the builder's tree is within about 0.1 ns of what these inverters can
-do over this die from this root, and the window's ceiling of 3.2 ns is not
-reachable by the tree alone: the root gate and mux take 0.66 ns and the
-trunk 0.59 ns before the tree starts, against the plan's 0.7 ns for both,
-and the plan's four buffer levels do not reach 6,186 sinks over 2.6 x 2.0 mm
-at 0.25 ns a stage. What could move it is a change to the budget rather
-than the tree: a root mux of two NAND stages in place of mux2_8 (one inverting
-cell in place of the mux and the first inverter is 0.27 to 0.31 ns slower,
-its stacked transistors being too weak for the tree's first net), which took
-0.058 ns off the mux output and 0.066 ns off every register in the
-nand_mux trial (3.257 ns at the latest, still past 3.2 ns), the clock pins
-nearer the sinks' middle, or a window for the derivative that its
-neighbours' trees match. The first changes the root controller's cells,
-the others the architecture or the specification; none is made here.
+No trial's latest register comes more than 0.069 ns before the builder's
+(nand_mux, 3.257 against 3.326 ns), so in these trials the window's ceiling
+of 3.2 ns is not reachable by the tree alone. Before the tree starts, the
+trunk takes 0.59 ns and the root gate and mux 0.66 ns, where the plan's
+budget gives the gate and mux 0.7 ns and the trunk nothing, and the plan's
+four buffer levels do not reach 6,186 sinks over 2.6 x 2.0 mm at 0.25 ns a
+stage. What could move it is a change to the budget rather than the tree:
+
+- a root mux of two NAND stages in place of mux2_8, which took 0.058 ns off
+  the mux output and 0.066 ns off every register in the nand_mux trial
+  (one inverting cell in place of the mux and the first inverter is 0.27 to
+  0.31 ns slower, its stacked transistors too weak for the tree's first
+  net);
+- the clock pins nearer the sinks' middle than the north centre that the
+  requirements fix;
+- a window of the derivative's own that its neighbours' trees match.
+
+The first changes the root controller's cells, which the RTL instantiates;
+the others change the requirements. None is made here.
 
 Not checked
 -----------
