@@ -13,6 +13,7 @@
   "rtl/fmeq_clock_control.sv",
   "rtl/fmeq_clock_gate.sv",
   "rtl/fmeq_clock_mux.sv",
+  "rtl/fmeq_clock_root.sv",
   "rtl/fmeq_combiner.sv",
   "rtl/fmeq_converter.sv",
   "rtl/fmeq_converter_loop.sv",
@@ -119,6 +120,7 @@
  },
  "defines": {
   "FMEQ_LANES": "3",
-  "FMEQ_SCAN_CHAINS": "47"
+  "FMEQ_SCAN_CHAINS": "47",
+  "FMEQ_FAST_DSP_ROOT": "1"
  }
 }

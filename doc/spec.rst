@@ -505,6 +505,50 @@ The controller's own registers run on the ungated root clock, are held in their
 idle state while test_mode is 0, and are not scanned, because their state
 decides the number of capture pulses and a scanned value would change it.
 
+The clk_dsp root of the three-lane derivative is built from faster cells, with
+the same function (FMEQ_FAST_DSP_ROOT, module ``fmeq_clock_root``). A latch
+that is open while the root clock is low (sky130_fd_sc_hd__dlxtn_2) holds the
+gate enable, and two levels of NAND gates form the AND-OR of the gated root
+clock and scan_clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Size
+   * - ``u_latch``
+     - enable, latched while clk_dsp is high
+     - dlxtn_2
+   * - ``u_clock_nand``
+     - NAND of clk_dsp and the latched enable
+     - nand2_4
+   * - ``u_scan_nand``
+     - NAND of scan_clk and the select
+     - nand2_2
+   * - ``u_out_nand``
+     - NAND of the two, the root output
+     - nand2_8
+
+The output equals the released mux only while the enable is low whenever the
+select is high. The controller keeps it so, because the enable is high only
+in functional mode, where the select is held low, or in the capture window,
+which opens after the resampled scan_en has fallen and closes before it can
+rise again. The select still changes only while scan_clk is low. The root
+clock passes two NAND stages in place of the gate and the mux, which took
+0.66 ns at the slow corner in the derivative's first layouts. This is a change
+of the derivative's RTL after its freeze, made because its clk_dsp insertion
+delay stayed above the window with the released root (runs V6 and V7). The
+clk_aud root of the derivative and both roots of ``fmeq`` are the released
+ones, cell for cell.
+
+In the layout the latch is one of the controller's own sinks and is clocked
+from the same clock net as the pulse-window register, which launches the
+enable. The enable therefore changes only after the latch has closed, and the
+clock-gating check at the enable input of ``u_clock_nand`` is timed in every
+mode. The cells keep their names and sizes through synthesis and layout, and
+the latch is the one latch cell of the netlist.
+
 Resets
 ~~~~~~
 

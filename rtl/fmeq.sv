@@ -44,7 +44,12 @@ module fmeq
   logic aud_reset_n;
 
   // Root clock controllers
+  // The derivative's clk_dsp root is the fast one (FMEQ_FAST_DSP_ROOT).
+`ifdef FMEQ_FAST_DSP_ROOT
+  fmeq_clock_control #(.FAST_ROOT(1'b1)) u_dsp_clock (
+`else
   fmeq_clock_control u_dsp_clock (
+`endif
     .clk         (clk_dsp),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),

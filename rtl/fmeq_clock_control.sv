@@ -4,7 +4,12 @@
 // root cycles after scan_en falls, so capture sees exactly a launch and a
 // capture pulse. The mux select follows scan_en resampled on the falling edge
 // of scan_clk, so it only moves while scan_clk is low and the gate is closed.
-module fmeq_clock_control (
+// With FMEQ_FAST_DSP_ROOT defined, a controller with FAST_ROOT set builds its
+// gate and mux as fmeq_clock_root, whose clock passes two NAND stages in place
+// of the gate and the mux. Without the define the root is built as before.
+module fmeq_clock_control #(
+  parameter bit FAST_ROOT = 1'b0
+) (
   input  logic clk,
   input  logic scan_clk,
   input  logic test_mode,
@@ -59,6 +64,31 @@ module fmeq_clock_control (
 
   // The test enable stays low because a gate held open through shift would
   // pass a runt edge when the mux switches back to the root.
+`ifdef FMEQ_FAST_DSP_ROOT
+  if (FAST_ROOT) begin : g_fast_root
+    fmeq_clock_root u_root (
+      .clk      (clk),
+      .enable   (gate_enable),
+      .scan_clk (scan_clk),
+      .select   (test_mode & shift_select),
+      .clk_out  (clk_out)
+    );
+  end else begin : g_root
+    fmeq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (1'b0),
+      .clk_out     (gated_clock)
+    );
+
+    fmeq_clock_mux u_mux (
+      .clk0    (gated_clock),
+      .clk1    (scan_clk),
+      .select  (test_mode & shift_select),
+      .clk_out (clk_out)
+    );
+  end
+`else
   fmeq_clock_gate u_gate (
     .clk         (clk),
     .enable      (gate_enable),
@@ -72,5 +102,6 @@ module fmeq_clock_control (
     .select  (test_mode & shift_select),
     .clk_out (clk_out)
   );
+`endif
 
 endmodule

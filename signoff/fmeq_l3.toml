@@ -39,6 +39,13 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[0] tells SEQ from NONSEQ, which the slave does not need because it serves every beat of a burst as a single transfer"
 
+# The clk_dsp root's gate is a latch and a NAND gate in place of a clock gate
+# cell, so that the root clock passes two NAND stages.
+[[allow]]
+what = "latch"
+names = ["u_dsp_clock.g_fast_root.u_root.u_latch"]
+reason = "the clk_dsp root gate's enable latch, open while the root clock is low, as inside a clock gate cell; it closes on the same clock net as the register that launches the enable, and the clock-gating check at the NAND behind it is timed in every mode"
+
 # Test modes
 # In shift mode every flop loads its scan input, and the tester holds the
 # functional inputs and the resets, so nothing crosses.
