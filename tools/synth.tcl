@@ -36,7 +36,18 @@ link_design fmeq
 read_sdc -read_dir /opt/signoff -read_dir $::env(CONSTRAINTS_DIR) $::env(SYNTH_SDC)
 
 # The root gates and muxes of the clock controllers are instantiated cells.
-set_dont_touch [get_cells -hierarchical {u_dsp_clock.u_gate.u_cell u_dsp_clock.u_mux.u_cell u_aud_clock.u_gate.u_cell u_aud_clock.u_mux.u_cell u_host_clock.u_cell}]
+# With FMEQ_FAST_DSP_ROOT (fmeq_l3) the clk_dsp root is a latch and three
+# NAND gates at fixed sizes, the latch standing outside the dont-use rule on
+# latch cells, and both controllers' roots sit in generate blocks.
+if {[lsearch -glob $defines FMEQ_FAST_DSP_ROOT=*] >= 0} {
+  set root_cells {u_dsp_clock.g_fast_root.u_root.u_latch u_dsp_clock.g_fast_root.u_root.u_clock_nand
+    u_dsp_clock.g_fast_root.u_root.u_scan_nand u_dsp_clock.g_fast_root.u_root.u_out_nand
+    u_aud_clock.g_root.u_gate.u_cell u_aud_clock.g_root.u_mux.u_cell u_host_clock.u_cell}
+} else {
+  set root_cells {u_dsp_clock.u_gate.u_cell u_dsp_clock.u_mux.u_cell u_aud_clock.u_gate.u_cell
+    u_aud_clock.u_mux.u_cell u_host_clock.u_cell}
+}
+set_dont_touch [get_cells -hierarchical $root_cells]
 
 synthesize -stages $output/stages
 write_hints $output/hints
