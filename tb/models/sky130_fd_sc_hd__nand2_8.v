@@ -1,0 +1,10 @@
+// Simulation model of the kit's two-input NAND gate
+module sky130_fd_sc_hd__nand2_8 (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = ~(A & B);
+
+endmodule
