@@ -56,18 +56,49 @@ sim-bench: sim-bench-build
 	test $$failed -eq 0
 
 # Both root clock controllers; CLOCK_CONTROL_ARGS passes plusargs such as +resample_edge=rising
+# With FMEQ_FAST_DSP_ROOT the clk_dsp controller builds its root from a latch and NAND gates.
+CLOCK_CONTROL_FAST_ROOT := $(filter FMEQ_FAST_DSP_ROOT FMEQ_FAST_DSP_ROOT=%,$(RTL_DEFINES))
+CLOCK_CONTROL_CELLS := sdlclkp_4 mux2_4 $(if $(CLOCK_CONTROL_FAST_ROOT),dlxtn_2 nand2_2 nand2_4 nand2_8)
 CLOCK_CONTROL_FILES := rtl/fmeq_pkg.sv rtl/fmeq_sync.sv rtl/fmeq_clock_gate.sv rtl/fmeq_clock_mux.sv \
-  rtl/fmeq_clock_control.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_fd_sc_hd__mux2_4.v \
+  rtl/fmeq_clock_control.sv $(patsubst %,tb/models/sky130_fd_sc_hd__%.v,$(CLOCK_CONTROL_CELLS)) \
   tb/clock_control_tb.sv
+CLOCK_CONTROL_ROOT := $(if $(CLOCK_CONTROL_FAST_ROOT),rtl/fmeq_clock_root.sv)
+CLOCK_CONTROL_OPTIONS := --top clock_control_tb --timescale 1ns/1ps --seed 1 --threads 1 \
+  $(addprefix -D,$(RTL_DEFINES))
 CLOCK_CONTROL_ARGS ?=
 
 sim-clock-control:
 	mkdir -p $(BENCH_DIR)
-	$(POPPY) sim $(CLOCK_CONTROL_FILES) --top clock_control_tb --timescale 1ns/1ps --seed 1 \
-	  --threads 1 $(CLOCK_CONTROL_ARGS) > $(BENCH_DIR)/clock_control.log 2>&1; \
+	$(POPPY) sim $(CLOCK_CONTROL_FILES) $(CLOCK_CONTROL_ROOT) $(CLOCK_CONTROL_OPTIONS) $(CLOCK_CONTROL_ARGS) \
+	  > $(BENCH_DIR)/clock_control.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(BENCH_DIR)/clock_control.log | head -10; \
 	  grep 'CLOCK CONTROL' $(BENCH_DIR)/clock_control.log; \
 	  grep -q 'CLOCK CONTROL PASS' $(BENCH_DIR)/clock_control.log && exit $$status; exit 1
+
+# The bad run inverts the gate of the fast root's latch in a copy, so that it
+# is open while clk is high, and must fail. A run without a verdict fails too.
+CLOCK_CONTROL_BAD_DIR := $(BENCH_DIR)/clock_control
+CLOCK_CONTROL_BAD_ROOT := $(CLOCK_CONTROL_BAD_DIR)/fmeq_clock_root_bad.sv
+
+.PHONY: sim-clock-control-bad
+sim-clock-control-bad:
+	@test -n "$(CLOCK_CONTROL_FAST_ROOT)" || \
+	  { echo "sim-clock-control-bad: only a fast root has a latch to plant"; exit 1; }
+	@mkdir -p $(CLOCK_CONTROL_BAD_DIR)
+	@sed 's/\.GATE_N (clk)/.GATE_N (~clk)/' rtl/fmeq_clock_root.sv > $(CLOCK_CONTROL_BAD_ROOT)
+	@if cmp -s rtl/fmeq_clock_root.sv $(CLOCK_CONTROL_BAD_ROOT); then \
+	  echo "sim-clock-control-bad: the fault was not planted"; exit 1; fi
+	@$(POPPY) sim $(CLOCK_CONTROL_FILES) $(CLOCK_CONTROL_BAD_ROOT) $(CLOCK_CONTROL_OPTIONS) \
+	  $(CLOCK_CONTROL_ARGS) > $(CLOCK_CONTROL_BAD_DIR)/bad.log 2>&1; \
+	  status=$$?; \
+	  if ! grep -q 'CLOCK CONTROL' $(CLOCK_CONTROL_BAD_DIR)/bad.log; then \
+	    tail -5 $(CLOCK_CONTROL_BAD_DIR)/bad.log; \
+	    echo "sim-clock-control-bad: the simulation gave no verdict"; exit 1; fi; \
+	  if [ $$status -eq 0 ] || ! grep -q 'CLOCK CONTROL FAIL' $(CLOCK_CONTROL_BAD_DIR)/bad.log; then \
+	    echo "the clock-control check passed the latch open on the high phase"; exit 1; fi
+	@grep '^FAIL' $(CLOCK_CONTROL_BAD_DIR)/bad.log | head -10
+	@grep 'CLOCK CONTROL' $(CLOCK_CONTROL_BAD_DIR)/bad.log
+	@echo "the clock-control check failed the latch open on the high phase, as it must"
 
 # The converter's ratio loop after a step of TARGET_LEAD, on the converter
 # alone (tb/converter_lead_tb.sv). The bad run plants the fault that the
