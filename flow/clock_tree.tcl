@@ -370,3 +370,48 @@ proc inverting_root_mux {mux_name master_name inverter_name} {
   [$cell findITerm Y] connect $output
   puts "root mux $mux_name: one $master_name in place of the mux and the inverter after it"
 }
+
+# Replaces a root controller's clock gate and mux by the fast root of the
+# derivative's RTL: a latch open while the clock is low, NAND(clock, latched
+# enable), NAND(scan_clk, select) and the output NAND, named as synthesis
+# names them under prefix. cells gives each cell's name and master.
+proc fast_clock_root {gate_name mux_name prefix cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set gate [$block findInst $gate_name]
+  set mux [$block findInst $mux_name]
+  set clock [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm GATE] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  set scan_clock [[$mux findITerm A1] getNet]
+  set select [[$mux findITerm S] getNet]
+  set output [[$mux findITerm X] getNet]
+  set places [list [$gate getLocation] [$gate getLocation] [$mux getLocation] [$mux getLocation]]
+  odb::dbInst_destroy $gate
+  odb::dbInst_destroy $mux
+  odb::dbNet_destroy $gated
+  foreach {name master} $cells place $places {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $prefix.$name]
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+    set cell($name) $inst
+  }
+  set latched [odb::dbNet_create $block $prefix.enable_latched]
+  set clock_half [odb::dbNet_create $block $prefix.clock_gated_n]
+  set scan_half [odb::dbNet_create $block $prefix.scan_gated_n]
+  $clock_half setSigType CLOCK
+  $scan_half setSigType CLOCK
+  [$cell(u_latch) findITerm D] connect $enable
+  [$cell(u_latch) findITerm GATE_N] connect $clock
+  [$cell(u_latch) findITerm Q] connect $latched
+  [$cell(u_clock_nand) findITerm A] connect $clock
+  [$cell(u_clock_nand) findITerm B] connect $latched
+  [$cell(u_clock_nand) findITerm Y] connect $clock_half
+  [$cell(u_scan_nand) findITerm A] connect $scan_clock
+  [$cell(u_scan_nand) findITerm B] connect $select
+  [$cell(u_scan_nand) findITerm Y] connect $scan_half
+  [$cell(u_out_nand) findITerm A] connect $clock_half
+  [$cell(u_out_nand) findITerm B] connect $scan_half
+  [$cell(u_out_nand) findITerm Y] connect $output
+  puts "root $gate_name and $mux_name: the fast root under $prefix"
+}

@@ -11,6 +11,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # make include, as CTS_ARGS. The bank gates are copied out to their registers
 # first and held at full size while it builds.
 source flow/gate_leaves.tcl
+source flow/fast_root.tcl
 set bank_gates [split_bank_gates $gate_fanout [expr {round($gate_span * $dbu)}] $clock_gate_cell]
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 release_bank_gates $bank_gates
@@ -26,7 +27,7 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
 # The select pin of the larger mux loads its driver past the slew limit, and
 # design repair leaves that net alone because case analysis holds it in
 # every mode, so the driver goes to size 4 by hand.
-foreach mux [get_cells {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell u_host_clock.u_cell}] {
+foreach mux [get_cells $root_muxes] {
   replace_cell $mux $root_mux_cell
   set select_driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $mux]/S]] -filter "direction == output"]
   if {[llength $select_driver]} {
@@ -36,6 +37,20 @@ foreach mux [get_cells {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell u_host
       replace_cell $driver_cell ${function}_4
     }
   }
+}
+
+# Fast clock root
+# The root's cells stand below the clock pins, held in place. Its latch
+# closes on the clock net of the register that launches its enable, and the
+# clock NAND hangs on the pin's own net, ahead of the builder's inverters,
+# which otherwise put two weak ones in front of it. The cells are set free
+# for the branch edits below, since the resizer puts no buffer at a held
+# cell's pin, and held again ahead of repair.
+if {[llength $fast_root_cells]} {
+  fast_root_sizes
+  join_clock_net $fast_root_prefix.u_latch/GATE_N $fast_root_enable_register
+  fast_root_on_pin $fast_root_port $fast_root_prefix.u_clock_nand/A
+  fast_root_hold 0
 }
 
 # scan_clk branches
@@ -210,6 +225,38 @@ proc faster_delay_cell {master} {
   return ""
 }
 
+# Fast root delay
+# The fast root brings every sink of its clock some 0.6 ns earlier than the
+# gate and mux did, which puts the flops below the middle of the window. One
+# delay cell ahead of the clock NAND moves them all, where the floor's
+# buffers would have gone onto most leaves. Arrivals here and in the branch
+# rounds are plain, as the window's are.
+unset_timing_derate
+if {[llength $fast_root_cells]} {
+  set window [dict get $insertion_window $fast_root_port]
+  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+  set flops {}
+  foreach pin [all_registers -clock [get_clocks $fast_root_port] -clock_pins] {
+    if {![regexp {^u_(dsp|aud)_clock\.} [get_full_name $pin]] && ![string match */clk* [get_full_name $pin]]} {
+      lappend flops $pin
+    }
+  }
+  set lead [expr {$middle - [mean_arrival $flops]}]
+  if {$lead > $branch_tolerance} {
+    set cell [branch_delay_cell $lead]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $fast_root_prefix.u_clock_nand/A] \
+      -buffer_name fast_root_delay -net_name fast_root_delay
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    set cell none
+  }
+  puts [format "fast root: flops %.3f ns below the window's middle, delay cell %s" $lead $cell]
+}
+
+# The controllers' own registers go to the middle of their window where it
+# has a floor, and every other branch to the mean of the flops.
 set delay_count 0
 for {set round 0} {$round < $branch_rounds} {incr round} {
   set changed 0
@@ -231,11 +278,16 @@ for {set round 0} {$round < $branch_rounds} {incr round} {
         lappend branch_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
-    set target [mean_arrival $flops]
+    set flop_mean [mean_arrival $flops]
+    set window [dict get $insertion_window $clock_name]
     set moved {}
     dict for {net_name pins} $branch_pins {
       set iterm [sta::sta_to_db_pin [lindex $pins 0]]
       if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $moved} continue
+      set target $flop_mean
+      if {[lindex $window 0] > 0.0 && [regexp {^u_(dsp|aud)_clock\.} [get_full_name [lindex $pins 0]]]} {
+        set target [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+      }
       set lag [expr {[mean_arrival $pins] - $target}]
       # A delay cell of an earlier round that overshot goes to the next
       # faster cell, and the fastest stays: taking it out again made the
@@ -400,11 +452,13 @@ unset_case_analysis [get_ports scan_en]
 
 # Setup and hold repair
 # Hold is repaired at both corners with a margin for what routing changes.
+fast_root_hold 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+fast_root_sizes
 
 global_route -allow_congestion
 estimate_parasitics -global_routing

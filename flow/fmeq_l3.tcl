@@ -31,3 +31,15 @@ set macro_plan [concat $macro_plan $lane2_plan($lane2_placement)]
 # page's read muxes from groups 100 to 190 um away, so both register pages
 # get groups of their own.
 set spare_pages {u_dsp_registers u_aud_registers}
+
+# Clock roots
+# The clk_dsp root is a latch and three NAND gates at fixed sizes, and the
+# clk_aud root's gate and mux sit in a generate block.
+set root_muxes {u_aud_clock.g_root.u_mux.u_cell u_host_clock.u_cell}
+set fast_root_prefix u_dsp_clock.g_fast_root.u_root
+set fast_root_port clk_dsp
+set fast_root_cells {u_latch sky130_fd_sc_hd__dlxtn_2 u_clock_nand sky130_fd_sc_hd__nand2_4
+  u_scan_nand sky130_fd_sc_hd__nand2_2 u_out_nand sky130_fd_sc_hd__nand2_8}
+# The latch closes on the clock net of the register that launches its
+# enable, so that the enable changes only once the latch has closed.
+set fast_root_enable_register u_dsp_clock.window*

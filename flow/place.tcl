@@ -1,5 +1,16 @@
 # Placement with scan stitching and repair
 source flow/setup.tcl
+source flow/fast_root.tcl
+
+# Fast clock root
+# The root's cells stand below the clock pins and are held there and at
+# their sizes from here on. Placed by their nets, they landed 1,000 um from
+# the pins, behind two of the tree builder's inverters, and the builder moves
+# gates of the clock network that are free to move.
+if {[llength $fast_root_cells]} {
+  fast_root_below_pin $fast_root_port $fast_root_prefix $fast_root_cells FIRM
+  set_dont_touch [get_cells [lmap {name master} $fast_root_cells {string cat $fast_root_prefix . $name}]]
+}
 
 # Global placement
 # The placer keeps the netlist as it is. Its own buffering added about 3,900
@@ -26,8 +37,11 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
 # Detailed placement
+# The fast root's cells are legalized with the rest and then held.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+fast_root_status PLACED
 detailed_placement
+fast_root_status FIRM
 improve_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,8 +17,8 @@ proc clock_domain {inst} {
       return ""
     }
     switch -glob -- [$driver getName] {
-      u_dsp_clock.u_mux.* { return clk_dsp }
-      u_aud_clock.u_mux.* { return clk_aud }
+      u_dsp_clock.u_mux.* - u_dsp_clock.g_fast_root.u_root.u_out_nand { return clk_dsp }
+      u_aud_clock.u_mux.* - u_aud_clock.g_root.u_mux.* { return clk_aud }
       u_host_clock.* { return hclk }
     }
     set master [[$driver getMaster] getName]

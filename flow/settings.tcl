@@ -104,6 +104,8 @@ set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set strong_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set root_mux_cell sky130_fd_sc_hd__mux2_8
+set root_muxes {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell u_host_clock.u_cell}
+set fast_root_cells {}
 # A copy of a bank gate drives at most this many registers, within this
 # span (width plus height, um)
 set gate_fanout 8

@@ -15,6 +15,11 @@
 #            of NAND gates after it
 #   mux2i, a22oi  the builder's tree, with clk_dsp's root mux and the
 #            builder's first inverter after it made one inverting cell
+#   fast_root_placed  clk_dsp's root gate and mux replaced by the
+#            derivative's fast root ahead of the builder, its latch then moved
+#            onto the pulse-window register's clock net as the tree stage does
+#   fast_root  the same with the root's cells below the clock pins, and the
+#            clock NAND on the pin's net, as the layout has them
 source flow/setup.tcl
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
@@ -39,27 +44,49 @@ if {$trial in {own_c open_gates_16}} {
 }
 
 source flow/gate_leaves.tcl
+source flow/fast_root.tcl
 source flow/clock_tree.tcl
 if {[string match open_gates* $trial]} {
   own_tree_leaf_gates u_dsp_clock.u_mux.u_cell $clock_gate_cell sky130_fd_sc_hd__conb_1 $gate_fanout $gate_span
   global_connect
   detailed_placement
 }
+if {[string match fast_root* $trial]} {
+  fast_clock_root u_dsp_clock.u_gate.u_cell u_dsp_clock.u_mux.u_cell $fast_root_prefix $fast_root_cells
+  if {$trial eq "fast_root"} {
+    fast_root_below_pin clk_dsp $fast_root_prefix $fast_root_cells PLACED
+  }
+  detailed_placement
+  if {$trial eq "fast_root"} {
+    foreach {name master} $fast_root_cells {
+      [$block findInst $fast_root_prefix.$name] setPlacementStatus FIRM
+    }
+  }
+}
 set bank_gates [split_bank_gates $gate_fanout [expr {round($gate_span * $dbu)}] $clock_gate_cell]
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 release_bank_gates $bank_gates
+if {[string match fast_root* $trial]} {
+  join_clock_net $fast_root_prefix.u_latch/GATE_N $fast_root_enable_register
+  if {$trial eq "fast_root"} {
+    fast_root_on_pin clk_dsp $fast_root_prefix.u_clock_nand/A
+  }
+  foreach {name master} $fast_root_cells {
+    replace_cell [get_cells $fast_root_prefix.$name] $master
+  }
+}
 if {$trial eq "trunk"} {
   even_trunk u_dsp_clock.u_gate.u_cell/CLK $inv16
 } elseif {[info exists trial_levels($trial)]} {
   own_tree_build u_dsp_clock.u_mux.u_cell $trial_flop_levels sky130_fd_sc_hd__clkbuf_8 $trial_levels($trial)
-} elseif {$trial ni {builder nand_mux mux2i a22oi} && ![string match open_gates* $trial]} {
+} elseif {$trial ni {builder nand_mux mux2i a22oi fast_root fast_root_placed} && ![string match open_gates* $trial]} {
   error "tree trial $trial: no such trial"
 }
 # Root gates and muxes at full size, as the tree stage has them
 foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
   replace_cell $gate $clock_gate_cell
 }
-foreach mux [get_cells {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell}] {
+foreach mux [get_cells -quiet {u_dsp_clock.u_mux.u_cell u_aud_clock.u_mux.u_cell}] {
   replace_cell $mux $root_mux_cell
 }
 if {$trial eq "mux2i"} {
@@ -124,9 +151,23 @@ foreach key [lsort [dict keys $stages]] {
     [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 0}]] [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]] \
     [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]]
 }
-puts [format "trial %s root gate clock %.3f ns, root mux output %.3f ns" $trial \
-  [get_property [get_pins u_dsp_clock.u_gate.u_cell/CLK] arrival_max_rise] \
-  [get_property [get_pins -quiet {u_dsp_clock.u_mux.u_cell/X u_dsp_clock.u_mux.u_cell_nand_out/Y u_dsp_clock.u_mux.u_cell_inverting/Y}] arrival_max_rise]]
+if {[string match fast_root* $trial]} {
+  set clock_input [get_property [get_pins $fast_root_prefix.u_clock_nand/A] arrival_max_rise]
+  set clock_half [get_property [get_pins $fast_root_prefix.u_clock_nand/Y] arrival_max_fall]
+  set root_output [get_property [get_pins $fast_root_prefix.u_out_nand/Y] arrival_max_rise]
+  puts [format "trial %s root clock NAND input %.3f ns, clock NAND %.3f ns, output NAND %.3f ns, root output %.3f ns" \
+    $trial $clock_input [expr {$clock_half - $clock_input}] [expr {$root_output - $clock_half}] $root_output]
+  set enable_pin [get_pins $fast_root_prefix.u_clock_nand/B]
+  puts [format "trial %s root NAND enable pin: setup slack %s, hold slack %s, latch clock %.3f ns" $trial \
+    [get_property $enable_pin slack_max] [get_property $enable_pin slack_min] \
+    [get_property [get_pins $fast_root_prefix.u_latch/GATE_N] arrival_max_rise]]
+  report_checks -path_delay max -to $enable_pin -format full_clock_expanded
+  report_checks -path_delay min -to $enable_pin -format full_clock_expanded
+} else {
+  puts [format "trial %s root gate clock %.3f ns, root mux output %.3f ns" $trial \
+    [get_property [get_pins u_dsp_clock.u_gate.u_cell/CLK] arrival_max_rise] \
+    [get_property [get_pins -quiet {u_dsp_clock.u_mux.u_cell/X u_dsp_clock.u_mux.u_cell_nand_out/Y u_dsp_clock.u_mux.u_cell_inverting/Y}] arrival_max_rise]]
+}
 
 # Every clk_dsp sink by kind: the controllers' own registers, SRAM clock
 # pins and the rest. The branches of the first two are not yet brought to

@@ -292,7 +292,9 @@ def check_chains(check, design, settings, max_clock_gates):
             # Repair may clone a root mux (clone_N_u_host_clock...), which
             # still belongs to the same clock
             name = re.sub(r"^clone_\d+_", "", source[0])
-            for prefix, clock in (("u_dsp_clock.u_mux", "clk_dsp"), ("u_aud_clock.u_mux", "clk_aud"), ("u_host_clock", "hclk")):
+            for prefix, clock in (("u_dsp_clock.u_mux", "clk_dsp"), ("u_dsp_clock.g_fast_root.u_root.u_out_nand", "clk_dsp"),
+                                  ("u_aud_clock.u_mux", "clk_aud"), ("u_aud_clock.g_root.u_mux", "clk_aud"),
+                                  ("u_host_clock", "hclk")):
                 if name.startswith(prefix):
                     gates_behind[inst] = gates
                     return clock

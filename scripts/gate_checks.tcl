@@ -13,5 +13,15 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
     [get_property $gate ref_name] [get_property $pin slack_max] [get_property $pin slack_min]]
   incr count
 }
+
+# The fast root's gate is a latch and a NAND, whose check sits at the NAND's
+# enable input
+if {[llength $fast_root_cells]} {
+  set gate [get_cells $fast_root_prefix.u_clock_nand]
+  set pin [get_pins $fast_root_prefix.u_clock_nand/B]
+  puts $output [format "%s\t%s\t%s\t%s\t%s\t%s" $mode $corner [get_full_name $gate] \
+    [get_property $gate ref_name] [get_property $pin slack_max] [get_property $pin slack_min]]
+  incr count
+}
 close $output
 puts "$count clock gates written to $::env(OUTPUT)"

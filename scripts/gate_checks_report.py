@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.0, help="slack that every check must keep (ns)")
     parser.add_argument("--timed-modes", default="func,capture",
                         help="modes in which every bank gate's enable must be timed")
+    parser.add_argument("--fast-root", metavar="NAND",
+                        help="the fast root's clock NAND, whose check every table must hold and time in the timed modes")
     args = parser.parse_args()
     rows = read_tables(args.tables)
     timed_modes = set(args.timed_modes.split(","))
@@ -70,6 +72,14 @@ def main():
         if mode in timed_modes and untimed:
             failures.append(f"{mode} {corner}: {len(untimed)} bank gates with an untimed enable, "
                             f"such as {untimed[0][2]}")
+        if args.fast_root:
+            roots = [row for row in group if row[2] == args.fast_root]
+            if not roots:
+                failures.append(f"{mode} {corner}: no check at the fast root {args.fast_root}")
+            for row in roots:
+                print(f"  {'':8} {'':14} {'root':>5} {row[4]:12.3f} {row[5]:11.3f} {'':8}  {row[2]} ({row[3]})")
+                if mode in timed_modes and not (math.isfinite(row[4]) and math.isfinite(row[5])):
+                    failures.append(f"{mode} {corner}: the fast root {row[2]} has an untimed check")
 
     cells = defaultdict(int)
     for row in rows:
