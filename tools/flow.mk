@@ -157,7 +157,7 @@ EQ_DIR := $(BUILD)/equivalence
 .PHONY: place
 place: $(PLACE_DB)
 
-SOURCES_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+SOURCES_place := flow/place.tcl flow/scan_stitch.tcl flow/fast_root.tcl $(FLOW_SCRIPTS)
 
 $(PLACE_DB): $(GRID_DB) $(STAMPS)/place.sha
 	@mkdir -p $(EQ_DIR)/netlist
@@ -409,7 +409,7 @@ CTS_CANDIDATES := 1 2 3 4 5 6
 CTS_DB := $(BUILD)/4_cts.odb
 TREE_DB := $(BUILD)/4_1_tree.odb
 CTS_TRIES := $(BUILD)/cts
-SOURCES_cts := flow/cts.tcl flow/gate_leaves.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+SOURCES_cts := flow/cts.tcl flow/gate_leaves.tcl flow/fast_root.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
 SETTINGS_cts := $(foreach candidate,$(CTS_CANDIDATES),$(CTS_ARGS_$(candidate)))
 SOURCES_shift_hold := flow/shift_hold.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
 
@@ -692,16 +692,35 @@ $(GATE_CHECK_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef $(STAMPS)/g
 	  > $(@:.tsv=.log) 2>&1 || { tail $(@:.tsv=.log); exit 1; }
 
 .PHONY: gate-checks gate-checks-bad
+# The derivative's fast root has its gating check at the clock NAND.
+GATE_CHECK_ROOT := $(if $(filter FMEQ_FAST_DSP_ROOT=%,$(RTL_DEFINES)),u_dsp_clock.g_fast_root.u_root.u_clock_nand)
+GATE_CHECK_FLAGS := $(if $(GATE_CHECK_ROOT),--fast-root $(GATE_CHECK_ROOT))
+
 gate-checks: $(GATE_CHECK_TABLES)
-	@python3 scripts/gate_checks_report.py $(GATE_CHECK_TABLES) > $(REPORTS)/gate_checks.txt 2>&1; \
+	@python3 scripts/gate_checks_report.py $(GATE_CHECK_FLAGS) $(GATE_CHECK_TABLES) > $(REPORTS)/gate_checks.txt 2>&1; \
 	  status=$$?; cat $(REPORTS)/gate_checks.txt; exit $$status
 
-# The report must fail a margin that no gate keeps
+# The report must fail a margin that no gate keeps, and for a fast root the
+# tables with the root's setup slack made untimed
 gate-checks-bad: $(GATE_CHECK_TABLES)
-	@if python3 scripts/gate_checks_report.py --margin 100 $(GATE_CHECK_TABLES) > $(REPORTS)/gate_checks_bad.txt 2>&1; then \
+	@if python3 scripts/gate_checks_report.py $(GATE_CHECK_FLAGS) --margin 100 $(GATE_CHECK_TABLES) \
+	    > $(REPORTS)/gate_checks_bad.txt 2>&1; then \
 	  echo "the gate check report passed a margin of 100 ns"; exit 1; fi
 	@grep -m 3 "^FAIL" $(REPORTS)/gate_checks_bad.txt
 	@echo "the gate check report failed the margin of 100 ns, as it must"
+ifneq ($(GATE_CHECK_ROOT),)
+	@mkdir -p $(GATE_CHECK_DIR)/bad_root
+	@for table in $(GATE_CHECK_TABLES); do \
+	  awk -F '\t' -v OFS='\t' '$$3 == "$(GATE_CHECK_ROOT)" { $$5 = "INF" } { print }' $$table \
+	    > $(GATE_CHECK_DIR)/bad_root/$$(basename $$table); done
+	@if cmp -s $(firstword $(GATE_CHECK_TABLES)) $(GATE_CHECK_DIR)/bad_root/$(notdir $(firstword $(GATE_CHECK_TABLES))); then \
+	  echo "gate-checks-bad: the root's slack was not changed"; exit 1; fi
+	@if python3 scripts/gate_checks_report.py $(GATE_CHECK_FLAGS) $(GATE_CHECK_DIR)/bad_root/*.tsv \
+	    > $(REPORTS)/gate_checks_bad_root.txt 2>&1; then \
+	  echo "the gate check report passed the fast root untimed"; exit 1; fi
+	@grep -m 3 "^FAIL" $(REPORTS)/gate_checks_bad_root.txt
+	@echo "the gate check report failed the fast root untimed, as it must"
+endif
 
 # Slack through the spares of the metal-only change
 # Setup at the slow corner and hold at the slow and fast ones, in every
@@ -822,14 +841,17 @@ $(REPORTS)/figures.txt: $(PLACE_DB) $(STAMPS)/figures.sha
 TREE_TRIALS ?= builder trunk own_a own_b own_c open_gates open_gates_16 nand_mux mux2i a22oi
 TREE_TRIAL_ARGS ?= $(CTS_ARGS_5)
 TREE_TRIAL_DIR := $(BUILD)/tree_trials
-SOURCES_tree_trial := flow/tree_trial.tcl flow/clock_tree.tcl flow/gate_leaves.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
+SOURCES_tree_trial := flow/tree_trial.tcl flow/clock_tree.tcl flow/gate_leaves.tcl flow/fast_root.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
 SETTINGS_tree_trial := $(TREE_TRIAL_ARGS)
 
 .PHONY: tree-trials
 tree-trials: $(foreach trial,$(TREE_TRIALS),$(TREE_TRIAL_DIR)/$(trial).log)
 	@grep -h "^trial" $^
 
-$(TREE_TRIAL_DIR)/%.log: $(PLACE_DB) $(STAMPS)/tree_trial.sha
+# TREE_TRIAL_START names another placed database, such as an earlier run's.
+TREE_TRIAL_START ?= $(PLACE_DB)
+
+$(TREE_TRIAL_DIR)/%.log: $(TREE_TRIAL_START) $(STAMPS)/tree_trial.sha
 	@mkdir -p $(@D)
 	TREE_TRIAL=$* INPUT_DB=$< CTS_ARGS='$(TREE_TRIAL_ARGS)' $(LAYPNR) -log $@ flow/tree_trial.tcl > /dev/null \
 	  || { tail -20 $@; exit 1; }
