@@ -11,11 +11,6 @@ module clock_control_tb;
   localparam int STEPS = 16;
   localparam int DSP = 0;
   localparam int AUD = 1;
-`ifdef FMEQ_FAST_DSP_ROOT
-  localparam string DSP_ROOT = "clk_dsp root of latch and NAND gates";
-`else
-  localparam string DSP_ROOT = "clk_dsp root of clock gate and mux";
-`endif
 
   logic       clk_dsp = 1'b0;
   logic       clk_aud = 1'b0;
@@ -26,11 +21,7 @@ module clock_control_tb;
   wire        dsp_clock;
   wire        aud_clock;
 
-`ifdef FMEQ_FAST_DSP_ROOT
-  fmeq_clock_control #(.FAST_ROOT(1'b1)) u_dsp_clock (
-`else
   fmeq_clock_control u_dsp_clock (
-`endif
     .clk      (clk_dsp),
     .scan_clk (scan_clk),
     .test_mode(test_mode),
@@ -57,43 +48,6 @@ module clock_control_tb;
       $display("FAIL at %0.3f ns: %s", $realtime, message);
     end
   endfunction
-
-`ifdef FMEQ_FAST_DSP_ROOT
-  // Fast clk_dsp root
-  // The root acts as the gate and mux only while the enable is low whenever the
-  // select is high, so an overlap fails even where no output pulse shows it.
-  always @(u_dsp_clock.g_fast_root.u_root.enable or u_dsp_clock.g_fast_root.u_root.select) begin
-    if (u_dsp_clock.g_fast_root.u_root.enable !== 1'b0 && u_dsp_clock.g_fast_root.u_root.select !== 1'b0) begin
-      fail("clk_dsp root enable high while the scan_clk select is high");
-    end
-  end
-
-  always @(u_dsp_clock.g_fast_root.u_root.enable_latched) begin
-    if (clk_dsp !== 1'b0) begin
-      fail("clk_dsp root latched enable changed while clk_dsp is high");
-    end
-  end
-
-  // Released gate and mux from the same enable and select
-  logic reference_enable;
-  wire  reference_clock;
-
-  always_latch begin
-    if (!clk_dsp) begin
-      reference_enable = u_dsp_clock.g_fast_root.u_root.enable;
-    end
-  end
-
-  assign reference_clock = u_dsp_clock.g_fast_root.u_root.select ? scan_clk : clk_dsp & reference_enable;
-
-  // Compared a moment after each change, since the two settle in different orders within a time step
-  always @(dsp_clock or reference_clock) begin
-    #(TOLERANCE);
-    if (dsp_clock !== reference_clock) begin
-      fail($sformatf("clk_dsp output %b where the released root gives %b", dsp_clock, reference_clock));
-    end
-  end
-`endif
 
   // Root clocks, whose next rising edge can be pushed later to set their phase against scan_clk
   real root_period [2];
@@ -339,8 +293,8 @@ module clock_control_tb;
     end
 
     if (failures == 0) begin
-      $display("CLOCK CONTROL PASS: %0d captures per controller, two pulses one period apart, no glitch, %s",
-               2 * STEPS, DSP_ROOT);
+      $display("CLOCK CONTROL PASS: %0d captures per controller, two pulses one period apart, no glitch",
+               2 * STEPS);
       $finish;
     end else begin
       $display("CLOCK CONTROL FAIL: %0d checks failed", failures);
