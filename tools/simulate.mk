@@ -56,15 +56,16 @@ sim-bench: sim-bench-build
 	test $$failed -eq 0
 
 # Both root clock controllers; CLOCK_CONTROL_ARGS passes plusargs such as +resample_edge=rising
-# With FMEQ_FAST_DSP_ROOT the clk_dsp controller builds its root from a latch and NAND gates.
+# With FMEQ_FAST_DSP_ROOT the clk_dsp controller builds its root from a latch and NAND gates,
+# which a second top sets and checks.
 CLOCK_CONTROL_FAST_ROOT := $(filter FMEQ_FAST_DSP_ROOT FMEQ_FAST_DSP_ROOT=%,$(RTL_DEFINES))
 CLOCK_CONTROL_CELLS := sdlclkp_4 mux2_4 $(if $(CLOCK_CONTROL_FAST_ROOT),dlxtn_2 nand2_2 nand2_4 nand2_8)
 CLOCK_CONTROL_FILES := rtl/fmeq_pkg.sv rtl/fmeq_sync.sv rtl/fmeq_clock_gate.sv rtl/fmeq_clock_mux.sv \
   rtl/fmeq_clock_control.sv $(patsubst %,tb/models/sky130_fd_sc_hd__%.v,$(CLOCK_CONTROL_CELLS)) \
-  tb/clock_control_tb.sv
+  tb/clock_control_tb.sv $(if $(CLOCK_CONTROL_FAST_ROOT),tb/clock_control_fast_root.sv)
 CLOCK_CONTROL_ROOT := $(if $(CLOCK_CONTROL_FAST_ROOT),rtl/fmeq_clock_root.sv)
-CLOCK_CONTROL_OPTIONS := --top clock_control_tb --timescale 1ns/1ps --seed 1 --threads 1 \
-  $(addprefix -D,$(RTL_DEFINES))
+CLOCK_CONTROL_OPTIONS := --top clock_control_tb $(if $(CLOCK_CONTROL_FAST_ROOT),--top clock_control_fast_root) \
+  --timescale 1ns/1ps --seed 1 --threads 1 $(addprefix -D,$(RTL_DEFINES))
 CLOCK_CONTROL_ARGS ?=
 
 sim-clock-control:
@@ -72,7 +73,9 @@ sim-clock-control:
 	$(POPPY) sim $(CLOCK_CONTROL_FILES) $(CLOCK_CONTROL_ROOT) $(CLOCK_CONTROL_OPTIONS) $(CLOCK_CONTROL_ARGS) \
 	  > $(BENCH_DIR)/clock_control.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(BENCH_DIR)/clock_control.log | head -10; \
-	  grep 'CLOCK CONTROL' $(BENCH_DIR)/clock_control.log; \
+	  grep 'CLOCK CONTROL\|clock control:' $(BENCH_DIR)/clock_control.log; \
+	  if [ -n "$(CLOCK_CONTROL_FAST_ROOT)" ] && ! grep -q 'clock control: clk_dsp root of latch' $(BENCH_DIR)/clock_control.log; then \
+	    echo "sim-clock-control: the fast root did not run"; exit 1; fi; \
 	  grep -q 'CLOCK CONTROL PASS' $(BENCH_DIR)/clock_control.log && exit $$status; exit 1
 
 # The bad run inverts the gate of the fast root's latch in a copy, so that it
