@@ -109,3 +109,8 @@ min = 1024
 [[goal]]
 figure = "bench_audio_cycles_max"
 max = 1024
+
+# Outline, frozen with the RTL: 46% starting utilization at W = 1.3 H
+[[goal]]
+figure = "die_area_um2"
+max = 5446000
