@@ -18,7 +18,7 @@ proc find_pin {name} {
 }
 
 # A pin counts as held when a set_max_delay bounds its paths, when case
-# analysis fixes its value or its register's clock, or when it is a scan data
+# analysis fixes its value or its register's or latch's clock, or when it is a scan data
 # pin behind a scan enable fixed at 0. A port also counts as held when every
 # unconstrained path from it ends at a register whose clock is held, or where
 # case analysis cuts it off (such as a clock mux input that the mode leaves
@@ -62,7 +62,7 @@ proc held {pins} {
     return 0
   }
   set cell [get_full_name [get_cells -of_objects $pins]]
-  foreach clock_name {CLK CLK_N} {
+  foreach clock_name {CLK CLK_N GATE_N} {
     set clock_pin [get_pins -quiet $cell/$clock_name]
     if {[llength $clock_pin] && [sta::pin_sim_logic_value $clock_pin] in {0 1}} {
       return 1
