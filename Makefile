@@ -18,10 +18,11 @@ help:
 	@echo "             equivalence-synth equivalence-final equivalence-final-bad gate-checks gate-checks-bad"
 	@echo "             check-base check-base-bad check-base-layers check-base-layers-bad eco-paths eco-paths-bad"
 	@echo "             check-revision-netlist check-revision-netlist-bad"
-	@echo "simulation:  sim-bench sim-clock-control sim-converter-lead sim-converter-lead-bad"
+	@echo "simulation:  sim-bench sim-clock-control sim-clock-control-bad (fast root only) sim-converter-lead"
+	@echo "             sim-converter-lead-bad"
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
 	@echo "             bank-activity bank-activity-bad (load duty and gating of each register bank)"
-	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above)"
+	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above, then the same for fmeq_l3)"
 	@echo "fmeq_l3:     fmeq_l3-TARGET builds any target above for the three-lane derivative in build/fmeq_l3,"
 	@echo "             fmeq_l3-candidates places both floorplan candidates of lane 2's pair"
 
