@@ -811,6 +811,21 @@ signoff: signoff-run insertion-report gate-checks check-floorplan-final check-ro
 ifeq ($(VARIANT),fmeq)
 signoff: check-base check-base-bad check-base-layers check-base-layers-bad eco-paths eco-paths-bad
 endif
+ifneq ($(filter FMEQ_FAST_DSP_ROOT=%,$(RTL_DEFINES)),)
+signoff: sim-clock-control-bad gate-checks-bad
+endif
+
+# Both levels
+# make signoff at fmeq goes on to each derivative's own. With -j the two
+# sign-off runs go side by side.
+DERIVATIVES := fmeq_l3
+
+.PHONY: signoff-derivatives
+ifeq ($(VARIANT),fmeq)
+signoff: signoff-derivatives
+signoff-derivatives:
+	@for variant in $(DERIVATIVES); do $(MAKE) --no-print-directory VARIANT=$$variant signoff || exit 1; done
+endif
 
 # Floorplan candidates of the derivative
 # Each candidate for lane 2's pair is placed in a folder of its own, and its
