@@ -358,3 +358,84 @@ the first full pass, and V5 and later for closure.
      - The main RTL carries REVISION, and only the layout of ``fmeq`` got it
        in metal alone, so the derivative is built with it. No change.
      - None, as nothing changes.
+
+Derivative clock root
+---------------------
+
+These findings were worked through the amended plan for the derivative's
+clk_dsp root, which replaces the released gate and mux by a latch and two
+levels of NAND gates (block specification, Root clock controllers). Its runs
+are V8, the trials of the new root on V6's placed database, and V9, the
+layout from synthesis with the new root (runs/l3_5_fast_root.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - D4
+     - Two NAND stages cannot be had behind the released wrappers. Kept
+       as a gate, ``fmeq_clock_gate`` needs an AND stage of its own, as
+       slow as sdlclkp_4, and changing the bodies of the shared wrappers
+       would also change every bank gate and the hclk mux.
+     - high
+     - One new wrapper, ``fmeq_clock_root``, used only by the clk_dsp
+       controller under FMEQ_FAST_DSP_ROOT, holds the latch, NAND(clk,
+       latched enable), NAND(scan_clk, select) and the output NAND.
+       ``fmeq_clock_gate``, ``fmeq_clock_mux``, the bank gates and the hclk
+       mux are unchanged.
+     - The derivative's synthesized and final netlists hold the four root
+       cells and 1,126 sdlclkp_4 bank and clk_aud gates (gate-check tables
+       of V9). ``fmeq``'s synthesized netlist is the same byte for byte
+       (sha256 9b39dd64), synthesized again at commit 35321a4.
+   * - D5
+     - The latch's clock pin sits where the gate's did, about 0.6 ns from
+       the pin, below the window's floor, and a latch padded on a branch of
+       its own would close well into the NAND's high phase on a delay that
+       is not tied to the enable register's.
+     - high
+     - The latch is one of the controller's own sinks. The tree stage moves
+       its clock pin onto the clock net of the pulse-window register, which
+       launches the enable, and the controller's sinks are brought to the
+       middle of the window, not to its top.
+     - The insertion report of V9 lists the latch with the controller's
+       sinks (clk_dsp controller, 8 sinks, 2.979 to 2.983 ns at
+       ss_100C_1v60 in func and capture), and the tree stage's log names
+       the shared net. The gating check at the NAND (D7).
+   * - D6
+     - Synthesis keeps only the released root's named cells, the tree stage
+       restores only the sdlclkp cells and three named muxes, and the
+       synthesis dont-use list excludes every dl* cell. A small output NAND
+       would lose more than the whole gain.
+     - high
+     - The four cells are instantiated with fixed names and sizes, held
+       untouched in synthesis and, from placement on, held in place below
+       the clock pins and against repair. The tree stage stops where a
+       root cell is not at its planned size, after the tree and after
+       repair. The latch is the one stated exception to the rule against
+       latch cells, in synthesis and in sign-off's structure check.
+     - Run V9's final netlist: u_latch dlxtn_2, u_clock_nand nand2_4,
+       u_scan_nand nand2_2, u_out_nand nand2_8, the clock NAND on the
+       clk_dsp port's net.
+   * - D7
+     - The controller simulation compiled the controller with no defines
+       and the released root's models, so it would pass the derivative on
+       the released root, and the gating-check script listed only sdlclkp
+       enable pins. With a separate latch and gate, the check at the NAND
+       is the only guard against a runt pulse.
+     - high
+     - The controller simulation runs with the derivative's defines and
+       the new cells' models, and adds checks of the latched enable and of
+       the output against a gate and mux. The gating-check tables carry
+       the root NAND's enable pin, and the report requires its check to be
+       timed in func and capture.
+     - ``make fmeq_l3-sim-clock-control`` passes and its bad copy with the
+       latch open on the high phase fails (164 checks). In V9 the root
+       NAND's check holds setup 2.257 and hold 3.297 ns at ss_100C_1v60
+       and 4.825 and 1.174 ns at ff_n40C_1v95 in func and capture, and
+       ``make fmeq_l3-gate-checks-bad`` fails the tables with that check
+       untimed.

@@ -18,16 +18,16 @@ fmeq,wire_length_um,2.54449e+06
 fmeq_l3,bench_audio_cycles_max,1024
 fmeq_l3,bench_audio_cycles_min,1024
 fmeq_l3,bench_pair_cycles,80
-fmeq_l3,cell_area_um2,591211
+fmeq_l3,cell_area_um2,604351
 fmeq_l3,core_area_um2,5.34398e+06
 fmeq_l3,die_area_um2,5.44582e+06
-fmeq_l3,excepted_endpoints,9758
+fmeq_l3,excepted_endpoints,9828
 fmeq_l3,exceptions,52
-fmeq_l3,hold_slack_ns,0.048105
+fmeq_l3,hold_slack_ns,0.073552
 fmeq_l3,max_delays_ns,33.333
 fmeq_l3,period_ns,13.333
-fmeq_l3,power_mw,94.5498
-fmeq_l3,setup_slack_ns,1.0104
-fmeq_l3,synth_cells,46136
-fmeq_l3,timed_endpoints,60397
-fmeq_l3,wire_length_um,3.33087e+06
+fmeq_l3,power_mw,95.7867
+fmeq_l3,setup_slack_ns,0.742853
+fmeq_l3,synth_cells,45710
+fmeq_l3,timed_endpoints,60635
+fmeq_l3,wire_length_um,3.29987e+06
