@@ -130,10 +130,23 @@ def read_macro_estimates(path):
         raise Failure(f"limits {path}: no power.macro_mw table")
 
 
+# The derivative's fast clock root: its clock NAND stands for the root gate
+# and its output NAND for the root mux, their pins named as the gate's and
+# the mux's
+FAST_ROOT = {r"\.u_root\.u_clock_nand$": ("gate", {"A": "CLK", "B": "GATE"}),
+             r"\.u_root\.u_out_nand$": ("mux", {"A": "A0", "B": "A1"})}
+
+
 class Design:
     def __init__(self, cells, ports):
-        self.cells = cells
+        self.cells = dict(cells)
         self.kinds = {name: kind_of(master) for name, (master, _) in cells.items()}
+        for name, (master, pins) in cells.items():
+            for pattern, (kind, names) in FAST_ROOT.items():
+                if re.search(pattern, name) and re.match(r"sky130_fd_sc_hd__nand2_", master):
+                    self.kinds[name] = kind
+                    self.cells[name] = (master, {names.get(pin, pin): nets for pin, nets in pins.items()})
+        cells = self.cells
         self.driver = {}
         self.loads = defaultdict(list)
         for port, direction in ports.items():
@@ -545,6 +558,9 @@ def main():
 
     if difference > TOLERANCE:
         print(f"\nFAIL  the instance table sums to {total * 1e3:.3f} mW and report.json gives {signoff_mw:.3f} mW")
+        return 1
+    if untraced:
+        print(f"\nFAIL  {len(untraced)} registers trace to no clock root, so the domain figures are incomplete")
         return 1
     print("\nPASS  the instance table agrees with report.json")
     return 0
