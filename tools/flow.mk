@@ -804,9 +804,14 @@ SIGNOFF_JOBS ?= 8
 signoff-run: $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out $(SIGNOFF_OUT))
 
-# The scan shift simulation runs on the final netlist, clock trees included
-signoff: SCAN_NETLIST = $(FINAL_NETLIST)
-signoff: signoff-run insertion-report gate-checks check-floorplan-final check-route check-feeds check-scan-shift check-four-state \
+# The scan shift simulation runs on the final netlist, clock trees included.
+# It is its own make, started once the final stage has written the netlist,
+# so that with -j it cannot run ahead of it.
+.PHONY: check-scan-shift-final
+check-scan-shift-final: $(FINAL_DB)
+	@$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+
+signoff: signoff-run insertion-report gate-checks check-floorplan-final check-route check-feeds check-scan-shift-final check-four-state \
   sim-clock-control equivalence-final equivalence-final-bad
 ifeq ($(VARIANT),fmeq)
 signoff: check-base check-base-bad check-base-layers check-base-layers-bad eco-paths eco-paths-bad
