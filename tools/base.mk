@@ -32,15 +32,23 @@ $(BASE_COMMIT_STAMP): FORCE
 	fi
 
 # Release 1.1's make redoes only the stages whose sources changed, which for
-# a fixed commit means none once it has run to the end
+# a fixed commit means none once it has run to the end.
+# It runs without the settings that this make exports (its RTL file list,
+# defines and cell lists), so that it takes its own defaults from its own
+# tree: with them, it read the present RTL's file list and stopped on a file
+# that release 1.1 does not have.
+BASE_ENV := env -u VARIANT -u RTL_DEFINES -u RTL_FILES -u SYNTH_DONT_USE -u LAYOUT_DONT_USE \
+  -u LANE2_PLACEMENT -u CLOCK_GATE_MIN_BITS -u SLOW_LIB -u TYPICAL_LIB -u FAST_LIB -u TECH_LEF -u CELL_LEF \
+  -u SRAM_LEF -u SRAM_LIB
+
 $(BASE_FINAL_DB): $(BASE_COMMIT_STAMP) FORCE
-	@$(MAKE) --no-print-directory -C $(BASE_TREE) final THREADS=$(BASE_THREADS) \
+	@$(BASE_ENV) $(MAKE) --no-print-directory -C $(BASE_TREE) final THREADS=$(BASE_THREADS) \
 	  PIN_CPUS=$(PIN_CPUS) CHECK_THREADS=$(CHECK_THREADS)
 
 BASE_FINAL_GDS := $(BASE_BUILD)/final/fmeq.gds
 
 $(BASE_FINAL_GDS): $(BASE_FINAL_DB) FORCE
-	@$(MAKE) --no-print-directory -C $(BASE_TREE) gds THREADS=$(BASE_THREADS) PIN_CPUS=$(PIN_CPUS)
+	@$(BASE_ENV) $(MAKE) --no-print-directory -C $(BASE_TREE) gds THREADS=$(BASE_THREADS) PIN_CPUS=$(PIN_CPUS)
 
 .PHONY: base check-base check-base-bad
 base: $(BASE_FINAL_DB)
