@@ -77,11 +77,15 @@ bank-activity-bad:
 	@grep "^FAIL" $(REPORTS)/banks_bad.txt
 	@echo "the bank report failed the annotation without output pins, as it must"
 
-# The breakdown follows the sign-off run that the signoff target makes
-signoff: power-report
-signoff: bank-activity
+# The breakdown reads the sign-off run's reports and the revision case the
+# final netlist, so under -j they are a make of their own, started once the
+# sign-off run has ended (they ran ahead of it in the first release attempt)
+.PHONY: signoff-reports
+signoff-reports: signoff-run
+	@$(MAKE) --no-print-directory power-report bank-activity check-revision-netlist
+
+signoff: signoff-reports
 signoff: sim-converter-lead sim-converter-lead-bad
-signoff: check-revision-netlist
 ifeq ($(VARIANT),fmeq)
 signoff: views-readback
 signoff: check-revision-netlist-bad
