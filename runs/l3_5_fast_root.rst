@@ -163,3 +163,61 @@ Own checks on V9, each from ``make fmeq_l3-TARGET`` in the working tree:
   register by register, and its copy with a gate held open fails
 - router and antenna reports clean, supply sources matching the feed points
 - the insertion report's two bad inputs fail
+
+V9: sign-off
+------------
+
+``make fmeq_l3-signoff-run SIGNOFF_FLAGS=--record`` on V9's layout, commit
+c065475, 8 threads, took 56 minutes and gave SIGNOFF PASS with 30 checks
+passed (frozen, rebuilt and levels not applicable). Its figures, written to
+runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - V6
+     - V9
+   * - Setup, every mode and corner, 5% OCV
+     - >= 0
+     - +1.010 ns
+     - +0.743 ns
+   * - Hold, every mode and corner
+     - >= 0
+     - +0.048 ns
+     - +0.074 ns
+   * - Clock slew at tt_025C_1v80
+     - <= 150 ps
+     - 124.5 ps
+     - 145.38 ps, at the root latch's GATE_N pin
+   * - Static IR drop (estimate)
+     - 3% per rail
+     - 0.123% / 0.124%
+     - 0.128% / 0.132%
+   * - Power, workload run, tt_025C_1v80 (estimate)
+     - none
+     - 94.55 mW
+     - 95.79 mW
+   * - DRC, LVS
+     - clean, match
+     - 0, match
+     - 0, match (324,748 instances)
+   * - Synthesized cells
+     - (size check)
+     - 46,146
+     - 45,710
+   * - Coverage, lines / branches
+     - 90%
+     - 98.57% / 97.50%
+     - 98.572% / 97.496%
+   * - Mutants, all / control logic
+     - 85% / 70%
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+
+Sign-off's clock-gating check at the root NAND's enable pin gave +1.170 ns
+of hold. The clock slew of 145.38 ps at the latch's GATE_N leaves 4.6 ps
+under the limit: the latch shares the pulse-window register's leaf net, as
+the plan wants, and that leaf is the slowest-edged of the controller's
+sinks. It is listed as open in the README.
