@@ -218,6 +218,6 @@ runs/signoff.csv:
 
 Sign-off's clock-gating check at the root NAND's enable pin gave +1.170 ns
 of hold. The clock slew of 145.38 ps at the latch's GATE_N leaves 4.6 ps
-under the limit: the latch shares the pulse-window register's leaf net, as
-the plan wants, and that leaf is the slowest-edged of the controller's
-sinks. It is listed as open in the README.
+under the limit. The latch shares the pulse-window register's leaf net, as
+the plan wants; why that pin's edge is the slowest of the run was not
+traced. It is listed as open in the README.
