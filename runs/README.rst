@@ -351,7 +351,31 @@ columns. Its core is 2637.2 x 2026.4 um as built.
      - 2637.2 x 2026.4, 46.0%
      - `l3_2_clock.rst`_
 
+   * - V8, the fast clk_dsp root on V6's placement (``make fmeq_l3-tree-trials``),
+       commit c065475
+     - clock tree on a global route: root output 0.376 ns (builder behind the
+       released root 1.244 ns), clk_dsp registers 2.532 to 2.843 ns, SRAM
+       clock pins 2.590 to 2.899 ns (tools/logs/l3_tree_trials.txt)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 2637.2 x 2026.4, 46.0%
+     - `l3_5_fast_root.rst`_
+   * - V9, layout from synthesis with the fast root, commit c065475
+     - routed, SIGNOFF PASS (``--record``, 30 passed); every own check PASS,
+       clk_dsp 2.705 to 2.983 ns, skew 0.278 ns
+     - +0.743
+     - 0
+     - +0.074
+     - 0
+     - 0 router, 0 deck
+     - 2637.2 x 2026.4, 45.9%; 48.2% routed
+     - `l3_5_fast_root.rst`_
+
 .. _l3_1_floorplan.rst: l3_1_floorplan.rst
+.. _l3_5_fast_root.rst: l3_5_fast_root.rst
 .. _l3_4_closure.rst: l3_4_closure.rst
 .. _l3_2_clock.rst: l3_2_clock.rst
 .. _l3_3_first_pass.rst: l3_3_first_pass.rst
