@@ -535,7 +535,9 @@ $(ECO_RESIZE_GDS): $(ECO_RESIZE_DB) $(SRAM_LEF)
 	  || { tail -20 $(ECO_BAD)/resize/gds.log; exit 1; }
 
 .PHONY: check-base-layers check-base-layers-bad
-check-base-layers: $(FINAL_GDS) $(BASE_FINAL_GDS)
+# FINAL_GDS is set further down, so the prerequisite names the path itself:
+# with the empty variable the check ran ahead of the GDS under -j.
+check-base-layers: $(BUILD)/final/fmeq.gds $(BASE_FINAL_GDS)
 	@mkdir -p $(REPORTS)
 	@$(COMPARE_LAYERS) -rd start=$(BASE_FINAL_GDS) -rd final=$(FINAL_GDS) > $(REPORTS)/base_layers.txt 2>&1; \
 	  status=$$?; cat $(REPORTS)/base_layers.txt; exit $$status
