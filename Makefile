@@ -86,7 +86,7 @@ signoff-reports: signoff-run
 
 signoff: signoff-reports
 signoff: sim-converter-lead sim-converter-lead-bad
-ifeq ($(VARIANT),fmeq)
 signoff: views-readback
+ifeq ($(VARIANT),fmeq)
 signoff: check-revision-netlist-bad
 endif
