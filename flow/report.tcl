@@ -35,8 +35,9 @@ if {$routed} {
 
 # Constraints
 # check_setup also lists endpoints bounded only by a set_max_delay from an
-# asynchronous input, registers whose clock this mode holds at a constant and
-# scan data pins behind a scan enable held at 0. None of these is an
+# asynchronous input, registers and latches whose clock this mode holds at a
+# constant (the derivative's fast clk_dsp root has a latch on GATE_N, and shift
+# mode holds clk_dsp at 0) and scan data pins behind a scan enable held at 0. None of these is an
 # unconstrained endpoint, so they are left out of the gate.
 proc held_endpoint {name} {
   set pins [get_pins -quiet $name]
@@ -49,7 +50,7 @@ proc held_endpoint {name} {
     }
   }
   set inst [get_cells -of_objects $pins]
-  foreach clock_name {CLK CLK_N} {
+  foreach clock_name {CLK CLK_N GATE_N} {
     set clock_pin [get_pins -quiet [get_full_name $inst]/$clock_name]
     if {[llength $clock_pin] && [sta::pin_sim_logic_value $clock_pin] in {0 1}} {
       return 1
