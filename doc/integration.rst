@@ -364,34 +364,67 @@ Three-lane derivative
 ---------------------
 
 ``fmeq_l3`` has fmeq's ports but for the scan chains, which number 47
-(scan_in[46:0] and scan_out[46:0], 41 on clk_dsp, 5 on clk_aud and 1 on
-hclk, 144 to 151 flops each). Its die is 2657.64 x 2049.12 um, with the same
-pin sides, clock pins at the north centre and supply feeds at both ends of
-every met5 strap. Software tells it from fmeq by REVISION bits 27:24, which
-read 1 (interface specification, clk_dsp registers). Its hand-off views are
-not made yet, so the figures below come from its sign-off run V6
-(runs/l3_4_closure.rst).
+(scan_in[46:0] and scan_out[46:0]; 41 chains on clk_dsp, 5 on clk_aud and 1
+on hclk, 144 to 151 flops each), so its abstract has 328 pins, VDD and VSS
+among them. Its die is 2657.64 x 2049.12 um, with the same pin sides, clock
+pins at the north centre and supply feeds at both ends of every met5 strap.
+Software tells it from fmeq by REVISION bits 27:24, which read 1: REVISION
+reads 0x0100_1200 (interface specification, clk_dsp registers).
+
+``make VARIANT=fmeq_l3 views`` writes its views into build/fmeq_l3/final,
+with the same files, modes and corners as fmeq's (Views above), and ``make
+VARIANT=fmeq_l3 views-readback`` reads them back; its ``views-readback-bad``
+fails all four bad inputs. In release 1.3's run (runs/release_1_3.rst) the
+read-back found every view complete and the port budgets kept by at least
+0.026 ns in func and capture (221 ports) and 4.113 ns in shift (95 ports).
+
+Insertion delays of the routed derivative on its extracted parasitics, plain
+arrivals from the clock pin to each sink, the same in func and capture
+(build/fmeq_l3/reports/insertion.txt, release 1.3's run; ns):
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at ss_100C_1v60
-     - fmeq_l3
-   * - clk_dsp insertion, func and capture
-     - 3.066 to 3.407 ns, skew 0.341 ns
-   * - clk_aud insertion
-     - 3.018 to 3.248 ns, skew 0.230 ns
-   * - hclk insertion
-     - 3.281 to 3.433 ns
+   * - Clock, mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp, func and capture (6,187 sinks)
+     - 2.705 to 2.983, skew 0.278
+     - 1.486 to 1.670, skew 0.184
+     - 1.006 to 1.143, skew 0.137
+   * - clk_aud, func and capture (732 sinks)
+     - 3.124 to 3.321, skew 0.197
+     - 1.695 to 1.827, skew 0.132
+     - 1.131 to 1.237, skew 0.106
+   * - hclk, func (151 registers)
+     - 3.014 to 3.147
+     - 1.679 to 1.752
+     - 1.118 to 1.173
+   * - scan_clk, shift (7,035 registers)
+     - 2.892 to 3.598
+     - 1.594 to 1.993
+     - 1.053 to 1.314
 
-The clk_dsp insertion lies up to 0.21 ns past the 3.2 ns that the
-neighbours' window allows, so a chip that places the derivative must
-either give clk_dsp that much more latency ahead of the neighbours or take
-the difference into the paths between them. The clock-tree trials of run V7
-(runs/l3_2_clock.rst) found no tree that comes earlier within the present
-root controller and pin: a root mux of two NAND stages would take about
-0.07 ns off, and the rest needs the pins nearer the sinks or a window of the
-derivative's own. Its power on the workload run
-is 94.55 mW at tt_025C_1v80 by estimate, of which the ten SRAMs take 57.1
-mW: the 3 mW each that the specification sets, and 27.1 mW from their
-typical Liberty (``make fmeq_l3-power-report``).
+The clk_dsp sinks lie inside the neighbours' window of 2.6 to 3.2 ns at
+ss_100C_1v60 with the 0.1 ns kept to each bound, the earliest (an SRAM clock
+pin) 5 ps above that margin.
+
+What differs from fmeq at the root: fmeq's clk_dsp root is a clock gate
+(sdlclkp_4) and a clock mux (mux2_8). The derivative's is
+``u_dsp_clock.g_fast_root.u_root``: a negative-level latch (dlxtn_2) that
+holds the gate enable while clk_dsp is high, a NAND of clk_dsp and the
+latched enable, a NAND of scan_clk and the select, and an output NAND
+(nand2_8), placed below the clk_dsp pin (specification, Root clock
+controllers). It takes 0.27 to 0.44 ns where the gate and mux took 0.66 ns.
+The function is the same: the select changes only while scan_clk is low, and
+the capture pulses are those of fmeq. The latch is a level-sensitive
+element in the netlist, which a chip's rule against latches must allow; its
+D pin is timed in func and capture against clk_dsp, and the clock-gating
+check at the clock NAND's enable has +1.174 ns of hold at ff_n40C_1v95 and
++2.257 ns of setup at ss_100C_1v60. clk_aud and hclk keep fmeq's root.
+
+Power on the workload run is 95.79 mW at tt_025C_1v80 by estimate, 87.6% of
+it in clk_dsp; the ten SRAMs take 57.07 mW of it, the 3 mW each that the
+specification sets and 27.07 mW from their typical Liberty (``make
+VARIANT=fmeq_l3 power-report``, release 1.3's run).
