@@ -230,7 +230,29 @@ The records beside this file give the paths and the reasons.
      - 0 router, 0 deck
      - 2368.5 x 1819.7, 45.5%
      - `l3_4_closure.rst`_
+   * - R14, release 1.3 (fmeq and fmeq_l3), commit 8a384ea, clean clone
+     - routed, SIGNOFF PASS for fmeq (32 checks) and fmeq_l3 (31 checks),
+       ``--release``; every own check of both PASS, every bad copy failing;
+       fmeq's final DEF 5057de1d as before; fmeq_l3's figures equal V9's
+     - fmeq +0.595, fmeq_l3 +0.743
+     - 0
+     - fmeq +0.087, fmeq_l3 +0.074
+     - 0
+     - 0 router, 0 deck
+     - fmeq 2368.5 x 1819.7, 45.5%; fmeq_l3 2637.2 x 2026.4, 45.9%
+     - `release_1_3.rst`_
+   * - R15, release 1.3, commit 269d968 (placement gate fixed), clean clone
+     - routed, SIGNOFF PASS for fmeq (32) and fmeq_l3 (31), ``--release``;
+       every own check PASS, every bad copy failing; results equal R14's
+     - fmeq +0.595, fmeq_l3 +0.743
+     - 0
+     - fmeq +0.087, fmeq_l3 +0.074
+     - 0
+     - 0 router, 0 deck
+     - as R14
+     - `release_1_3.rst`_
 
+.. _release_1_3.rst: release_1_3.rst
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
 .. _place_3_orientation.rst: place_3_orientation.rst
