@@ -38,7 +38,7 @@ $(BASE_COMMIT_STAMP): FORCE
 # tree: with them, it read the present RTL's file list and stopped on a file
 # that release 1.1 does not have.
 BASE_ENV := env -u VARIANT -u RTL_DEFINES -u RTL_FILES -u SYNTH_DONT_USE -u LAYOUT_DONT_USE \
-  -u LANE2_PLACEMENT -u CLOCK_GATE_MIN_BITS -u SLOW_LIB -u TYPICAL_LIB -u FAST_LIB -u TECH_LEF -u CELL_LEF \
+  -u LANE2_PLACEMENT -u MACRO_CHANNEL -u CLOCK_GATE_MIN_BITS -u SLOW_LIB -u TYPICAL_LIB -u FAST_LIB -u TECH_LEF -u CELL_LEF \
   -u SRAM_LEF -u SRAM_LIB
 
 $(BASE_FINAL_DB): $(BASE_COMMIT_STAMP) FORCE

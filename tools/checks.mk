@@ -3,7 +3,7 @@
 POPPY ?= poppy
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
-CHECKS_DIR ?= $(if $(RTL_DEFINES),$(BUILD)/checks,build/checks)
+CHECKS_DIR ?= $(if $(filter-out fmeq,$(VARIANT)),$(BUILD)/checks,build/checks)
 CHECK_SIM_THREADS ?= 4
 CHECK_SECONDS ?= 300
 CHECK_SEED ?= 1

@@ -15,7 +15,7 @@ VARIANT_SETTINGS :=
 else
 DESIGN_FILE := designs/$(VARIANT).json
 BUILD := build/$(VARIANT)
-RTL_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["defines"]; \
+RTL_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1])).get("defines", {}); \
   print(" ".join(f"{name}={value}" for name, value in sorted(defines.items())))' $(DESIGN_FILE))
 VARIANT_SETTINGS := flow/$(VARIANT).tcl
 endif
@@ -110,7 +110,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha $(SRAM_LIB)
 # and2_0, which broke npc.2 beside fillers and other cells in eight places.
 LAYOUT_DONT_USE ?= sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
   sky130_fd_sc_hd__*_0
-export FLOW_HOME LAYOUT_DONT_USE LANE2_PLACEMENT
+export FLOW_HOME LAYOUT_DONT_USE LANE2_PLACEMENT MACRO_CHANNEL
 # Layout runs are pinned to THREADS cores, and the reports to CHECK_THREADS
 PIN_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 LAYPNR = taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(THREADS)
@@ -118,7 +118,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(VARIANT_SETTINGS) $(wildcard 
 
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 SOURCES_floorplan := flow/floorplan.tcl $(FLOW_SCRIPTS) $(TECH_LEF) $(CELL_LEF)
-SETTINGS_floorplan := $(LAYOUT_DONT_USE) $(LANE2_PLACEMENT)
+SETTINGS_floorplan := $(LAYOUT_DONT_USE) $(LANE2_PLACEMENT) $(MACRO_CHANNEL)
 
 .PHONY: floorplan
 floorplan: $(FLOORPLAN_DB)
@@ -678,6 +678,25 @@ insertion-report-bad: $(INSERTION_TABLES)
 	@grep "^FAIL" $(REPORTS)/insertion_margin_bad.txt
 	@echo "the insertion report failed the sinks of run R2 on the margin, as it must"
 
+# Clock trial of a placement
+# The tree stage's kept tree, every sink's arrival at the slow corner in func
+# and capture on a global route of the session (no extraction yet), judged
+# against the windows with the same kept margin as the routed layout.
+CLOCK_TRIAL_DIR := $(REPORTS)/clock_trial
+CLOCK_TRIAL_TABLES := $(foreach mode,func capture,$(CLOCK_TRIAL_DIR)/$(mode)_ss_100C_1v60.tsv)
+
+$(CLOCK_TRIAL_DIR)/%_ss_100C_1v60.tsv: $(CTS_DB) $(STAMPS)/insertion.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$< MODE=$* CORNER=ss_100C_1v60 CELL_LIB=$(SLOW_LIB) SPEF= OUTPUT=$@ \
+	  taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(CHECK_THREADS) scripts/insertion_delays.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail $(@:.tsv=.log); exit 1; }
+
+.PHONY: clock-trial
+clock-trial: $(CLOCK_TRIAL_TABLES)
+	@python3 scripts/insertion_report.py $(INSERTION_WINDOW) --margin $(INSERTION_MARGIN) --judge ss_100C_1v60 \
+	  --modes func,capture $(CLOCK_TRIAL_TABLES) > $(REPORTS)/clock_trial.txt 2>&1; \
+	  status=$$?; cat $(REPORTS)/clock_trial.txt; exit $$status
+
 # Clock-gating checks
 # One session per mode and corner reads every gate's setup and hold slack at
 # its enable pin, and the report holds them to zero.
@@ -822,10 +841,30 @@ ifneq ($(filter FMEQ_FAST_DSP_ROOT=%,$(RTL_DEFINES)),)
 signoff: sim-clock-control-bad gate-checks-bad
 endif
 
-# Both levels
-# make signoff at fmeq goes on to each derivative's own. With -j the two
-# sign-off runs go side by side.
-DERIVATIVES := fmeq_l3
+# The compact-outline derivative's synthesized netlist is fmeq's released
+# one, byte for byte: the same RTL, script and settings, and the flow writes
+# no level name into it.
+FMEQ_SYNTH_SHA256 := 9b39dd64b2bc353ff420a10dae739fcaefb8ff6c75779a612dc050a6a6fd4e43
+
+.PHONY: check-synth-same check-synth-same-bad
+check-synth-same: $(SYNTH_NETLIST)
+	@python3 scripts/check_checksum.py $(SYNTH_NETLIST) $(FMEQ_SYNTH_SHA256)
+
+# The check must fail a copy with one cell's name changed
+check-synth-same-bad: $(SYNTH_NETLIST)
+	@sed '0,/ sky130_fd_sc_hd__/s// sky130_fd_sc_hd_x_/' $(SYNTH_NETLIST) > $(SYNTH_DIR)/fmeq_bad.v
+	@if python3 scripts/check_checksum.py $(SYNTH_DIR)/fmeq_bad.v $(FMEQ_SYNTH_SHA256) > $(SYNTH_DIR)/same_bad.txt 2>&1; then \
+	  cat $(SYNTH_DIR)/same_bad.txt; echo "the netlist check passed a changed netlist"; exit 1; fi
+	@grep "^FAIL" $(SYNTH_DIR)/same_bad.txt
+	@echo "the netlist check failed the changed netlist, as it must"
+
+ifeq ($(VARIANT),fmeq_c)
+signoff: check-synth-same check-synth-same-bad
+endif
+
+# Every level
+# make signoff at fmeq goes on to each derivative's own, one after the other.
+DERIVATIVES := fmeq_l3 fmeq_c
 
 .PHONY: signoff-derivatives
 ifeq ($(VARIANT),fmeq)
@@ -834,17 +873,24 @@ signoff-derivatives:
 	@for variant in $(DERIVATIVES); do $(MAKE) --no-print-directory VARIANT=$$variant signoff || exit 1; done
 endif
 
-# Floorplan candidates of the derivative
-# Each candidate for lane 2's pair is placed in a folder of its own, and its
-# figures are read from the placed database.
+# Floorplan candidates of a derivative
+# Each candidate is placed in a folder of its own, and its figures are read
+# from the placed database. fmeq_l3's place lane 2's pair, fmeq_c's split the
+# row gaps with pair channels of 60 or 45 um.
+ifeq ($(VARIANT),fmeq_c)
+CANDIDATE_SETTING := MACRO_CHANNEL
+CANDIDATES ?= 60 45
+else
+CANDIDATE_SETTING := LANE2_PLACEMENT
 CANDIDATES ?= middle west
+endif
 CANDIDATE_ROOT := build/$(VARIANT)/candidates
 SOURCES_figures := flow/candidate_figures.tcl $(FLOW_SCRIPTS)
 
 .PHONY: candidates candidate-figures
 candidates:
 	@for candidate in $(CANDIDATES); do \
-	  $(MAKE) --no-print-directory candidate-figures BUILD=$(CANDIDATE_ROOT)/$$candidate LANE2_PLACEMENT=$$candidate \
+	  $(MAKE) --no-print-directory candidate-figures BUILD=$(CANDIDATE_ROOT)/$$candidate $(CANDIDATE_SETTING)=$$candidate \
 	    || exit 1; \
 	done
 	@grep -H "^candidate\|GRT-9010" $(foreach candidate,$(CANDIDATES),$(CANDIDATE_ROOT)/$(candidate)/reports/figures.txt)

@@ -1,6 +1,6 @@
 # Simulation: the top-level testbench in Verilator, the clock controllers in Poppy
 
-BENCH_DIR ?= $(if $(RTL_DEFINES),$(BUILD)/bench,build/bench)
+BENCH_DIR ?= $(if $(filter-out fmeq,$(VARIANT)),$(BUILD)/bench,build/bench)
 BENCH_CONFIG ?= $(DESIGN_FILE)
 BENCH_PERIOD ?= 13.333
 BENCH_BUILD_JOBS ?= 4
