@@ -22,13 +22,20 @@ help:
 	@echo "             sim-converter-lead-bad"
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
 	@echo "             bank-activity bank-activity-bad (load duty and gating of each register bank)"
-	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above, then the same for fmeq_l3)"
+	@echo "sign-off:    signoff (every stage, the sign-off run and the checks above, then the same for fmeq_l3"
+	@echo "             and fmeq_c)"
 	@echo "fmeq_l3:     fmeq_l3-TARGET builds any target above for the three-lane derivative in build/fmeq_l3,"
 	@echo "             fmeq_l3-candidates places both floorplan candidates of lane 2's pair"
+	@echo "fmeq_c:      fmeq_c-TARGET builds any target above for the compact-outline derivative in build/fmeq_c,"
+	@echo "             fmeq_c-candidates places both splits of the row gaps"
 
 # The three-lane derivative, in a build folder of its own
 fmeq_l3-%:
 	@$(MAKE) --no-print-directory VARIANT=fmeq_l3 $*
+
+# The compact-outline derivative, in a build folder of its own
+fmeq_c-%:
+	@$(MAKE) --no-print-directory VARIANT=fmeq_c $*
 
 # Picture of the placed floorplan, registers coloured by unit
 .PHONY: image

@@ -80,8 +80,8 @@ set core_bottom [expr {[$core_box yMin] / double($dbu)}]
 set core_top [expr {[$core_box yMax] / double($dbu)}]
 set core_middle [expr {($core_bottom + $core_top) / 2}]
 
-set west_x [expr {ceil(($core_left + $macro_edge_margin) / $site_width) * $site_width}]
-set east_x [expr {floor(($core_right - $macro_edge_margin - $sram_width) / $site_width) * $site_width}]
+set west_x [expr {ceil(($core_left + $macro_side_margin) / $site_width) * $site_width}]
+set east_x [expr {floor(($core_right - $macro_side_margin - $sram_width) / $site_width) * $site_width}]
 set column_x [list $west_x \
   [expr {ceil(($west_x + $sram_width + $macro_channel) / $site_width) * $site_width}] \
   [expr {floor(($east_x - $macro_channel - $sram_width) / $site_width) * $site_width}] \
@@ -116,7 +116,7 @@ if {$placed != [llength $macros]} {
 # pins and leaves a routing ring. Soft blockages over the channels between
 # neighbouring macros keep the placer from filling them, since global
 # routing overflows at their mouths otherwise.
-set channel_limit [expr {round(2 * $macro_channel * $dbu)}]
+set channel_limit [expr {round($channel_block_limit * $dbu)}]
 for {set first 0} {$first < [llength $macros]} {incr first} {
   for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
     set a [[lindex $macros $first] getBBox]
@@ -155,7 +155,7 @@ set clock_pins {clk_dsp clk_aud hclk scan_clk rst_dsp_n rst_aud_n}
 set west_block {}
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box xMin] < ($core_left + 2 * $macro_edge_margin) * $dbu && [$box yMin] < $middle_y * $dbu
+  if {[$box xMin] < ($core_left + 2 * $macro_side_margin) * $dbu && [$box yMin] < $middle_y * $dbu
       && [$box yMax] > $middle_y * $dbu} {
     set west_block [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }

@@ -16,8 +16,15 @@ set die_margin 10.0
 # Core asked of initialize_floorplan at the RTL freeze, from the two figures
 # above. The floorplan document derives it.
 set frozen_core {2369.0 1822.4}
+# Macros keep macro_edge_margin to the north and south core edges, whose
+# strips hold rows, and macro_side_margin to the west and east ones. A side
+# margin holds the halo and at least one tap distance of rows, since shorter
+# row stubs beside a macro get no tap.
 set macro_edge_margin 40.0
+set macro_side_margin 40.0
 set macro_channel 60.0
+# Gaps between neighbouring macros narrower than this get a soft blockage
+set channel_block_limit 120.0
 set macro_halo 15.0
 set tap_distance 14
 

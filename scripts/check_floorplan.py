@@ -155,6 +155,12 @@ def check_floorplan(check, design, settings, sizes, macro_pins, start):
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
+    if "die_area_max" in settings:
+        die_area = (x1 - x0) * (y1 - y0)
+        limit = float(settings["die_area_max"])
+        check.rule("outline", die_area <= limit,
+                   f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {die_area:,.0f} um2, at most {limit:,.0f}")
+
     aspect = core_width / core_height
     target_aspect = float(settings["core_aspect"])
     check.rule("aspect", abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE,
@@ -171,16 +177,19 @@ def check_floorplan(check, design, settings, sizes, macro_pins, start):
     sram = settings["sram_master"]
     halo = float(settings["macro_halo"])
     margin = float(settings["macro_edge_margin"])
+    side_margin = float(settings.get("macro_side_margin", margin))
     channel = float(settings["macro_channel"])
+    block_limit = float(settings.get("channel_block_limit", 2 * channel))
     width, height = sizes[sram]
     macros = {name: value for name, value in design["components"].items() if value[0] == sram}
     boxes = {name: oriented_box(x, y, width, height, orient) for name, (_, x, y, orient) in macros.items()}
     check.rule("macros", len(macros) > 0, f"{len(macros)} macros of {sram}")
 
     for name, box in sorted(boxes.items()):
-        inside = box[0] >= core[0] + margin - 0.5 and box[1] >= core[1] + margin - 0.5 \
-            and box[2] <= core[2] - margin + 0.5 and box[3] <= core[3] - margin + 0.5
-        check.rule("macro edge", inside, f"{name} at ({box[0]:.1f}, {box[1]:.1f}), {margin:.0f} um or more inside the core")
+        inside = box[0] >= core[0] + side_margin - 0.5 and box[1] >= core[1] + margin - 0.5 \
+            and box[2] <= core[2] - side_margin + 0.5 and box[3] <= core[3] - margin + 0.5
+        check.rule("macro edge", inside, f"{name} at ({box[0]:.1f}, {box[1]:.1f}), {side_margin:.0f} um or more "
+                   f"inside the core's west and east edges and {margin:.0f} um inside its north and south ones")
         blocked = [r for r in rows if r[1] + row_height > box[1] - halo + 0.01 and r[1] < box[3] + halo - 0.01
                    and r[2] > box[0] - halo + 0.01 and r[0] < box[2] + halo - 0.01]
         check.rule("halo", not blocked, f"{name}: no row within {halo:.0f} um of the macro")
@@ -207,13 +216,13 @@ def check_floorplan(check, design, settings, sizes, macro_pins, start):
             gap_y = max(a[1] - b[3], b[1] - a[3])
             gap = max(gap_x, gap_y)
             check.rule("channel", gap >= channel - 0.5, f"{first} to {second}: {gap:.1f} um")
-            if gap_y < 0 and gap_x < 2 * channel:
+            if gap_y < 0 and gap_x < block_limit:
                 low, high = (a, b) if a[0] < b[0] else (b, a)
                 covered = any(soft and r[0] <= low[2] + 0.5 and r[2] >= high[0] - 0.5
                               and r[1] <= max(low[1], high[1]) + 0.5 and r[3] >= min(low[3], high[3]) - 0.5
                               for soft, r in design["blockages"])
                 check.rule("channel blockage", covered, f"soft blockage between {first} and {second}")
-            elif gap_x < 0 and gap_y < 2 * channel:
+            elif gap_x < 0 and gap_y < block_limit:
                 low, high = (a, b) if a[1] < b[1] else (b, a)
                 covered = any(soft and r[1] <= low[3] + 0.5 and r[3] >= high[1] - 0.5
                               and r[0] <= max(low[0], high[0]) + 0.5 and r[2] >= min(low[2], high[2]) - 0.5
