@@ -370,6 +370,16 @@ check-floorplan-bad:
 	  cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad floorplan"; exit 1; fi; \
 	grep "^FAIL orientation" $(BUILD)/floorplan_bad.txt || { cat $(BUILD)/floorplan_bad.txt; exit 1; }
 
+# The outline rule must fail a die limit that the outline breaks
+.PHONY: check-floorplan-outline-bad
+check-floorplan-outline-bad: $(PLACE_DB)
+	@if python3 scripts/check_floorplan.py $(PLACE_DEF) --start $(GRID_DEF) $(FLOORPLAN_CHECK_ARGS) \
+	    --settings flow/settings.tcl $(VARIANT_SETTINGS) tests/cases/floorplan_bad_outline/settings.tcl \
+	    > $(BUILD)/floorplan_outline_bad.txt 2>&1; then \
+	  echo "the floorplan check passed a die over its limit"; exit 1; fi
+	@grep "^FAIL outline" $(BUILD)/floorplan_outline_bad.txt || { cat $(BUILD)/floorplan_outline_bad.txt; exit 1; }
+	@echo "the outline rule failed the die over its limit, as it must"
+
 # CI: synthesis through placement, the gates above, equivalence and the DEF
 # for the early sign-off run
 .PHONY: ci-flow
@@ -859,7 +869,7 @@ check-synth-same-bad: $(SYNTH_NETLIST)
 	@echo "the netlist check failed the changed netlist, as it must"
 
 ifeq ($(VARIANT),fmeq_c)
-signoff: check-synth-same check-synth-same-bad
+signoff: check-synth-same check-synth-same-bad check-floorplan-outline-bad
 endif
 
 # Every level
