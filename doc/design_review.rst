@@ -439,3 +439,84 @@ layout from synthesis with the new root (runs/l3_5_fast_root.rst).
        and 4.825 and 1.174 ns at ff_n40C_1v95 in func and capture, and
        ``make fmeq_l3-gate-checks-bad`` fails the tables with that check
        untimed.
+
+Compact-outline derivative
+--------------------------
+
+These findings were worked through the plan for ``fmeq_c``, the same netlist
+in at most 85% of ``fmeq``'s die (block specification, Compact-outline
+derivative). Its runs are W1 and W2, the floorplan trials and their clock
+trials (runs/fmeq_c_1_floorplan.rst), and W3, the first full pass from
+synthesis to sign-off (runs/fmeq_c_2_first_pass.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - C1
+     - The tree's depth follows its 5,039 clk_dsp sinks, not the die, so
+       the same netlist will most likely keep ``fmeq``'s 2.733 to 2.991 ns,
+       0.109 ns under the kept ceiling, on a placement that can move it by
+       0.2 to 0.3 ns; a plan that fixes the netlist byte for byte rules out
+       the fast root that moved the ceiling in the three-lane derivative.
+     - high
+     - The clock trial and the routed layout are judged against both
+       bounds (2.7 and 3.1 ns for clk_dsp, 3.4 ns for clk_aud) at ss in
+       func and capture, controllers' registers and SRAM clock pins
+       included, and the fast root with its proof is the stated fallback.
+     - W2: the split kept (45 um channels) gives clk_dsp 2.730 to 3.045 ns
+       and clk_aud 2.728 to 2.914 ns on its tree stage's database; the
+       other split (60 um) failed at 3.276 and 3.459 ns. W3's routed,
+       extracted insertion report passes: clk_dsp 2.711 to 2.963 ns (SRAM
+       pins 2.714 to 2.824, controller 2.887), clk_aud 2.375 to 2.590 ns.
+       The fallback was not needed, and the netlist is ``fmeq``'s
+       (``make fmeq_c-check-synth-same``).
+   * - C2
+     - A trunk delay that lifts a single early SRAM pin to the floor adds
+       the same delay to every sink and spends the ceiling's margin.
+     - medium
+     - Early single sinks are padded at their leaves, as the tree stage
+       does; the trunk below the root mux is delayed only when most sinks
+       lie low, and only while the latest stays at or under about
+       3.05 ns.
+     - W3's tree stage log: 29 padding cells, each on one leaf net (4
+       clkbuf_2 and 25 clkbuf_8, before the leaf's 1 to 15 sinks), no
+       trunk delay; the latest clk_dsp sink stays at 2.963 ns routed.
+   * - C3
+     - The north centre gap carries about 160 signals, and a 65 um gap
+       holds about 155 usable tracks.
+     - medium
+     - The floorplan document counts the tracks of every gap from the
+       LEFs and the grid (scripts/gap_tracks.py) against the signals that
+       cross it, and two splits of the goal's row gaps are placed and
+       routed globally in place of the fixed smaller trial.
+     - The floorplan document's table (north centre gap 261 usable tracks
+       at 45 um channels, 193 at 60 um, against 170 to 180 signals); W1's
+       global routes, with no gcell edge of any gap over its adjusted
+       capacity in either split.
+   * - C4
+     - Side gaps of 20 um with a 15 um halo leave row stubs without tap
+       cells, and the script uses one margin for both axes.
+     - medium
+     - The floorplan script sets the side margin (``macro_side_margin``,
+       29.5 um) apart from the north and south one (40 um). The site grid
+       makes the side gaps 29.9 and 30.4 um, so the stubs are 14.9 to 15.4
+       um; at 29.0 um the east gap had come out at 28.95 um.
+     - W3's floorplan check on the placed and final layouts (macro edge
+       rule by axis; the outline rule, whose bad limit fails with
+       ``make fmeq_c-check-floorplan-outline-bad``); every stub row has a
+       tap or lies beside one that has, as in ``fmeq``; sign-off's DRC and
+       LVS of W3.
+   * - C5
+     - ``fmeq``'s 96 spare groups do not fit the smaller band.
+     - medium
+     - The rule is kept (150 um grid, off each macro and its surroundings)
+       with the three-lane derivative's denser groups at both register
+       pages, and the floorplan document gives the count.
+     - W3's spare report: 112 groups of 7 cells (784 cells, 4,765 um2), 45
+       of them at the two pages.

@@ -326,3 +326,158 @@ cells, 6,764 um2), 46 of them at the two pages.
 The scan stage stitches 47 chains: 41 for clk_dsp, 5 for clk_aud and 1 for
 hclk, with 6,163, 721 and 151 flops, so every chain holds 144 to 151 flops
 (the shortest 95.4% of the longest).
+
+Compact-outline derivative
+--------------------------
+
+``fmeq_c`` lays out ``fmeq``'s netlist in at most 85% of ``fmeq``'s signed
+die. It keeps ``fmeq``'s order and orientation of everything: lane 0 and the
+decimator pairs on the north edge mirrored (MX), lane 1 and the converter
+pairs on the south edge unrotated, the equalizer in the western half of the
+band, MPX and audio to the east, the host under the north pins, the pin sides,
+the halos, the power grid and the spare rule. Only the gaps between the
+macros and the core edges are narrower. What differs is in flow/fmeq_c.tcl.
+
+Outline
+~~~~~~~
+
+The specification's limit on die_area_um2 is 3,741,000 um2, 85% of
+``fmeq``'s 4,401,494 um2, at W = 1.3 H with the same 10 um from core to die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core asked (``frozen_core``)
+     - 2181.78 x 1678.24 um (4,743 sites of 0.46 um, 617 rows of 2.72 um)
+   * - Die (W x H)
+     - 2201.78 x 1698.24 um, die_area_um2 = 3,739,150, 1,850 um2 under the
+       limit and 84.95% of ``fmeq``'s
+   * - Core as built (rows snapped, as in ``fmeq``)
+     - 2181.32 x 1675.52 um (4,742 sites, 616 rows), W/H = 1.302
+   * - Standard cells, scan-inserted estimate, and macros
+     - 393,808 um2 and 1,525,700 um2, the same netlist as ``fmeq``
+   * - Utilization at the start of placement, taps included
+     - 53.4% (``core_utilization`` 0.534, the figure the check holds)
+   * - Saved against ``fmeq``
+     - die 662,344 um2 (15.0%), core 654,988 um2 (15.2%)
+
+The row gaps of the macro rows and the band between them come from the
+macros' size (479.78 x 397.5 um, halo 15 um). Four macros fill 1,919.12 um of
+the core's 2,181.32 um, which leaves 262.2 um for two side gaps, two pair
+channels and the centre gap. A side gap must hold the halo and at least one
+tap distance (14 um) of rows, since a shorter row stub beside a macro gets no
+tap cell (design review C4), so the script sets the side margin
+(``macro_side_margin``, 29.5 um, which the site grid makes 29.9 and 30.4 um)
+apart from the north and south margin (``macro_edge_margin``, 40 um, whose
+strips hold rows). With ``fmeq``'s 60 um pair channels the centre gap is
+then 83.3 um; with 45 um pair channels it is 112.7 um. North and south the
+macros' top edges keep the 6.9 um grid of ``fmeq``, and the band between the
+rows is 796.6 um high, against 941.4 um in ``fmeq``.
+
+Tracks of the gaps
+~~~~~~~~~~~~~~~~~~
+
+scripts/gap_tracks.py counts the tracks of every gap from the technology
+LEF's pitches (met2 0.46 um and met4 0.92 um vertical, met1 0.34 um and met3
+0.68 um horizontal), the macro LEF's size, the macros' places and met4 straps
+in the grid stage's DEF, and the router's layer adjustments of the settings
+(met1 0.45, met2 0.35, met3 0.1, met4 0.1). A met4 strap inside a gap takes
+its 1.6 um and a spacing each side off met4. The figures of the layout as
+built (45 um pair channels; both rows alike but for a strap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width (um)
+     - Tracks usable by global routing (met2 + met4)
+     - Signals that cross it (estimate from the LEFs and the ports)
+   * - Centre gap, north
+     - 112.70
+     - 159 + 102 = 261 (at 60 um channels: 83.26 um, 118 + 76 = 193)
+     - 89 AHB pins, 6 clock and reset pins, the 4 side-edge pins of lane 0's
+       weight macro and the 9 of the decimator history, and most of the
+       decimator history's 74 far-edge (port 0) pins: 170 to 180, and the
+       clk_dsp and clk_aud trunks on their double-spaced rule
+   * - Centre gap, south
+     - 112.70
+     - 159 + 102 = 261 (193)
+     - most of the converter history's 74 far-edge pins, the 4 and 9
+       side-edge pins of lane 1's weight macro and of the converter history,
+       and the 84 scan and test pins of the south edge: about 170
+   * - Pair channels
+     - 44.62
+     - 62 to 63 + 35 = 97 to 98 (at 60 um: 138)
+     - 4 side-edge pins of the western macro, 9 of the eastern one, and the
+       share of both macros' far-edge pins that does not take the side or
+       centre gap: 40 to 80
+   * - Side gaps
+     - 29.87 to 30.39
+     - 42 to 43 + 23 to 24 = 65 to 67
+     - 9 side-edge pins of each western macro, the far-edge share of the
+       corner macros, and the MPX and audio pins beside the eastern macros:
+       30 to 60
+   * - Strip north of the row (horizontal, met1 + met3)
+     - 42.99
+     - 69 + 57 = 126
+     - the far-edge pins of one macro and the AHB pins that run along it:
+       up to about 110
+   * - Strip south of the row
+     - 40.95
+     - 66 + 54 = 120
+     - the far-edge pins of one macro and the scan pins along it: up to
+       about 110
+
+The count is an estimate of demand against a count of supply: which gap a
+far-edge wire takes is the router's choice. At 60 um pair channels the north
+centre gap would run at 88 to 93% of its usable tracks before the trunks,
+and at 45 um channels at 65 to 70%, with the pair channels at 40 to 80% of
+theirs. The trials' global routes (runs/fmeq_c_1_floorplan.rst) put no gcell
+edge of any gap over its adjusted capacity in either split. Pair channels
+and centre gaps narrower than ``channel_block_limit`` (130 um) carry soft
+blockages, so the placer leaves them to the wires.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (um)
+     - Orientation
+   * - lane 0 history, lane 0 weights
+     - (40.51, 1245.91), (564.91, 1245.91)
+     - MX
+   * - decimator history, decimator coefficients
+     - (1157.39, 1245.91), (1681.79, 1245.91)
+     - MX
+   * - lane 1 history, lane 1 weights
+     - (40.51, 51.83), (564.91, 51.83)
+     - R0
+   * - converter history, converter coefficients
+     - (1157.39, 51.83), (1681.79, 51.83)
+     - R0
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spare rule is ``fmeq``'s (a group of seven gates every 150 um over the
+standard-cell rows, kept off each macro and its surroundings) with the
+denser groups of the three-lane derivative around both register pages' read
+data (a 50 um grid over their box and 75 um round it). On this outline that
+gives 112 groups (784 cells, 4,765 um2), 45 of them at the two pages,
+against ``fmeq``'s 96 groups on the 150 um grid alone (design review C5).
+The 40 scan chains are stitched again by location on the new placement: 34
+on clk_dsp, 5 on clk_aud and 1 on hclk, of 144 to 151 flops (the shortest
+95.4% of the longest).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps ``fmeq``'s straps (met4 1.6 um at 108.8 um, met5 3.2 um at
+27.2 um) and is fed at the west and east ends of each met5 strap, 246 feed
+points, which signoff/fmeq_c.toml lists as written by
+scripts/power_sources.py from the grid stage's feed list.

@@ -8,7 +8,8 @@ demodulates FM, blanks ignition spikes, delivers the multiplex (MPX) signal to
 the RDS decoder, decodes stereo and delivers 48 kHz audio. It is one flat block
 in sky130hd, clocked at 75 MHz, with eight 256x32 SRAM macros at two
 equalizer lanes. Its derivative ``fmeq_l3`` has three lanes and ten macros
-(`Three-lane derivative`_).
+(`Three-lane derivative`_), and its derivative ``fmeq_c`` is the same block in
+a smaller outline (`Compact-outline derivative`_).
 
 Ports, registers and the outcome of colliding requests are in the interface
 specification (doc/interface.rst). The reference model in ``model/`` follows
@@ -757,3 +758,41 @@ registers, 40 chains cannot all stay within 10% of the longest, so the
 derivative has 47 (``SCAN_CHAINS``): 41 on clk_dsp, 5 on clk_aud and 1 on
 hclk, where ``fmeq`` has 34, 5 and 1. The seven added scan_in and scan_out
 pins are placed on the south edge beside the others.
+
+Compact-outline derivative
+--------------------------
+
+``fmeq_c`` is ``fmeq`` laid out in an outline of at most 85% of ``fmeq``'s
+signed die, for chips that give the block a smaller slot. It has the same RTL,
+the same synthesized netlist, the same ports and the same function; only the
+physical design differs. Everything this specification says of ``fmeq`` holds
+for it unchanged: the four clocks and their uncertainties, the three modes,
+every port budget and its pin side, setup at ss_100C_1v60 with 5% OCV in all
+three modes and hold at ss and ff, the clk_dsp insertion window of 2.6 to 3.2
+ns in func and capture with 0.6 ns of skew, clk_aud at most 3.5 ns with 0.7 ns
+of skew (the project keeps 0.1 ns to each bound), signals on met1 to met4 and
+met5 for the grid alone, static IR drop within 3% per rail with each SRAM at 3
+mW, 40 scan chains split by domain within 10%, full scan, clock gating, spare
+groups for metal-only changes, one antenna pair per 80 clk_dsp cycles and one
+audio word per 1,024 clk_aud cycles.
+
+The one requirement that does not carry over is ``fmeq``'s 46% utilization at
+the start of placement, which sized ``fmeq``'s outline and stays ``fmeq``'s.
+The derivative's outline is set by the specification's die limit of
+3,741,000 um2 at W = 1.3 H instead, and its floorplan check holds it to that
+outline and to the 53.4% that the outline gives the same scan-inserted
+netlist with taps (floorplan document, Compact-outline derivative).
+
+Its level is ``fmeq_c``, and the top module is still ``fmeq``. The design
+file designs/fmeq_c.json sets no define, so the package keeps two lanes and
+40 scan chains, and the synthesized netlist is ``fmeq``'s byte for byte
+(sha256 9b39dd64, checked by ``make fmeq_c-check-synth-same``, which fails a
+copy with one cell name changed). No equivalence run of the two netlists is
+needed beside it, since they are the same file. The sign-off configuration is
+signoff/fmeq_c.toml, which includes the specification's limits from
+signoff/fmeq_c.limits.toml.
+
+REVISION reads 0x0000_1200, as in ``fmeq``, since the variant code names a
+function and software sees no difference between the two; the integration
+notes say so.
+

@@ -219,5 +219,41 @@ runs/signoff.csv:
 Sign-off's clock-gating check at the root NAND's enable pin gave +1.170 ns
 of hold. The clock slew of 145.38 ps at the latch's GATE_N leaves 4.6 ps
 under the limit. The latch shares the pulse-window register's leaf net, as
-the plan wants; why that pin's edge is the slowest of the run was not
-traced. It is listed as open in the README.
+the plan wants.
+
+Cause of the slew at the latch
+------------------------------
+
+Traced later on release 1.3's final database, rebuilt from its commit's
+sources at 8 threads (final DEF 321a2028, the released one), with
+scripts/clock_net_trace.tcl in func mode on the flow's own SPEF of each
+corner. Nothing in the layout was changed for it.
+
+::
+
+   net clknet_leaf_1_clk_dsp, driver clkbuf_leaf_1_clk_dsp (clkinv_4) at (1383.9, 1657.9)
+   7 controller registers (dfrtp_1), 3.7 to 19.9 um from the driver
+   u_dsp_clock.g_fast_root.u_root.u_latch/GATE_N (dlxtn_2) at (1377.9, 2019.5), 367.6 um away
+   wire 412.1 um: met4 348.2, met2 28.5, met1 29.9, met3 5.5; no non-default rule
+   net capacitance 66.2 fF at tt, 70.8 fF at ss
+   slew at tt_025C_1v80: driver input 52.7 ps, driver output 130.9 ps, latch GATE_N 131.1 ps
+   slew at ss_100C_1v60: driver input 85.7 ps, driver output 246.0 ps, latch GATE_N 246.2 ps
+
+The leaf is the cluster of the controller's own registers, 360 um south of
+the clock pin, and its driver is a clkinv_4 sized for seven registers beside
+it. The latch is placed with the root's NAND gates at the clock pin on the
+north edge, so the one leaf net also runs 368 um north to it. That wire is
+about three quarters of the net's capacitance. The slew at the latch is the
+driver's output slew: the wire adds 0.2 ps on met4, and every load of the
+net sees the same edge. Sign-off's extraction reads the net heavier than the
+flow's, 145.38 ps against 131.1 ps at the typical corner. At the slow corner
+the flow's own figure, 246 ps, is over the tree stage's 220 ps aim, which
+the tree stage judged before the root's cells were placed at the pin.
+
+The cause repeats in any layout of the fast root that puts the latch at the
+pin and hangs it on a leaf of the controller's registers far from it. Such a
+layout should give the latch a leaf driver of its own beside it, taken from
+the same leaf's input so that the latch still closes on the pulse-window
+register's clock, or place the controller's registers beside the root, and
+should judge the clock slew after the root's cells are placed. ``fmeq_c``
+does not use the fast root, so its layout does not carry this net.
