@@ -428,3 +428,77 @@ Power on the workload run is 95.79 mW at tt_025C_1v80 by estimate, 87.6% of
 it in clk_dsp; the ten SRAMs take 57.07 mW of it, the 3 mW each that the
 specification sets and 27.07 mW from their typical Liberty (``make
 VARIANT=fmeq_l3 power-report``, release 1.3's run).
+
+Compact-outline derivative
+--------------------------
+
+``fmeq_c`` is ``fmeq``'s netlist in a smaller outline: the same ports (312
+signal pins and VDD and VSS on met5 in its abstract), the same pin sides
+(baseband west, MPX and audio east, AHB, clocks and resets at the north
+centre, scan and test south), the same function and register map, and
+REVISION reads 0x0000_1200 as in ``fmeq``, because software sees no
+difference between the two; a chip that must tell them apart does so by its
+own means. The die is 2201.78 x 1698.24 um (3,739,150 um2, 85.0% of
+``fmeq``'s), the core 2181.32 x 1675.52 um, with the eight SRAMs in the same
+order and orientation along the north and south edges (doc/floorplan.rst,
+Compact-outline derivative). Its sign-off configuration is
+signoff/fmeq_c.toml, and ``make VARIANT=fmeq_c views`` writes its views into
+build/fmeq_c/final with the same files, modes and corners as ``fmeq``'s
+(Views above); ``make VARIANT=fmeq_c views-readback`` reads them back, and
+its ``views-readback-bad`` fails all four bad inputs. In run W4
+(runs/fmeq_c_2_first_pass.rst) the read-back found every view complete and
+the port budgets kept by at least 0.373 ns in func and capture (221 ports)
+and 3.595 ns in shift (81 ports).
+
+Insertion delays of the routed derivative on its extracted parasitics, plain
+arrivals from the clock pin to each sink, the same in func and capture
+(build/fmeq_c/reports/insertion.txt, run W4; ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_dsp, func and capture (5,039 sinks)
+     - 2.711 to 2.963, skew 0.252
+     - 1.470 to 1.619, skew 0.149
+     - 0.976 to 1.094, skew 0.118
+   * - clk_aud, func and capture (732 sinks)
+     - 2.375 to 2.590, skew 0.214
+     - 1.285 to 1.397, skew 0.112
+     - 0.852 to 0.940, skew 0.088
+   * - hclk, func (151 registers)
+     - 2.732 to 2.875
+     - 1.502 to 1.580
+     - 0.990 to 1.042
+   * - scan_clk, shift (5,892 registers)
+     - 2.935 to 4.074
+     - 1.622 to 2.156
+     - 1.070 to 1.397
+
+The clk_dsp sinks lie inside the neighbours' window of 2.6 to 3.2 ns at
+ss_100C_1v60 with the 0.1 ns kept to each bound, the earliest 11 ps above
+that margin and the latest 0.137 ns under it. clk_aud arrives 0.4 ns
+earlier than in ``fmeq`` (2.781 to 3.050 ns), so an audio DSP balanced to
+``fmeq`` sees this block's clk_aud registers earlier by that much; both are
+inside the 3.5 ns ceiling. scan_clk in shift spreads over 1.14 ns at the
+slow corner; sign-off's port skew of the scan ports' registers is 0.779 ns
+against its bound of 1.5 ns.
+
+Power and supply: the grid is ``fmeq``'s, fed at the west and east ends of
+every met5 strap, 122 points on VDD and 124 on VSS at x = 10.12 um and
+x = 2191.44 um (build/fmeq_c/supply_feeds.txt, checked against the sign-off
+configuration by ``make VARIANT=fmeq_c check-feeds``). The static drop is
+0.121% on VDD and 0.116% on VSS (2.18 mV), and power on the workload run is
+77.45 mW at tt_025C_1v80, 45.28 mW of it in the SRAMs (run W4). Both are
+estimates, as for ``fmeq``: the SRAMs have a typical-only view and each
+carries a fixed 3 mW.
+
+What differs from ``fmeq`` for the chip: the outline, the pins' places
+along their edges (each side keeps its pins, at other coordinates), the
+feed points, the insertion delays above, and the layout's cells beyond the
+netlist (the tree, repair and ECO buffers, 112 spare groups where ``fmeq``
+has 96). The netlist that synthesis wrote, the function and the timing
+budgets are the same.

@@ -402,6 +402,76 @@ columns. Its core is 2637.2 x 2026.4 um as built.
 .. _l3_2_clock.rst: l3_2_clock.rst
 .. _l3_3_first_pass.rst: l3_3_first_pass.rst
 
+Compact-outline derivative
+--------------------------
+
+Runs of ``fmeq_c`` (``make fmeq_c-TARGET``, build/fmeq_c), with the same
+columns. Its core is 2181.3 x 1675.5 um as built, in a die of 3,739,150 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS clk_dsp (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core (um), utilization
+     - Record
+   * - W1, split ``60`` (60 um pair channels), commit 5662b26
+     - placement
+     - +1.123
+     - 0
+     - not read
+     - 0 (7 edges over the adjusted capacity, none in a gap)
+     - not run
+     - 2181.3 x 1675.5, 53.4%
+     - `fmeq_c_1_floorplan.rst`_
+   * - W1, split ``45`` (45 um pair channels), commit 5662b26
+     - placement
+     - +0.739
+     - 0
+     - not read
+     - 0 (1 edge over the adjusted capacity, none in a gap)
+     - not run
+     - 2181.3 x 1675.5, 53.4%
+     - `fmeq_c_1_floorplan.rst`_
+   * - W2, clock trials of both splits
+     - clock tree, global route; ``60`` FAIL (clk_dsp to 3.276 ns, clk_aud
+       to 3.459 ns), ``45`` PASS (clk_dsp 2.730 to 3.045 ns)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 2181.3 x 1675.5, 53.4%
+     - `fmeq_c_1_floorplan.rst`_
+   * - W3, first full pass, 45 um channels, 29.5 um side margin, commit
+       5662b26
+     - routed, SIGNOFF FAIL on the missing record row alone (30 passed)
+     - +1.473
+     - 0
+     - +0.090
+     - 0
+     - 0 router, 0 deck
+     - 2181.3 x 1675.5, 53.4%; 55.9% routed
+     - `fmeq_c_2_first_pass.rst`_
+   * - W4, W3's layout, ``--record``, commit 03afae8
+     - routed, SIGNOFF PASS (30 passed); every own check PASS, clk_dsp
+       2.711 to 2.963 ns, skew 0.252 ns
+     - +1.473
+     - 0
+     - +0.090
+     - 0
+     - 0 router, 0 deck
+     - 2181.3 x 1675.5, 53.4%; 55.9% routed
+     - `fmeq_c_2_first_pass.rst`_
+
+.. _fmeq_c_1_floorplan.rst: fmeq_c_1_floorplan.rst
+.. _fmeq_c_2_first_pass.rst: fmeq_c_2_first_pass.rst
+
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is
 repaired with the clock tree, where the clock latency is known. The routed

@@ -15,6 +15,22 @@ fmeq,setup_slack_ns,0.594577
 fmeq,synth_cells,35841
 fmeq,timed_endpoints,51630
 fmeq,wire_length_um,2.54449e+06
+fmeq_c,bench_audio_cycles_max,1024
+fmeq_c,bench_audio_cycles_min,1024
+fmeq_c,bench_pair_cycles,80
+fmeq_c,cell_area_um2,483641
+fmeq_c,core_area_um2,3.65485e+06
+fmeq_c,die_area_um2,3.73915e+06
+fmeq_c,excepted_endpoints,9626
+fmeq_c,exceptions,52
+fmeq_c,hold_slack_ns,0.089805
+fmeq_c,max_delays_ns,33.333
+fmeq_c,period_ns,13.333
+fmeq_c,power_mw,77.4519
+fmeq_c,setup_slack_ns,1.4726
+fmeq_c,synth_cells,35841
+fmeq_c,timed_endpoints,51791
+fmeq_c,wire_length_um,2.45192e+06
 fmeq_l3,bench_audio_cycles_max,1024
 fmeq_l3,bench_audio_cycles_min,1024
 fmeq_l3,bench_pair_cycles,80
