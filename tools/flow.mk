@@ -370,6 +370,24 @@ check-floorplan-bad:
 	  cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad floorplan"; exit 1; fi; \
 	grep "^FAIL orientation" $(BUILD)/floorplan_bad.txt || { cat $(BUILD)/floorplan_bad.txt; exit 1; }
 
+# Tracks of the gaps between the macros from the LEFs and the grid, and the
+# nets that a global route of the placed design carries through each gap
+# (doc/floorplan.rst, Compact-outline derivative)
+GAP_REPORT := $(REPORTS)/gaps.txt
+
+.PHONY: gap-report
+gap-report: $(GAP_REPORT)
+	@cat $<
+
+$(GAP_REPORT): $(PLACE_DB) scripts/gap_tracks.py scripts/gap_demand.py scripts/route_guides.tcl
+	@mkdir -p $(REPORTS)
+	INPUT_DB=$(PLACE_DB) OUTPUT=$(REPORTS)/place.guide $(LAYPNR) -log $(BUILD)/logs/gap_guides.log \
+	  scripts/route_guides.tcl > /dev/null
+	python3 scripts/gap_tracks.py $(TECH_LEF) $(SRAM_KIT_LEF) $(GRID_DEF) flow/settings.tcl $(VARIANT_SETTINGS) > $@.new
+	python3 scripts/gap_demand.py $(TECH_LEF) $(SRAM_KIT_LEF) $(PLACE_DEF) $(REPORTS)/place.guide \
+	  flow/settings.tcl $(VARIANT_SETTINGS) >> $@.new
+	mv $@.new $@
+
 # The outline rule must fail a die limit that the outline breaks
 .PHONY: check-floorplan-outline-bad
 check-floorplan-outline-bad: $(PLACE_DB)
