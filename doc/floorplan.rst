@@ -430,6 +430,42 @@ built (45 um pair channels; both rows alike but for a strap):
      - the far-edge pins of one macro and the scan pins along it: up to
        about 110
 
+``make fmeq_c-gap-report`` prints these counts and, from the route guides
+of a global route of the placed design (scripts/route_guides.tcl and
+scripts/gap_demand.py), the nets that the route carries through each gap:
+those with a guide on met2 or met4 across the gap's middle line. On the
+placed layout of run W3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - North row: nets, share of the usable tracks
+     - South row: nets, share of the usable tracks
+   * - West side gap
+     - 37, 51%
+     - 47, 65%
+   * - West pair channel
+     - 90, 85%
+     - 95, 89%
+   * - Centre gap
+     - 173, 64%
+     - 138, 51%
+   * - East pair channel
+     - 55, 52%
+     - 81, 77%
+   * - East side gap
+     - 23, 33%
+     - 10, 14%
+
+The shares are of the tracks before the straps are taken off (106 in a pair
+channel, 269 in a centre gap), so the western pair channels, which carry
+both lanes' history and weight macros' wires, run closest to their capacity;
+the global route still left no gcell edge without a free track, and the
+detailed route ended clean. The estimate above named the north centre gap
+right (173 nets against 170 to 180) and put the pair channels too low
+(90 to 95 nets in the western ones against 40 to 80).
+
 The count is an estimate of demand against a count of supply: which gap a
 far-edge wire takes is the router's choice. At 60 um pair channels the north
 centre gap would run at 88 to 93% of its usable tracks before the trunks,

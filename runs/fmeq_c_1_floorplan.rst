@@ -45,6 +45,13 @@ not the released one; the chosen split was laid out again at the release's
        band (x 600 to 1,210 um, y 970 to 1,105 um), none in a gap
      - 1 edge by 1 track, with free tracks, in the logic west of the band's
        middle (380, 1,056 um), none in a gap
+   * - Nets through the gaps on a global route of the placement (``make
+       fmeq_c-gap-report``'s measure, run afterwards on the same
+       databases): north centre, south centre, western pair channels,
+       eastern pair channels; share of the usable tracks before straps
+     - not read
+     - 171 (86%), 127 (64%); 89 and 112 (62%, 78%); 63 and 83 (44%, 58%)
+     - 176 (65%), 135 (50%); 97 and 92 (89%, 85%); 51 and 82 (47%, 76%)
    * - Worst placed setup path at ss_100C_1v60, 5% OCV and the
        specification's uncertainty, ideal clocks, func and capture
      - +0.764 ns
@@ -104,7 +111,9 @@ window is the risk (design review C1), and only ``45``'s clock trial passes
 it without the fallback. Its north and south centre gaps also hold about
 260 usable tracks against the 170 to 180 signals that cross them, where
 ``60``'s hold 193 (floorplan document, Compact-outline derivative).
-``45`` is taken.
+``45`` is taken. The measure of the gaps, made after the choice, shows
+what it trades: the north centre gap falls from 86% to 65% of its tracks,
+and the western pair channels rise from 62 to 78% to 85 to 89%.
 
 The side margin was then raised from 29.0 to 29.5 um, because the site grid
 left the east side gap at 28.95 um and its row stubs at 13.8 um, under the
