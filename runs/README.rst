@@ -252,7 +252,20 @@ The records beside this file give the paths and the reasons.
      - as R14
      - `release_1_3.rst`_
 
+   * - R16, release 1.4, commit b9b3bc1, clean clone
+     - routed, SIGNOFF PASS for fmeq (32), fmeq_l3 (31) and fmeq_c (31),
+       ``--release``; every own check PASS, every bad copy failing; fmeq's
+       and fmeq_l3's results equal R15's, fmeq_c's W4's
+     - fmeq +0.595, fmeq_l3 +0.743, fmeq_c +1.473
+     - 0
+     - fmeq +0.087, fmeq_l3 +0.074, fmeq_c +0.090
+     - 0
+     - 0 router, 0 deck
+     - as R15; fmeq_c 2181.3 x 1675.5, 53.4%
+     - `release_1_4.rst`_
+
 .. _release_1_3.rst: release_1_3.rst
+.. _release_1_4.rst: release_1_4.rst
 .. _place_1_scan.rst: place_1_scan.rst
 .. _place_2_repair.rst: place_2_repair.rst
 .. _place_3_orientation.rst: place_3_orientation.rst
@@ -468,6 +481,17 @@ columns. Its core is 2181.3 x 1675.5 um as built, in a die of 3,739,150 um2.
      - 0 router, 0 deck
      - 2181.3 x 1675.5, 53.4%; 55.9% routed
      - `fmeq_c_2_first_pass.rst`_
+
+   * - R16, release 1.4, commit b9b3bc1, clean clone
+     - routed, SIGNOFF PASS (31 passed, ``--release``), W3's final DEF
+       c3586474 again; every own check PASS
+     - +1.473
+     - 0
+     - +0.090
+     - 0
+     - 0 router, 0 deck
+     - 2181.3 x 1675.5, 53.4%; 55.9% routed
+     - `release_1_4.rst`_
 
 .. _fmeq_c_1_floorplan.rst: fmeq_c_1_floorplan.rst
 .. _fmeq_c_2_first_pass.rst: fmeq_c_2_first_pass.rst
