@@ -1,7 +1,7 @@
 # FM equalizer and stereo decoder: the specification's limits
 kind = "block"
 kit = "sky130hd"
-cells = 80000
+cells = 40000
 
 [limits]
 ir_drop_pct = 3.0

@@ -1,7 +1,7 @@
 # FM equalizer and stereo decoder, three-lane derivative: the specification's limits
 kind = "block"
 kit = "sky130hd"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
