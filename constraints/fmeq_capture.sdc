@@ -65,13 +65,13 @@ set_false_path -hold -to [get_ports scan_out*]
 # scan_clk to clk_dsp carries the dsp bridge's held request, whose hclk half runs on scan_clk
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_dsp]
-# clk_dsp to scan_clk carries the dsp bridge's held read data, and its ack, busy and alive flags
+# clk_dsp to scan_clk carries the dsp bridge's read data, which has no reset and holds from ack until the next service, and its ack, busy and alive flags
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks scan_clk]
 # scan_clk to clk_aud carries the converter bridge's held request
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_aud]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_aud]
-# clk_aud to scan_clk carries the converter bridge's held read data, and its ack, busy and alive flags
+# clk_aud to scan_clk carries the converter bridge's read data, which has no reset and holds from ack until the next service, and its ack, busy and alive flags
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_aud] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_aud] -to [get_clocks scan_clk]
 # clk_dsp to clk_aud carries the audio FIFO words held behind the Gray write pointer, the pointer and the running and flush flags

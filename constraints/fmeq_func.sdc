@@ -60,13 +60,13 @@ set_false_path -hold -from [get_ports scan_in*]
 # hclk to clk_dsp carries the dsp bridge's held request, qualified by req through its synchronizer
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
-# clk_dsp to hclk carries the dsp bridge's held read data, and its ack, busy and alive flags into synchronizers
+# clk_dsp to hclk carries the dsp bridge's read data, which has no reset and holds from ack until the next service, and its ack, busy and alive flags into synchronizers
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
 # hclk to clk_aud carries the converter bridge's held request, qualified by req through its synchronizer
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_aud]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_aud]
-# clk_aud to hclk carries the converter bridge's held read data, and its ack, busy and alive flags into synchronizers
+# clk_aud to hclk carries the converter bridge's read data, which has no reset and holds from ack until the next service, and its ack, busy and alive flags into synchronizers
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_aud] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_aud] -to [get_clocks hclk]
 # clk_dsp to clk_aud carries the audio FIFO words held behind the Gray write pointer, the pointer and the running and flush flags

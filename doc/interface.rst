@@ -178,7 +178,9 @@ read value during writes and ERROR responses.
 
 The decision that a domain is down is taken in the address phase, from the
 synchronized state of the far side. A transfer that is already waiting when the
-far side goes down gets wait states and then the ERROR response. A write that
+far side goes down gets wait states and then the ERROR response. A read that
+the far side has already served may instead end with OKAY and the value that it
+read. A write that
 completed just before a reset of its far domain may still be answered with
 ERROR, and it never lands after that reset.
 
@@ -434,14 +436,14 @@ Resets
        block is ready.
      - bb_valid is ignored and mpx_valid stays low until ready. Host accesses
        to clk_dsp addresses end with ERROR until ready. A host access that was
-       waiting ends with ERROR and never lands later. The audio FIFO is
+       waiting ends with ERROR, or as a read already served, and never lands later. The audio FIFO is
        flushed on both sides, and the converter sends silent words until new
        audio has built up its lead.
    * - rst_aud_n
      - clk_aud logic clears. The converter's output count restarts.
      - aud_valid stops until 1,024 cycles after release. Host accesses to
        clk_aud addresses end with ERROR until release, and a waiting one ends
-       with ERROR and never lands. The FIFO is flushed, and the clk_dsp side
+       with ERROR, or as a read already served, and never lands. The FIFO is flushed, and the clk_dsp side
        drops audio words until the clk_aud side is back. MPX is unaffected.
    * - hresetn
      - The AHB slave and both host halves of the bridges clear. hreadyout is

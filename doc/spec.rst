@@ -424,7 +424,10 @@ When the needed sample has not arrived (``lead < 0``), or the source is not
 alive, the converter sends a silent word (zero), freezes ``I``, and waits until
 the lead reaches TARGET_LEAD again, then resumes with ``r = w - 1 -
 TARGET_LEAD``. UNDERRUN_COUNT counts every silent word. The ratio error is
-clamped to -256 to 255 samples and ``I`` saturates at 32 bits. A loss of the
+clamped to -256 to 255 samples and ``I`` saturates at 32 bits. ``rho`` is held
+between 0x009C_4000, half the nominal ratio, and 0xFFFF_FFFF. The floor keeps
+the read position moving, so in a gap of the stream the lead runs below zero
+and the words go silent at every KP, KI and TARGET_LEAD. A loss of the
 source between two words is remembered, so even a short clk_dsp reset gives at
 least one silent word and a new start. The same wait applies after its own reset. An
 audio DSP that takes aud_valid as its sample tick therefore loses no tick while

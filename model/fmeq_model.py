@@ -69,6 +69,8 @@ STEREO_HALF = (
 STEREO_COEFFICIENTS = STEREO_HALF + STEREO_HALF[::-1]
 
 NOMINAL_RATIO = 0x0138_8000
+RATIO_FLOOR = 0x009C_4000
+RATIO_CEILING = 0xFFFF_FFFF
 CONVERTER_PHASES = 32
 CONVERTER_TAPS = 8
 
@@ -835,6 +837,67 @@ def resample(words, coefficients=None, count=None, position=7 << 24, ratio=NOMIN
         output.append((sat(rnd(int(acc[0]), 15), 24), sat(rnd(int(acc[1]), 15), 24)))
         position += ratio
     return output
+
+
+# Converter ratio loop
+
+class ConverterLoop:
+    """Lead loop and underrun rule of the converter, one call per output word.
+
+    Positions are Q.24 sample counts. The caller gives the number of samples
+    written when each word's lead is taken, and gets back whether the word is
+    silent. Words of the interpolator itself are left to resample().
+    """
+
+    def __init__(self, kp=6, ki=12, target_lead=8, start_position=7):
+        self.kp = kp
+        self.ki = ki
+        self.target_lead = target_lead
+        self.integral = 0
+        self.ratio = NOMINAL_RATIO
+        self.position = start_position << 24
+        self.running = False
+        self.lead = 0
+
+    def update(self, lead):
+        """One loop update from the lead: I, then rho."""
+        # err = lead - TARGET_LEAD, clamped to -256 .. 255
+        error = max(-256, min(255, lead - self.target_lead))
+
+        # I = I + (err << (24 - KI)), 32-bit saturation
+        self.integral = sat(self.integral + (error << (24 - self.ki)), 32)
+
+        # rho = 0x0138_8000 + I + (err << (24 - KP)), held to the floor and ceiling
+        rho = NOMINAL_RATIO + self.integral + (error << (24 - self.kp))
+        self.ratio = max(RATIO_FLOOR, min(RATIO_CEILING, rho))
+        return self.ratio
+
+    def word(self, written, alive=True):
+        """One output word with written samples in the ring; True for a silent word."""
+        fraction = self.position & 0xFF_FFFF
+        self.lead = written - 1 - (self.position >> 24)
+
+        # A lost source holds r 7 samples past the write position
+        if not alive:
+            self.running = False
+            self.position = ((written + 7) << 24) | fraction
+            return True
+
+        # Underrun: silent word, I frozen
+        if self.running and self.lead < 0:
+            self.running = False
+            return True
+
+        # Start again at TARGET_LEAD
+        if not self.running:
+            if self.lead < self.target_lead:
+                return True
+            self.position = ((written - 1 - self.target_lead) << 24) | fraction
+            self.lead = self.target_lead
+            self.running = True
+
+        self.position += self.update(self.lead)
+        return False
 
 
 # Stimulus

@@ -389,6 +389,40 @@ def stimulus_level_and_seed():
     assert abs(20 * np.log10(magnitude) + 18.0) < 0.3
 
 
+def converter_gap(kp, ki, target_lead):
+    """Silent flags of 560 words: a stream at the nominal rate with a gap of 200 words from word 240."""
+    loop = fm.ConverterLoop(kp, ki, target_lead)
+    phase = 0
+    written = 0
+    silent = []
+    for n in range(560):
+        if not 240 <= n < 440:
+            phase += fm.NOMINAL_RATIO
+            written += phase >> 24
+            phase &= 0xFF_FFFF
+        silent.append(loop.word(written))
+    return silent
+
+
+@check
+def converter_gap_goes_silent():
+    # Every legal KP, KI and TARGET_LEAD ends a gap of 200 words in silence
+    late = []
+    for kp in range(16):
+        for ki in range(16):
+            for target_lead in range(16):
+                silent = converter_gap(kp, ki, target_lead)
+                if not all(silent[380:440]):
+                    late.append((kp, ki, target_lead, sum(silent[380:440])))
+    assert not late, f"{len(late)} settings send audio late in a gap, first {late[:4]}"
+
+    # Stable settings, CONTROL's reset value first, run without a silent word
+    # before the gap and from 40 words after it
+    for control in (0x08C6, 0x0D64, 0x08C2, 0x0A83, 0x0F44):
+        silent = converter_gap(control & 0xF, (control >> 4) & 0xF, (control >> 8) & 0xF)
+        assert not any(silent[200:240]) and not any(silent[480:]), f"CONTROL {control:#06x} underruns"
+
+
 # Runner
 
 def corrupt(name):
@@ -399,6 +433,8 @@ def corrupt(name):
         fm.CORDIC_ANGLES = tuple(angles)
     elif name == "lfsr":
         fm.LFSR_FEEDBACK ^= 0x10
+    elif name == "floor":
+        fm.RATIO_FLOOR = 0
     elif name == "stereo":
         fm.STEREO_COEFFICIENTS = fm.STEREO_COEFFICIENTS[:31] + (4000,) + fm.STEREO_COEFFICIENTS[32:]
     elif name:

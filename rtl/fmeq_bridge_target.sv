@@ -3,6 +3,9 @@
 // as a memory request. The response is held with ack until req falls. A req
 // that falls before service drops the request, and nothing is served after
 // reset until req has been seen low, so a stale req from before is never served.
+// The response word has no reset and loads only when a service completes, so
+// a reset of this domain never changes it while the hclk half may still take
+// it behind an ack that it has already synchronized.
 module fmeq_bridge_target
   import fmeq_pkg::*;
 (
@@ -125,21 +128,18 @@ module fmeq_bridge_target
     end
   end
 
+  // serving is cleared by the reset, so the gate stays shut through it
   logic ack_read_data_clock;
 
-  fmeq_bank_gate u_ack_read_data_gate (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .enable  (serving & host_response.done),
-    .clk_out (ack_read_data_clock)
+  fmeq_clock_gate u_ack_read_data_gate (
+    .clk         (clk),
+    .enable      (serving & host_response.done),
+    .test_enable (1'b0),
+    .clk_out     (ack_read_data_clock)
   );
 
-  always_ff @(posedge ack_read_data_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      ack_read_data <= '0;
-    end else begin
-      ack_read_data <= host_response.read_data;
-    end
+  always_ff @(posedge ack_read_data_clock) begin
+    ack_read_data <= host_response.read_data;
   end
 
 endmodule

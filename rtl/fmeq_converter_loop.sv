@@ -1,4 +1,7 @@
-// Ratio loop of the sample-rate converter, one update per output word
+// Ratio loop of the sample-rate converter, one update per output word.
+// The ratio is held between half the nominal ratio and the largest Q8.24
+// word, so the read position always advances and the lead of a stopped
+// stream runs out into the underrun path at every KP, KI and TARGET_LEAD.
 module fmeq_converter_loop (
   input  logic               clk,
   input  logic               reset_n,
@@ -12,6 +15,7 @@ module fmeq_converter_loop (
 
   localparam logic [31:0] NOMINAL_RATIO = 32'h0138_8000;
   localparam logic signed [34:0] NOMINAL_WIDE = 35'sh0_0138_8000;
+  localparam logic [31:0] RATIO_FLOOR = 32'h009C_4000;
 
   logic [2:0]         stage;
   logic [12:0]        difference;
@@ -54,12 +58,12 @@ module fmeq_converter_loop (
     end
   end
 
-  // Ratio held within an unsigned Q8.24 word
+  // Ratio held between the floor and the largest unsigned Q8.24 word
   assign ratio_sum = NOMINAL_WIDE + 35'(integral) + 35'(scaled);
 
   always_comb begin
-    if (ratio_sum[34]) begin
-      ratio_clamped = '0;
+    if (ratio_sum[34] || ratio_sum[33:0] < 34'(RATIO_FLOOR)) begin
+      ratio_clamped = RATIO_FLOOR;
     end else if (ratio_sum[33:32] != 2'd0) begin
       ratio_clamped = '1;
     end else begin

@@ -81,7 +81,7 @@ reason = "the bridges' four-phase req and ack, the target's alive and busy flags
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_dsp_host.req_address", "u_ahb.u_dsp_host.req_write", "u_ahb.u_dsp_host.req_write_data", "u_ahb.u_aud_host.req_address", "u_ahb.u_aud_host.req_write", "u_ahb.u_aud_host.req_write_data", "u_ahb.u_dsp_target.ack_read_data", "u_ahb.u_aud_target.ack_read_data", "u_fifo.words"]
-reason = "the host holds address, direction and write data from before it raises req until ack returns, and the target captures them only on its synchronized req; the target holds read data with ack until req falls, and the host takes it only on its synchronized ack; FIFO words are written before the Gray write pointer moves past them and read only behind its synchronized copy"
+reason = "the host holds address, direction and write data, which have no reset, from before it raises req until ack returns, and the target captures them only on its synchronized req; the target's read data has no reset and loads only when a service completes, so it holds from the ack until the next service through a reset of either side, and the host takes it only on its synchronized ack; FIFO words have no reset, are written before the Gray write pointer moves past them and are read only behind its synchronized copy"
 
 # Test inputs
 [[crossing]]

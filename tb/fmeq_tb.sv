@@ -78,6 +78,7 @@ module fmeq_tb;
   localparam logic [7:0] OP_IGNORED = 8'h25;
   localparam logic [7:0] OP_SYNC_PAIR = 8'h26;
   localparam logic [7:0] OP_CAPTURE_DROPS = 8'h27;
+  localparam logic [7:0] OP_ISSUE_READ = 8'h28;
   localparam logic [7:0] OP_WAIT_DSP = 8'h30;
   localparam logic [7:0] OP_WAIT_HCLK = 8'h31;
   localparam logic [7:0] OP_WAIT_AUDIO = 8'h32;
@@ -1201,20 +1202,21 @@ module fmeq_tb;
     @(posedge hclk);
   endtask
 
-  // Background write that a reset may catch while it waits
+  // Background write or read that a reset may catch while it waits
   bit          background_busy = 1'b0;
+  bit          background_write = 1'b1;
   logic [13:0] background_address;
   logic [31:0] background_data;
+  logic [31:0] background_read_data;
   int          background_outcome;
 
   initial begin : background_host
-    logic [31:0] ignored_data;
-    int          ignored_waits;
+    int ignored_waits;
     forever begin
       wait (background_busy);
-      transfer(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, background_address, background_data, -1,
-               background_outcome, ignored_data, ignored_waits);
-      if (background_outcome == OKAY) begin
+      transfer(1'b1, TRANS_NONSEQ, background_write, SIZE_WORD, background_address, background_data, -1,
+               background_outcome, background_read_data, ignored_waits);
+      if (background_write && background_outcome == OKAY) begin
         note_write(background_address, background_data);
       end
       background_busy = 1'b0;
@@ -1634,6 +1636,18 @@ module fmeq_tb;
         end
 
         OP_ISSUE_WRITE: begin
+          background_write = 1'b1;
+          background_address = address;
+          background_data = data;
+          background_busy = 1'b1;
+          #0;
+        end
+
+        // A read that a reset of its far domain may catch: it ends with ERROR,
+        // or with OKAY and the value that the place held before the reset
+        OP_ISSUE_READ: begin
+          wait (!background_busy);
+          background_write = 1'b0;
           background_address = address;
           background_data = data;
           background_busy = 1'b1;
@@ -1642,7 +1656,15 @@ module fmeq_tb;
 
         OP_WAIT_ISSUED: begin
           wait (!background_busy);
-          if (background_outcome != int'(arg[1:0])) begin
+          if (!background_write) begin
+            if (background_outcome == OKAY && background_read_data !== background_data) begin
+              fail($sformatf("read of %04h that a reset caught ended OKAY with %08h, expected %08h or ERROR",
+                             background_address, background_read_data, background_data));
+            end else if (background_outcome != OKAY && background_outcome != ERROR) begin
+              fail($sformatf("read of %04h that a reset caught ended %s", background_address,
+                             outcome_name(background_outcome)));
+            end
+          end else if (background_outcome != int'(arg[1:0])) begin
             fail($sformatf("write to %04h that a reset caught ended %s, expected %s", background_address,
                            outcome_name(background_outcome), outcome_name(int'(arg[1:0]))));
           end
