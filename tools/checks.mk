@@ -101,13 +101,12 @@ check-four-state-netlist:
 	  > $(CHECKS_DIR)/four_state_netlist/run.log 2>&1; \
 	  $(call verdict,$(CHECKS_DIR)/four_state_netlist/run.log,FOUR STATE)
 
-# The bench's revision case on the final netlist, in Poppy. The copy of the
-# metal-only change with metal revision bit 16 on the high tie must fail it.
+# The bench's revision case on the final netlist, in Poppy.
 # The bench reports a failed check with a BENCH FAIL line and exit 0.
 REVISION_NETLIST ?= $(BUILD)/final/fmeq.v
 REVISION_ARGS := +test=$(CASE_PREFIX)revision +period_ns=13.333
 
-.PHONY: check-revision-netlist check-revision-netlist-bad
+.PHONY: check-revision-netlist
 
 check-revision-netlist:
 	@test -f $(REVISION_NETLIST) || { echo "BENCH FAIL: no netlist at $(REVISION_NETLIST)"; exit 1; }
@@ -116,15 +115,3 @@ check-revision-netlist:
 	@$(POPPY_CHECK) -f $(CHECKS_DIR)/revision/files.f --top fmeq_tb $(NETLIST_OPTIONS) $(REVISION_ARGS) \
 	  > $(CHECKS_DIR)/revision/run.log 2>&1; \
 	  $(call verdict,$(CHECKS_DIR)/revision/run.log,BENCH)
-
-check-revision-netlist-bad: $(ECO_WRONG_TIE_NETLIST)
-	@mkdir -p $(CHECKS_DIR)/revision_bad
-	@printf '%s\n' $(call netlist_files,$(ECO_WRONG_TIE_NETLIST),tb/fmeq_tb.sv) > $(CHECKS_DIR)/revision_bad/files.f
-	@$(POPPY_CHECK) -f $(CHECKS_DIR)/revision_bad/files.f --top fmeq_tb $(NETLIST_OPTIONS) $(REVISION_ARGS) \
-	  > $(CHECKS_DIR)/revision_bad/run.log 2>&1; \
-	  if grep -q '^BENCH FAIL' $(CHECKS_DIR)/revision_bad/run.log && ! grep -q '^BENCH PASS' $(CHECKS_DIR)/revision_bad/run.log; then \
-	    grep -m 3 '^BENCH FAIL' $(CHECKS_DIR)/revision_bad/run.log; \
-	    echo "metal revision bit 16 on the high tie: the revision case failed, as it must"; \
-	  else \
-	    tail -5 $(CHECKS_DIR)/revision_bad/run.log; echo "metal revision bit 16 on the high tie: the revision case passed"; exit 1; \
-	  fi

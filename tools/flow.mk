@@ -509,74 +509,6 @@ $(ECO_DB): $(ROUTE_DB) $(ROUTE_SPEF)/ss_100C_1v60.spef $(STAMPS)/eco.sha
 	INPUT_DB=$< OUTPUT_DB=$@ SPEF_DIR=$(ROUTE_SPEF) REPORTS=$(REPORTS) \
 	  $(LAYPNR) -log $(BUILD)/logs/6_eco.log flow/eco.tcl
 
-# Metal-only change
-# Release 1.2 is release 1.1's final database (base.mk) with REVISION added
-# through spare cells. The stage checks the start's checksum first, and the
-# layout stages above serve only a new full layout.
-ECO_METAL_DB := $(BUILD)/8_eco_metal.odb
-ECO_METAL_DEF := $(BUILD)/8_eco_metal.def
-SOURCES_eco_metal := flow/eco_metal.tcl flow/route_layers.tcl $(FLOW_SCRIPTS)
-
-.PHONY: eco-metal
-eco-metal: $(ECO_METAL_DB)
-
-$(ECO_METAL_DB): $(BASE_FINAL_DB) $(SRAM_LIB) $(SRAM_LEF) $(STAMPS)/eco_metal.sha
-	@python3 scripts/check_checksum.py $(BASE_FINAL_DEF) $(BASE_DEF_SHA256)
-	@mkdir -p $(REPORTS) $(BUILD)/logs
-	INPUT_DB=$(BASE_FINAL_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(ECO_METAL_DEF) REPORTS=$(REPORTS) \
-	  $(LAYPNR) -log $(BUILD)/logs/8_eco_metal.log flow/eco_metal.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/logs/8_eco_metal.log; exit 1; }
-	@grep -E "^eco: (REVISION|spare|bit|wires|cells|worst)" $(BUILD)/logs/8_eco_metal.log
-
-# Variants that must fail: one resizes a cell as well (sign-off's frozen
-# check), one puts metal revision bit 16 on the high tie (the revision case)
-ECO_BAD := build/eco_bad
-ECO_RESIZE_DB := $(ECO_BAD)/resize/fmeq.odb
-ECO_WRONG_TIE_NETLIST := $(ECO_BAD)/wrong_tie/fmeq.v
-
-$(ECO_RESIZE_DB): $(ECO_METAL_DB)
-	@mkdir -p $(@D)
-	INPUT_DB=$(BASE_FINAL_DB) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/fmeq.def REPORTS=$(@D) ECO_RESIZE=1 \
-	  $(LAYPNR) -log $(@D)/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1; \
-	  grep -E "^eco: (cell|cells)" $(@D)/eco_metal.log; test -s $(@D)/fmeq.def
-
-$(ECO_WRONG_TIE_NETLIST): $(ECO_METAL_DB)
-	@mkdir -p $(@D)
-	INPUT_DB=$(BASE_FINAL_DB) OUTPUT_DB=$(@D)/fmeq.odb OUTPUT_DEF=$(@D)/fmeq.def REPORTS=$(@D) METAL_REVISION=1 \
-	  OUTPUT_NETLIST=$@ $(LAYPNR) -log $(@D)/eco_metal.log flow/eco_metal.tcl > /dev/null
-	@grep -E "^eco: bit" $(@D)/eco_metal.log
-
-.PHONY: eco-resize eco-wrong-tie
-eco-resize: $(ECO_RESIZE_DB)
-eco-wrong-tie: $(ECO_WRONG_TIE_NETLIST)
-
-# Layers against release 1.1's GDS
-# Only mcon, met1 to met4 and the vias between them may differ. The copy
-# that also resizes a cell must fail on the layers below metal.
-ECO_RESIZE_GDS := $(ECO_BAD)/resize/fmeq.gds
-COMPARE_LAYERS = taskset -c $(PIN_CPUS) klayout -zz -r scripts/compare_layers.py
-
-$(ECO_RESIZE_GDS): $(ECO_RESIZE_DB) $(SRAM_LEF)
-	taskset -c $(PIN_CPUS) klayout -zz -r scripts/gds_merge.py -rd design=$(ECO_BAD)/resize/fmeq.def \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
-	  -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd output=$@ > $(ECO_BAD)/resize/gds.log 2>&1 \
-	  || { tail -20 $(ECO_BAD)/resize/gds.log; exit 1; }
-
-.PHONY: check-base-layers check-base-layers-bad
-# FINAL_GDS is set further down, so the prerequisite names the path itself:
-# with the empty variable the check ran ahead of the GDS under -j.
-check-base-layers: $(BUILD)/final/fmeq.gds $(BASE_FINAL_GDS)
-	@mkdir -p $(REPORTS)
-	@$(COMPARE_LAYERS) -rd start=$(BASE_FINAL_GDS) -rd final=$(FINAL_GDS) > $(REPORTS)/base_layers.txt 2>&1; \
-	  status=$$?; cat $(REPORTS)/base_layers.txt; exit $$status
-
-check-base-layers-bad: $(ECO_RESIZE_GDS) $(BASE_FINAL_GDS)
-	@mkdir -p $(REPORTS)
-	@if $(COMPARE_LAYERS) -rd start=$(BASE_FINAL_GDS) -rd final=$(ECO_RESIZE_GDS) > $(REPORTS)/base_layers_bad.txt 2>&1; then \
-	  cat $(REPORTS)/base_layers_bad.txt; echo "the layer comparison passed a resized cell"; exit 1; fi
-	@grep "^FAIL" $(REPORTS)/base_layers_bad.txt
-	@echo "the layer comparison failed the resized cell, as it must"
-
 # Final database and hand-off views
 FINAL := $(BUILD)/final
 FINAL_DB := $(FINAL)/fmeq.odb
@@ -591,14 +523,7 @@ SOURCES_final := flow/final.tcl $(FLOW_SCRIPTS)
 .PHONY: final
 final: $(FINAL_DB)
 
-# fmeq's final layout is the metal-only change, a derivative's the ECO stage
-ifeq ($(VARIANT),fmeq)
-FINAL_START := $(ECO_METAL_DB)
-else
-FINAL_START := $(ECO_DB)
-endif
-
-$(FINAL_DB): $(FINAL_START) $(STAMPS)/final.sha
+$(FINAL_DB): $(ECO_DB) $(STAMPS)/final.sha
 	@mkdir -p $(FINAL)
 	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SDC=$(FINAL_SDC) OUTPUT_LEF=$(FINAL_LEF) \
@@ -616,16 +541,6 @@ layout-image: $(FINAL_GDS)
 	  -rd output=$(LAYOUT_IMAGE) -rd width=1000 > $(BUILD)/logs/layout_image.log 2>&1 \
 	  || { tail $(BUILD)/logs/layout_image.log; exit 1; }
 	@ls -l $(LAYOUT_IMAGE)
-
-# Picture of the metal-only change over release 1.1's layout
-ECO_IMAGE := runs/fmeq_eco_1_2.png
-
-.PHONY: layout-image-eco
-layout-image-eco: $(FINAL_GDS) $(BASE_FINAL_GDS)
-	taskset -c $(PIN_CPUS) klayout -zz -r scripts/eco_image.py -rd start=$(BASE_FINAL_GDS) -rd final=$(FINAL_GDS) \
-	  -rd output=$(ECO_IMAGE) -rd width=1000 > $(BUILD)/logs/eco_image.log 2>&1 \
-	  || { tail $(BUILD)/logs/eco_image.log; exit 1; }
-	@tail -1 $(BUILD)/logs/eco_image.log
 
 # Routed timing, one session per mode on the final SPEF files
 ROUTE_REPORTS := $(foreach mode,$(MODES),$(REPORTS)/final_$(mode).txt)
@@ -652,15 +567,10 @@ $(ANTENNA_REPORT): $(FINAL_DB) flow/check_antennas.tcl
 	  > $(BUILD)/logs/7_antennas.log 2>&1 || { tail $(BUILD)/logs/7_antennas.log; rm -f $@; exit 1; }
 
 .PHONY: check-route
-# The last detailed route of fmeq is the metal-only change's. A derivative's
-# is the ECO stage's when it made a round, else the routing stage's.
-ifeq ($(VARIANT),fmeq)
-LAST_ROUTE_LOG = $(BUILD)/logs/8_eco_metal.log
-LAST_ROUTE_DRC = $(REPORTS)/eco_metal_drc.rpt
-else
+# The last detailed route is the ECO stage's when it made a round, else the
+# routing stage's.
 LAST_ROUTE_LOG = $(shell grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null && echo $(BUILD)/logs/6_eco.log || echo $(BUILD)/logs/5_route.log)
 LAST_ROUTE_DRC = $(shell grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null && echo $(REPORTS)/eco_drc.rpt || echo $(REPORTS)/route_drc.rpt)
-endif
 
 check-route: $(FINAL_DB) $(ANTENNA_REPORT)
 	@grep -h "Number of violations" $(LAST_ROUTE_LOG) | tail -1
@@ -771,50 +681,12 @@ ifneq ($(GATE_CHECK_ROOT),)
 	@echo "the gate check report failed the fast root untimed, as it must"
 endif
 
-# Slack through the spares of the metal-only change
-# Setup at the slow corner and hold at the slow and fast ones, in every
-# mode, one session for each.
-ECO_PATH_DIR := $(REPORTS)/eco_paths
-ECO_PATH_CORNERS := ss_100C_1v60 ff_n40C_1v95
-ECO_PATH_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(ECO_PATH_CORNERS),$(ECO_PATH_DIR)/$(mode)_$(corner).tsv))
-
-$(ECO_PATH_DIR)/%.tsv: $(FINAL_DB) $(FINAL_SPEF)/ss_100C_1v60.spef scripts/eco_paths.tcl scripts/corner_session.tcl
-	@mkdir -p $(@D)
-	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
-	INPUT_DB=$< MODE=$$mode CORNER=$$corner CELL_LIB=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
-	  SPEF=$(FINAL_SPEF)/$$corner.spef OUTPUT=$@ \
-	  taskset -c $(PIN_CPUS) laypnr -exit -no_splash -threads $(CHECK_THREADS) scripts/eco_paths.tcl \
-	  > $(@:.tsv=.log) 2>&1 || { tail $(@:.tsv=.log); exit 1; }
-
-.PHONY: eco-paths eco-paths-bad
-eco-paths: $(ECO_PATH_TABLES)
-	@python3 scripts/eco_paths_report.py $(ECO_PATH_TABLES) > $(REPORTS)/eco_paths.txt 2>&1; \
-	  status=$$?; cat $(REPORTS)/eco_paths.txt; exit $$status
-
-# The report must fail a table in which one pin misses setup
-eco-paths-bad: $(ECO_PATH_TABLES)
-	@mkdir -p $(REPORTS)/eco_paths_bad
-	@awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$4 = "-0.100" } { print }' $(ECO_PATH_DIR)/func_ss_100C_1v60.tsv \
-	  > $(REPORTS)/eco_paths_bad/func_ss_100C_1v60.tsv
-	@if python3 scripts/eco_paths_report.py $(REPORTS)/eco_paths_bad/func_ss_100C_1v60.tsv \
-	    $(filter-out %/func_ss_100C_1v60.tsv,$(ECO_PATH_TABLES)) > $(REPORTS)/eco_paths_bad.txt 2>&1; then \
-	  echo "the spare path report passed a setup miss"; exit 1; fi
-	@grep "^FAIL" $(REPORTS)/eco_paths_bad.txt
-	@echo "the spare path report failed the setup miss, as it must"
-
 SIGNOFF_CONFIG := signoff/$(VARIANT).toml
 
-# The start of placement and the feed points: release 1.1's for fmeq, whose
-# layout is that release's, and the derivative's own
-ifeq ($(VARIANT),fmeq)
-START_GRID_DEF = $(BASE_GRID_DEF)
-START_FEEDS = $(BASE_FEEDS)
-START_FEEDS_DB = $(BASE_FINAL_DB)
-else
+# The start of placement and the feed points
 START_GRID_DEF = $(GRID_DEF)
 START_FEEDS = $(BUILD)/supply_feeds.txt
 START_FEEDS_DB = $(GRID_DB)
-endif
 
 # Floorplan and utilization on the final layout
 .PHONY: check-floorplan-final
@@ -862,9 +734,6 @@ check-scan-shift-final: $(FINAL_DB)
 
 signoff: signoff-run insertion-report gate-checks check-floorplan-final check-route check-feeds check-scan-shift-final check-four-state \
   sim-clock-control equivalence-final equivalence-final-bad
-ifeq ($(VARIANT),fmeq)
-signoff: check-base check-base-bad check-base-layers check-base-layers-bad eco-paths eco-paths-bad
-endif
 ifneq ($(filter FMEQ_FAST_DSP_ROOT=%,$(RTL_DEFINES)),)
 signoff: sim-clock-control-bad gate-checks-bad
 endif
@@ -872,7 +741,7 @@ endif
 # The compact-outline derivative's synthesized netlist is fmeq's released
 # one, byte for byte: the same RTL, script and settings, and the flow writes
 # no level name into it.
-FMEQ_SYNTH_SHA256 := 9b39dd64b2bc353ff420a10dae739fcaefb8ff6c75779a612dc050a6a6fd4e43
+FMEQ_SYNTH_SHA256 := 7a46a9f258bfc85185bfeec123561f3a26b1bce601db10f32f6ceb104c507a76
 
 .PHONY: check-synth-same check-synth-same-bad
 check-synth-same: $(SYNTH_NETLIST)
