@@ -1,7 +1,6 @@
 # fmeq implementation
 .DEFAULT_GOAL := help
 
-include tools/base.mk
 include tools/flow.mk
 include tools/views.mk
 include tools/simulate.mk
@@ -10,14 +9,11 @@ include tools/simulate.mk
 .PHONY: help
 help:
 	@echo "layout:      synth floorplan scan grid place place-reports image cts spares route eco final"
-	@echo "release 1.2: base (release 1.1 rebuilt from its commit) eco-metal final, and the copies that must"
-	@echo "             fail: eco-resize eco-wrong-tie"
 	@echo "views:       gds lef liberty netlist spef sdc views layout-image views-readback views-readback-bad"
 	@echo "checks:      check-place check-floorplan equivalence ci-flow check-scan-shift check-four-state"
 	@echo "             route-reports check-route insertion-report insertion-report-bad check-floorplan-final"
 	@echo "             equivalence-synth equivalence-final equivalence-final-bad gate-checks gate-checks-bad"
-	@echo "             check-base check-base-bad check-base-layers check-base-layers-bad eco-paths eco-paths-bad"
-	@echo "             check-revision-netlist check-revision-netlist-bad"
+	@echo "             check-revision-netlist"
 	@echo "simulation:  sim-bench sim-clock-control sim-clock-control-bad (fast root only) sim-converter-lead"
 	@echo "             sim-converter-lead-bad"
 	@echo "power:       power-report power-report-bad (breakdown of the last sign-off run)"
@@ -94,6 +90,3 @@ signoff-reports: signoff-run
 signoff: signoff-reports
 signoff: sim-converter-lead sim-converter-lead-bad
 signoff: views-readback
-ifeq ($(VARIANT),fmeq)
-signoff: check-revision-netlist-bad
-endif

@@ -106,6 +106,17 @@ proc eco_round {} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   remove_fillers
+  # remove_fillers keeps the decap fillers, which are core cells, so new and
+  # resized cells found room only in the fill_1 and fill_2 gaps (DPL-0036 on
+  # fmeq's second round). The round's filler placement puts them back.
+  set decaps 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::filler_masters [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+      incr decaps
+    }
+  }
+  puts "eco: $decaps decap fillers taken out"
   global_route -start_incremental
   puts "eco: [upsize_drivers [long_net_drivers]] drivers of long nets one size up"
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin

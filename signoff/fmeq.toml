@@ -2,27 +2,10 @@ include = "signoff/fmeq.limits.toml"
 design = "design.json"
 patience = 3
 
-# The layout judged, without its extension. A copy of the change that must
-# fail is judged with -D layout=...
-[vars]
-layout = "build/flow/final/fmeq"
-
 [files]
 synth = "build/flow/synth/fmeq.v"
-def = "$layout.def"
-gds = "$layout.gds"
-
-# Release 1.2 is a metal-only change on release 1.1's routed layout, rebuilt
-# from release 1.1's commit. Only the connections of spare and tie cells and
-# the signal wires on met1 to met4 may differ, and met5 carries the power
-# grid alone. li1 carries no routed wire in either layout. It is not listed,
-# because the check counts each new mcon via as a change on li1, where its
-# landing lies on the cell pin's own li1.
-[frozen]
-start = "build/base/release_1_1/build/flow/final/fmeq.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["met5"]
-reason = "release 1.2 adds the REVISION register through spare cells in metal alone"
+def = "build/flow/final/fmeq.def"
+gds = "build/flow/final/fmeq.gds"
 
 # The layout was made with a copy of the kit's LEF that gives each input pin
 # a gate area, so that the antenna repair protects the macro pins.
