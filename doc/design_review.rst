@@ -123,9 +123,11 @@ First review
      - scan_en may change while the 50 ns scan_clk is still high, so the mux
        rises early and every chain shifts one extra bit.
      - medium
-     - Each controller resamples scan_en on the falling edge of scan_clk.
+     - Each controller resamples scan_en on the falling edge of scan_clk, and
+       scan_en may change only in the 20 ns after a rising edge of scan_clk.
      - Clock-controller simulation with scan_en switched 20 ns after a rising
-       and after a falling edge.
+       edge, and shift-mode timing, which times scan_en 20 ns after the rising
+       edge.
 
 Second review
 -------------

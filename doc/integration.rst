@@ -248,11 +248,11 @@ A pattern runs as follows:
 
 1. Set test_mode to 1, test_occ_sel to the domain under test (01 for clk_dsp,
    10 for clk_aud, 00 for hclk logic alone), and scan_en to 1.
-2. Shift the chains with scan_clk. scan_en and scan_in may change up to 20 ns
-   after a rising edge of scan_clk.
-3. Set scan_en to 0 and keep scan_clk running. Each root controller resamples
-   scan_en on the falling edge of scan_clk, so the change may come anywhere in
-   the 20 ns window after either edge. The selected controller then sends
+2. Shift the chains with scan_clk. scan_en and scan_in may change only in the
+   20 ns after a rising edge of scan_clk.
+3. Set scan_en to 0 and keep scan_clk running. scan_en may change only in the
+   20 ns after a rising edge of scan_clk, and each root controller resamples it
+   on the following falling edge. The selected controller then sends
    exactly two pulses of its functional clock, one functional period apart,
    while its clock pin keeps running at speed. For hclk logic, the tester
    gives one scan_clk pulse with scan_en low instead.

@@ -119,7 +119,7 @@ Ports
      - 1
      - static
      - south
-     - 1 in shift and capture
+     - 1 in shift and capture, may change at any phase of clk_dsp and clk_aud
    * - test_occ_sel
      - in
      - 2
@@ -155,10 +155,12 @@ order of pairs.
 Audio output
 ------------
 
-aud_valid pulses every 1,024 clk_aud cycles from the release of rst_aud_n,
-without exception, for as long as rst_aud_n stays high. A word is silent (zero)
-while the converter waits for input, which happens after either reset, in
-gaps of the baseband stream, and while clk_dsp logic is in reset.
+aud_valid is first set at the 1,026th clk_aud edge after rst_aud_n rises, then
+every 1,024 cycles, without exception, for as long as rst_aud_n stays high. A
+word is silent (zero) while the converter waits for input, which happens after
+either reset, in gaps of the baseband stream, and while clk_dsp logic is in
+reset. The first two words after clk_dsp enters reset may still carry audio,
+because each word is computed in the period before its strobe.
 
 AHB-Lite slave
 --------------
@@ -169,7 +171,8 @@ above ``LANES`` (from 0x1800 in fmeq and from 0x1C00 in fmeq_l3), or to a
 domain that is in reset or initializing, ends with a two-cycle ERROR response.
 IDLE and BUSY transfers get a zero-wait OKAY. Accesses to memory and registers
 of the clk_dsp and clk_aud domains pass through a four-phase bridge and insert
-wait states. A register access takes about 10 hclk cycles. A weight access
+wait states. A register access inserts at most 12 wait states at the nominal
+clock rates. A weight access
 waits at most one frame (80 clk_dsp cycles) for its slot. Undefined offsets
 within a register page read as zero, and writes to them and to read-only
 registers are ignored with OKAY. The ranges 0x0200 to 0x0FFF, 0x2400 to 0x2FFF
@@ -253,7 +256,9 @@ clk_dsp registers
      - PILOT_FREQUENCY
      - RW
      - 348,178,682
-     - write loads the pilot loop's frequency word, read returns its present value
+     - write loads the pilot loop's frequency word before the next MPX sample,
+       read returns its present value, so a read before that sample may return
+       the earlier value
    * - 0x18
      - PILOT_GAIN
      - RW
@@ -413,10 +418,18 @@ Ordering and collisions
        effect from the next MPX word whose computation starts after it.
    * - Host access to converter coefficients
      - Served while the converter does not read coefficients. A write takes
-       effect from the next audio word whose computation starts after it.
+       effect from the next audio word whose computation starts after it. A
+       coefficient access waits at most for one word's coefficient reads, 40
+       clk_aud cycles.
    * - Host register write against a frame
      - The order is free. The new value applies from the next frame or sample
-       that starts after the write.
+       that starts after the write. A pair's frame starts at the edge that
+       accepts it. Its blanker and indicator samples start within 140 clk_dsp
+       cycles of that edge, the MPX word that it completes within 168 and the
+       stereo decoder's sample within 320. A write served within those cycles
+       may or may not apply to them. ERROR shows the frame within 110 cycles,
+       LEVEL, MULTIPATH and GAINS within 140, SPIKE_COUNT within 180, and
+       PILOT_FREQUENCY and the pilot lock bit of STATUS within 300.
    * - bb_valid sooner than 80 cycles after the last accepted pair
      - The pair is dropped and counted. The running frame is unaffected.
    * - Two host transfers back to back
@@ -433,7 +446,8 @@ Resets
      - Other domains and ports
    * - rst_dsp_n
      - clk_dsp logic clears. After release the 256-cycle sweep runs, then the
-       block is ready.
+       block is ready. bb_valid is accepted from the 259th clk_dsp edge after
+       rst_dsp_n rises (two synchronizer edges, then the sweep).
      - bb_valid is ignored and mpx_valid stays low until ready. Host accesses
        to clk_dsp addresses end with ERROR until ready. A host access that was
        waiting ends with ERROR, or as a read already served, and never lands later. The audio FIFO is
@@ -441,7 +455,8 @@ Resets
        audio has built up its lead.
    * - rst_aud_n
      - clk_aud logic clears. The converter's output count restarts.
-     - aud_valid stops until 1,024 cycles after release. Host accesses to
+     - aud_valid stops until the first word after release (Audio output).
+       Host accesses to
        clk_aud addresses end with ERROR until release, and a waiting one ends
        with ERROR, or as a read already served, and never lands. The FIFO is flushed, and the clk_dsp side
        drops audio words until the clk_aud side is back. MPX is unaffected.

@@ -356,12 +356,14 @@ difference signal is taken from the 38 kHz subcarrier::
    sum  = sat_18(mpx - ((2 * (LK >>> 4) * S) >>> 15))
    diff = sat_18((mpx * S2) >>> 14)
 
-Both paths pass the same 64-tap symmetric low-pass filter ``h`` (listed in the
-package ``fmeq_pkg`` as its first 32 taps, which sum to 32768 over all 64 taps,
--3 dB at 15 kHz, -46 dB at 23 kHz), evaluated after every fourth MPX sample
-``4 i + 3``. The rounding shift of 7 makes the audio words 256 times the MPX
-scale, so 75 kHz of deviation in one channel comes to about 64% of the 24-bit
-range::
+Both paths pass the same 64-tap symmetric low-pass filter ``h`` (taps summing
+to 32768, -3 dB at 15 kHz, -46 dB at 23 kHz), evaluated after every fourth MPX
+sample ``4 i + 3``. ``h_0`` to ``h_31`` are 5, 7, 6, 1, -10, -26, -44, -58,
+-61, -47, -10, 49, 120, 190, 238, 240, 181, 51, -140, -365, -580, -726, -743,
+-581, -208, 376, 1135, 2002, 2882, 3667, 4258 and 4575, and
+``h_(63-k) = h_k``. The rounding shift of 7 makes the audio words 256 times
+the MPX scale, so 75 kHz of deviation in one channel comes to about 64% of the
+24-bit range::
 
    s = sat_24(rnd(sum over k of h_k * sum(4 i + 3 - k), 7))
    t = sat_24(rnd(sum over k of h_k * diff(4 i + 3 - k), 7))
@@ -396,8 +398,9 @@ running.
 Sample-rate converter
 ---------------------
 
-The converter makes exactly one stereo word every 1,024 clk_aud cycles, counted
-from the release of its reset, for as long as it is out of reset. It pulls FIFO
+The converter makes exactly one stereo word every 1,024 clk_aud cycles for as
+long as it is out of reset (first strobe in the interface specification, Audio
+output). It pulls FIFO
 words into a history ring of 128 stereo samples (word ``2 i`` left, ``2 i + 1``
 right, 24 bits sign-extended) in its history macro, and interpolates with a
 polyphase FIR of 32 phases and 8 taps. Coefficient ``h[p][t]`` is bits 15:0 of
@@ -429,7 +432,10 @@ between 0x009C_4000, half the nominal ratio, and 0xFFFF_FFFF. The floor keeps
 the read position moving, so in a gap of the stream the lead runs below zero
 and the words go silent at every KP, KI and TARGET_LEAD. A loss of the
 source between two words is remembered, so even a short clk_dsp reset gives at
-least one silent word and a new start. The same wait applies after its own reset. An
+least one silent word and a new start. The same wait applies after its own reset.
+While the source is lost, ``r`` is held 7 samples past the write position (7
+after the converter's reset), so a start needs 8 + TARGET_LEAD new samples and
+reads none from before. An
 audio DSP that takes aud_valid as its sample tick therefore loses no tick while
 the source restarts or pauses.
 
@@ -490,9 +496,13 @@ switch. The functional and capture paths are the same cells, so their insertion
 delays are equal.
 
 Each controller resamples scan_en on the falling edge of scan_clk. The mux
-selects scan_clk while test_mode and the resampled scan_en are both 1. Because
-the select changes only while scan_clk is low, the tester may move scan_en
-anywhere in its 20 ns budget.
+selects scan_clk while test_mode and the resampled scan_en are both 1, so the
+select changes only while scan_clk is low. scan_en may change only in the
+20 ns after a rising edge of scan_clk. A change after a falling edge would
+reach every scan multiplexer before the next rising edge, while the mux still
+holds its previous select. The clk_dsp and clk_aud registers would then take
+one slow capture edge before the launch and capture pulses when scan_en falls,
+and the hclk chain would shift once more than the others when it rises.
 
 When the resampled scan_en falls in test mode and test_occ_sel selects the
 domain (01 for clk_dsp, 10 for clk_aud), the controller synchronizes that event
