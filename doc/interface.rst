@@ -415,7 +415,9 @@ Ordering and collisions
      - Served at once.
    * - Host access to decimator coefficients
      - Served while the MPX FIR does not read coefficients. A write takes
-       effect from the next MPX word whose computation starts after it.
+       effect from the next MPX word whose computation starts after it. A
+       coefficient access waits at most for one word's coefficient reads, 65
+       clk_dsp cycles (the 64 tap reads and the cycle that starts them).
    * - Host access to converter coefficients
      - Served while the converter does not read coefficients. A write takes
        effect from the next audio word whose computation starts after it. A
