@@ -91,7 +91,9 @@
    "+test=host",
    "+test=review",
    "+test=scan",
-   "+test=revision"
+   "+test=revision",
+   "+test=reset_read",
+   "+test=gap"
   ]
  },
  "spec": "doc/spec.rst",

@@ -90,7 +90,9 @@
    "+test=l3_host",
    "+test=l3_review",
    "+test=l3_scan",
-   "+test=l3_revision"
+   "+test=l3_revision",
+   "+test=l3_reset_read",
+   "+test=l3_gap"
   ]
  },
  "spec": "doc/spec.rst",

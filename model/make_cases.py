@@ -44,6 +44,7 @@ OPERATIONS = {
     "IGNORED": 0x25,
     "SYNC_PAIR": 0x26,
     "CAPTURE_DROPS": 0x27,
+    "ISSUE_READ": 0x28,
     "WAIT_DSP": 0x30,
     "WAIT_HCLK": 0x31,
     "WAIT_AUDIO": 0x32,
@@ -236,6 +237,10 @@ class Case:
 
     def wait_issued(self, outcome):
         self.emit("WAIT_ISSUED", outcome)
+
+    def issue_read(self, address):
+        """A read in the background, which must end with ERROR or with OKAY and the word held now."""
+        self.emit("ISSUE_READ", address, self.expected(address))
 
     def release_read(self, domain, address, value=None, error=False):
         arg = address | domain << 20 | int(error) << 22
@@ -1177,6 +1182,106 @@ def revision():
     return case
 
 
+# Delays from the issue of a read to the reset of its far domain, across the
+# bridge's acknowledge. An issue that follows a transfer drives its address
+# phase 21 ns later, so the last delays come after the read has ended.
+READ_RESET_DELAYS_NS = range(20, 320, 20)
+
+
+def reset_read(weight_lane=0, limit_us=600):
+    """Reads caught by a reset of their far domain: a register and memory words of each."""
+    case = Case("reset_read", limit_us=limit_us)
+    case.emit("POLL_DSP", data=100)
+    case.emit("POLL_AUD", data=100)
+    places = (
+        (DSP, REGISTER["MU"], 0x0000_00FF),
+        (DSP, weight(weight_lane, 100), 0xFFFF_FFFF),
+        (DSP, decimator(70), 0xFFFF_FFFF),
+        (AUD, CONVERTER_CONTROL, CONVERTER_CONTROL_MASK),
+        (AUD, converter(70), 0xFFFF_FFFF),
+    )
+    for place, (domain, address, mask) in enumerate(places):
+        values = [pattern(8 + place, step) & mask for step in range(len(READ_RESET_DELAYS_NS) + 1)]
+        if 0 in values or len(set(values)) != len(values):
+            raise ValueError(f"reset_read: the words for {address:#06x} are not distinct and non-zero")
+        case.write(address, values[0])
+        case.read(address)
+
+        # Reset swept across the acknowledge
+        for step, delay in enumerate(READ_RESET_DELAYS_NS):
+            case.issue_read(address)
+            case.emit("WAIT_NS", data=delay)
+            case.emit("RESET_ASSERT", domain << 20)
+            case.emit("WAIT_ISSUED")
+            case.emit("WAIT_NS", data=200)
+            case.emit("RESET_RELEASE", domain << 20)
+            if domain == DSP:
+                case.model.reset()
+                case.emit("POLL_DSP", data=100)
+            else:
+                case.converter_control = CONVERTER_CONTROL_RESET
+                case.emit("POLL_AUD", data=100)
+
+            # Registers and swept weights as after reset, coefficients kept
+            case.read(address)
+            case.write(address, values[step + 1])
+            case.read(address)
+    return case
+
+
+# Gap of the baseband stream, in audio words
+GAP_WORDS = 200
+GAP_SILENT_WINDOW = 60
+GAP_SILENT_LEAST = 50
+
+
+def gap_silence(control, running=40):
+    """Silent flags of the model's loop over a gap, after running words of audio at the nominal rate."""
+    loop = fm.ConverterLoop(control & 0xF, (control >> 4) & 0xF, (control >> 8) & 0xF)
+    phase = 0
+    written = 0
+    sent = 0
+    while sent < running:
+        phase += fm.NOMINAL_RATIO
+        written += phase >> 24
+        phase &= 0xFF_FFFF
+        if not loop.word(written):
+            sent += 1
+    return [loop.word(written) for _ in range(GAP_WORDS)]
+
+
+def gap(control=0x0000_0D64, before=800, resumed=400, limit_us=6_000):
+    """A stream stopped for 200 audio words at strong loop gains, then resumed. Without
+    the ratio's floor the read position stops in the gap with the lead still positive."""
+    case = Case("gap", limit_us=limit_us)
+    if not all(gap_silence(control)[-GAP_SILENT_WINDOW:]):
+        raise ValueError(f"gap: the model's loop is not silent late in the gap with CONTROL {control:#06x}")
+    setup(case, (("MU", 0x47), ("R2", R2_AT_6_DBFS)))
+    case.write(CONVERTER_CONTROL, control)
+    stimulus = stereo_stimulus(seed=20)
+
+    # The converter starts at TARGET_LEAD and runs at the new gains
+    case.segment()
+    case.stream(stimulus.pairs(before))
+    case.track_begin(420)
+    case.track_end(before - 20)
+    case.wait_stream(idle=0)
+
+    # The last 60 words of the gap silent and counted
+    case.emit("WAIT_AUDIO", data=GAP_WORDS - GAP_SILENT_WINDOW)
+    case.emit("READ_KEEP", CONVERTER_UNDERRUNS)
+    case.emit("SILENCE_BEGIN")
+    case.emit("WAIT_AUDIO", data=GAP_SILENT_WINDOW)
+    case.emit("SILENCE_END", data=GAP_SILENT_LEAST)
+    case.emit("READ_GROWTH", CONVERTER_UNDERRUNS, GAP_SILENT_LEAST)
+
+    case.stream(stimulus.pairs(resumed, start=before))
+    case.emit("AUDIO_RETURNS", data=40)
+    case.wait_stream()
+    final_reads(case)
+    return case
+
+
 def overload_pairs(count):
     """Frequency steps near half the sample rate drive the MPX and stereo paths into saturation."""
     t = np.arange(count)
@@ -1201,13 +1306,17 @@ CASES = {
     "review": review,
     "scan": scan,
     "revision": revision,
+    "reset_read": reset_read,
+    "gap": gap,
 }
 
 # The three-lane derivative's cases, written as l3_NAME. The three-lane bench
 # runs about a third slower, so the streams are shorter, one run takes all
 # three resets, the workload has no tone fit and the host run leaves out the
 # held bb_valid that saturates DROP_COUNT. Lane loops, the last tap and the
-# lanes that are not built follow LANES in every case.
+# lanes that are not built follow LANES in every case. The reads caught by a
+# reset take lane 2's weights, and the gap runs at TARGET_LEAD 15 with KP and
+# KI 4, so the two builds cover two settings.
 DERIVATIVE_CASES = {
     "workload": functools.partial(workload, count=1000, tone_start=None, lead_step=5, limit_us=2_000),
     "lanes": functools.partial(lanes, count=800, limit_us=2_000),
@@ -1219,6 +1328,8 @@ DERIVATIVE_CASES = {
                                 limit_us=2_500),
     "scan": scan,
     "revision": revision,
+    "reset_read": functools.partial(reset_read, weight_lane=2),
+    "gap": functools.partial(gap, control=0x0000_0F44),
 }
 
 
