@@ -312,32 +312,36 @@ one-off model run).
 Metal-only changes
 ------------------
 
-Release 1.2 is release 1.1 with the REVISION register added in metal alone,
-so its cells, clock trees, ports, pins, power grid and scan chains are those
-of release 1.1, and a chip that placed release 1.1 can take release 1.2 with
-the same floorplan and grid. Software tells the releases apart by REVISION
-(interface specification, clk_dsp registers): zero in releases 1.0 and 1.1,
-0x0000_1200 in release 1.2, and 0x000n_1200 after the n-th metal-only change
-of release 1.2.
+Release 1.2 added the REVISION register to release 1.1 in metal alone.
+Release 1.5 is laid out again from its RTL, with new cells, clock trees and
+scan chains in the same outline, with the same pins and power grid, so a chip
+that placed an earlier release takes it with the same floorplan and grid but
+needs its new views. REVISION reads 0x0000_1200 in releases 1.2 to 1.5
+(interface specification, clk_dsp registers), so software cannot tell
+release 1.5 from the three before it by that register.
 
-The next metal-only change follows the same steps:
+A metal-only change of release 1.5 follows the steps that release 1.2 took.
+The make targets named below are those of commit bc88c08, which ran them on
+release 1.1; their scripts are in the tree.
 
-1. Start from release 1.2's final database, rebuilt from its commit, and
-   check its DEF against the checksum recorded in the release run, as
-   ``tools/base.mk`` does for release 1.1 (``make check-base``).
+1. Rebuild release 1.5's final database from its commit and check its DEF
+   against the checksum recorded in the release run (``make check-base``).
 2. Make the change in the RTL as well, so that the RTL stays the source and
    the final netlist can be proved equal to it.
-3. Write the change as connections in the change stage (``make eco-metal``,
-   flow/eco_metal.tcl), and raise ``metal_revision`` in flow/settings.tcl by
-   one. The stage moves each metal revision bit's mux input between the low
-   and high outputs of its group's tie cell. It names every spare that it
-   uses and every connection that it makes and breaks, and stops if any cell
-   differs from the start or a rewired net exceeds the slew limit less the
-   repair margin.
-4. Sign off with the ``[frozen]`` section pointing at the previous release's
-   final DEF, and run ``make check-base-layers``, which compares every GDS
-   layer with the previous release and allows differences only on mcon, met1
-   to met4 and the vias between them.
+3. Write the change as connections in a change stage modelled on release
+   1.2's (``make eco-metal``, flow/eco_metal.tcl), and raise
+   ``metal_revision`` in flow/settings.tcl by one, so that REVISION reads
+   0x000n_1200 after the n-th change. Synthesis made the metal revision bits
+   of release 1.5 constants, so the stage must build each bit that turns to
+   1 from spare gates on the REVISION decode, as release 1.2's stage built
+   the register. That stage names every spare that it uses and every
+   connection that it makes and breaks, and stops if any cell differs from
+   the start or a rewired net exceeds the slew limit less the repair
+   margin.
+4. Sign off with a ``[frozen]`` section pointing at release 1.5's final DEF,
+   and run ``make check-base-layers``, which compares every GDS layer with
+   the start and allows differences only on mcon, met1 to met4 and the vias
+   between them.
 5. Add the new value to the REVISION table and the spares used to the table
    in doc/floorplan.rst.
 

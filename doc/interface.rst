@@ -335,17 +335,18 @@ value in every mode and after every reset.
      - REVISION reads
    * - 1.0, 1.1
      - 0x0000_0000 (the offset is undefined there)
-   * - 1.2
+   * - 1.2 to 1.5
      - 0x0000_1200
-   * - 1.2, metal revision n
+   * - metal revision n of the last release
      - 0x000n_1200, for n from 1 to 15
 
-In the layout the four metal revision bits are taken each from its own tie
-cell, so a later metal-only change sets its number by moving the bits'
-connections between the low and high tie outputs (see the integration notes,
-Metal-only changes). The field sits in bits 19:16 and not in the low bits,
-because the read-data registers of bits 3:0 are driven by buf_1 cells that no
-spare mux of release 1.1 lies within reach of, while those of bits 19:16 are.
+In release 1.2's layout the four metal revision bits were taken each from its
+own tie cell. From release 1.5, which is laid out from the RTL, synthesis
+makes them constants, so a metal-only change sets its number with spare gates
+(see the integration notes, Metal-only changes). The field sits in bits 19:16
+and not in the low bits, because in release 1.1's layout the read-data
+registers of bits 3:0 were driven by buf_1 cells that no spare mux lay within
+reach of, while those of bits 19:16 were.
 
 The variant code is 0 in ``fmeq`` and 1 in the three-lane ``fmeq_l3``. ID
 reads 0x464D_4551 in both, so software reads REVISION to tell them apart.
@@ -355,7 +356,7 @@ reads 0x464D_4551 in both, so software reads REVISION to tell them apart.
 
    * - Variant
      - LANES
-     - REVISION reads, release 1.2
+     - REVISION reads
    * - fmeq
      - 2
      - 0x0000_1200

@@ -428,9 +428,11 @@ alive, the converter sends a silent word (zero), freezes ``I``, and waits until
 the lead reaches TARGET_LEAD again, then resumes with ``r = w - 1 -
 TARGET_LEAD``. UNDERRUN_COUNT counts every silent word. The ratio error is
 clamped to -256 to 255 samples and ``I`` saturates at 32 bits. ``rho`` is held
-between 0x009C_4000, half the nominal ratio, and 0xFFFF_FFFF. The floor keeps
-the read position moving, so in a gap of the stream the lead runs below zero
-and the words go silent at every KP, KI and TARGET_LEAD. A loss of the
+between 0x0027_1000, an eighth of the nominal ratio, and 0xFFFF_FFFF. The
+floor keeps the read position moving, so in a gap of the stream the lead runs
+below zero and the words go silent at every KP, KI and TARGET_LEAD. After a
+word whose ``rho`` was held at the floor, a negative ``err`` leaves ``I``
+unchanged, so the gap does not wind ``I`` up. A loss of the
 source between two words is remembered, so even a short clk_dsp reset gives at
 least one silent word and a new start. The same wait applies after its own reset.
 While the source is lost, ``r`` is held 7 samples past the write position (7
@@ -672,13 +674,19 @@ The floorplan, with its sizes and margins, is in doc/floorplan.rst.
 Releases and metal-only changes
 -------------------------------
 
-Release 1.2 adds the REVISION register (interface specification, clk_dsp
-registers) and nothing else. It is built as a metal-only change of release
-1.1: the routed layout of release 1.1 is rebuilt from its own commit, and the
-register's decode and read-data muxes are made from the spare cells placed in
-that layout (doc/floorplan.rst, Spare cells). The RTL carries the same
-change, so that it stays the source of the design, and the final netlist is
-proved equal to it.
+Release 1.5 is laid out from its RTL at all three levels, with every cell,
+clock tree and scan chain placed anew and the outline, pins and power grid of
+the earlier releases. Its RTL holds the read data of a host bridge through a
+reset of the far domain, and bounds the converter's ratio from below (AHB-Lite
+slave in the interface specification, and Sample-rate converter above).
+REVISION still reads 0x0000_1200, because the function it names is release
+1.2's, so software cannot tell release 1.5 from releases 1.2 to 1.4 by it.
+
+Release 1.2 added the REVISION register (interface specification, clk_dsp
+registers) as a metal-only change of release 1.1: the register's decode and
+read-data muxes were made from the spare cells placed in release 1.1's layout
+(doc/floorplan.rst, Spare cells). Later metal-only changes start from the
+routed layout of the release they change and follow the rules below.
 
 A metal-only change leaves every mask below the first metal layer alone. In
 sky130 these base layers are the wells, diffusion and taps, the implants,
@@ -695,7 +703,8 @@ No cell is added, removed, moved or resized, fillers, taps, decaps, ties,
 spares and clock cells included. Only the inputs of spare cells leave their
 group's tie net, spare outputs are joined, tie outputs are joined to spare
 inputs, and register inputs move from their old driver to a spare's output.
-The scan chains, clock trees and ports are those of release 1.1.
+The scan chains, clock trees and ports stay those of the release that is
+changed.
 
 Three-lane derivative
 ---------------------
@@ -722,9 +731,8 @@ lanes 0, 1 and 2, the decimator pair and the converter pair.
 Its level is ``fmeq_l3``, and the top module is still ``fmeq``. The design
 file designs/fmeq_l3.json sets the defines FMEQ_LANES to 3 and
 FMEQ_SCAN_CHAINS to 47, and without them the package ``fmeq_pkg`` keeps the
-values of ``fmeq``, 2 and 40. At these defaults the synthesized netlist of
-``fmeq`` is the same byte for byte as before the defines were added (sha256
-9b39dd64). The sign-off configuration is signoff/fmeq_l3.toml, which includes
+values of ``fmeq``, 2 and 40. At these defaults the defines change nothing in
+the synthesized netlist of ``fmeq``. The sign-off configuration is signoff/fmeq_l3.toml, which includes
 the specification's limits from signoff/fmeq_l3.limits.toml.
 
 Software sees lane 2's weights at 0x1800 to 0x1BFF, by the same rule of
@@ -799,7 +807,7 @@ netlist with taps (floorplan document, Compact-outline derivative).
 Its level is ``fmeq_c``, and the top module is still ``fmeq``. The design
 file designs/fmeq_c.json sets no define, so the package keeps two lanes and
 40 scan chains, and the synthesized netlist is ``fmeq``'s byte for byte
-(sha256 9b39dd64, checked by ``make fmeq_c-check-synth-same``, which fails a
+(sha256 7a46a9f2, checked by ``make fmeq_c-check-synth-same``, which fails a
 copy with one cell name changed). No equivalence run of the two netlists is
 needed beside it, since they are the same file. The sign-off configuration is
 signoff/fmeq_c.toml, which includes the specification's limits from

@@ -69,7 +69,7 @@ STEREO_HALF = (
 STEREO_COEFFICIENTS = STEREO_HALF + STEREO_HALF[::-1]
 
 NOMINAL_RATIO = 0x0138_8000
-RATIO_FLOOR = 0x009C_4000
+RATIO_FLOOR = 0x0027_1000
 RATIO_CEILING = 0xFFFF_FFFF
 CONVERTER_PHASES = 32
 CONVERTER_TAPS = 8
@@ -855,6 +855,7 @@ class ConverterLoop:
         self.target_lead = target_lead
         self.integral = 0
         self.ratio = NOMINAL_RATIO
+        self.floored = False
         self.position = start_position << 24
         self.running = False
         self.lead = 0
@@ -864,11 +865,14 @@ class ConverterLoop:
         # err = lead - TARGET_LEAD, clamped to -256 .. 255
         error = max(-256, min(255, lead - self.target_lead))
 
-        # I = I + (err << (24 - KI)), 32-bit saturation
-        self.integral = sat(self.integral + (error << (24 - self.ki)), 32)
+        # I = I + (err << (24 - KI)), 32-bit saturation. While rho sits on the
+        # floor, a negative error leaves I as it is.
+        if not (self.floored and error < 0):
+            self.integral = sat(self.integral + (error << (24 - self.ki)), 32)
 
         # rho = 0x0138_8000 + I + (err << (24 - KP)), held to the floor and ceiling
         rho = NOMINAL_RATIO + self.integral + (error << (24 - self.kp))
+        self.floored = rho < RATIO_FLOOR
         self.ratio = max(RATIO_FLOOR, min(RATIO_CEILING, rho))
         return self.ratio
 

@@ -1,7 +1,9 @@
 // Ratio loop of the sample-rate converter, one update per output word.
-// The ratio is held between half the nominal ratio and the largest Q8.24
-// word, so the read position always advances and the lead of a stopped
-// stream runs out into the underrun path at every KP, KI and TARGET_LEAD.
+// The ratio is held between an eighth of the nominal ratio and the largest
+// Q8.24 word, so the read position always advances and the lead of a
+// stopped stream runs out into the underrun path at every KP, KI and
+// TARGET_LEAD. While the ratio sits on the floor, a negative lead error
+// leaves the integral alone, so a gap does not wind it up.
 module fmeq_converter_loop (
   input  logic               clk,
   input  logic               reset_n,
@@ -15,7 +17,7 @@ module fmeq_converter_loop (
 
   localparam logic [31:0] NOMINAL_RATIO = 32'h0138_8000;
   localparam logic signed [34:0] NOMINAL_WIDE = 35'sh0_0138_8000;
-  localparam logic [31:0] RATIO_FLOOR = 32'h009C_4000;
+  localparam logic [31:0] RATIO_FLOOR = 32'h0027_1000;
 
   logic [2:0]         stage;
   logic [12:0]        difference;
@@ -28,6 +30,8 @@ module fmeq_converter_loop (
   logic signed [31:0] integral_clamped;
   logic signed [34:0] ratio_sum;
   logic [31:0]        ratio_clamped;
+  logic               below_floor;
+  logic               floored;
 
   // Lead error
   assign difference = {lead[11], lead} - {9'd0, target_lead};
@@ -61,8 +65,10 @@ module fmeq_converter_loop (
   // Ratio held between the floor and the largest unsigned Q8.24 word
   assign ratio_sum = NOMINAL_WIDE + 35'(integral) + 35'(scaled);
 
+  assign below_floor = ratio_sum[34] || ratio_sum[33:0] < 34'(RATIO_FLOOR);
+
   always_comb begin
-    if (ratio_sum[34] || ratio_sum[33:0] < 34'(RATIO_FLOOR)) begin
+    if (below_floor) begin
       ratio_clamped = RATIO_FLOOR;
     end else if (ratio_sum[33:32] != 2'd0) begin
       ratio_clamped = '1;
@@ -111,7 +117,7 @@ module fmeq_converter_loop (
   fmeq_bank_gate u_integral_gate (
     .clk     (clk),
     .reset_n (reset_n),
-    .enable  (stage[1]),
+    .enable  (stage[1] & ~(floored & error[8])),
     .clk_out (integral_clock)
   );
 
@@ -135,8 +141,10 @@ module fmeq_converter_loop (
   always_ff @(posedge ratio_clock or negedge reset_n) begin
     if (!reset_n) begin
       ratio <= NOMINAL_RATIO;
+      floored <= 1'b0;
     end else begin
       ratio <= ratio_clamped;
+      floored <= below_floor;
     end
   end
 

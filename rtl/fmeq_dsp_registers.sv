@@ -24,9 +24,9 @@ module fmeq_dsp_registers
 
   localparam logic [31:0] ID_VALUE = 32'h464D_4551;
 
-  // Release 1.2, metal revision 0. In the layout each bit of the metal
-  // revision comes from a tie cell output, so that a metal-only change can
-  // set its own number.
+  // Release 1.2, metal revision 0. Synthesis makes the metal revision bits
+  // constants, so a metal-only change sets its number with spare gates, as
+  // release 1.2's change built the whole register.
   localparam logic [3:0] RELEASE_MAJOR = 4'd1;
   localparam logic [3:0] RELEASE_MINOR = 4'd2;
   localparam logic [3:0] METAL_REVISION = 4'd0;
