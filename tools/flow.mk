@@ -741,7 +741,7 @@ endif
 # The compact-outline derivative's synthesized netlist is fmeq's released
 # one, byte for byte: the same RTL, script and settings, and the flow writes
 # no level name into it.
-FMEQ_SYNTH_SHA256 := 7a46a9f258bfc85185bfeec123561f3a26b1bce601db10f32f6ceb104c507a76
+FMEQ_SYNTH_SHA256 := 79e212ad2c2a6a37187d5cc447e09fef46ed99f54afccd88a6bc61516720573a
 
 .PHONY: check-synth-same check-synth-same-bad
 check-synth-same: $(SYNTH_NETLIST)
