@@ -807,7 +807,7 @@ netlist with taps (floorplan document, Compact-outline derivative).
 Its level is ``fmeq_c``, and the top module is still ``fmeq``. The design
 file designs/fmeq_c.json sets no define, so the package keeps two lanes and
 40 scan chains, and the synthesized netlist is ``fmeq``'s byte for byte
-(sha256 7a46a9f2, checked by ``make fmeq_c-check-synth-same``, which fails a
+(sha256 79e212ad, checked by ``make fmeq_c-check-synth-same``, which fails a
 copy with one cell name changed). No equivalence run of the two netlists is
 needed beside it, since they are the same file. The sign-off configuration is
 signoff/fmeq_c.toml, which includes the specification's limits from
