@@ -509,6 +509,29 @@ $(ECO_DB): $(ROUTE_DB) $(ROUTE_SPEF)/ss_100C_1v60.spef $(STAMPS)/eco.sha
 	INPUT_DB=$< OUTPUT_DB=$@ SPEF_DIR=$(ROUTE_SPEF) REPORTS=$(REPORTS) \
 	  $(LAYPNR) -log $(BUILD)/logs/6_eco.log flow/eco.tcl
 
+# Antenna diodes
+# OpenROAD's antenna check, which reads as sign-off does, judges the ECO
+# stage's DEF, and laypnr puts a diode beside each pin that it names and
+# routes those nets again. With none named the database goes on unchanged.
+ANTENNA_DB := $(BUILD)/6_2_antenna.odb
+ANTENNA_CHECK_DEF := $(BUILD)/6_eco.def
+ANTENNA_CHECK := $(REPORTS)/eco_antennas_plain.rpt
+SOURCES_antenna := flow/eco_def.tcl flow/antenna_diodes.tcl flow/check_antennas.tcl $(FLOW_SCRIPTS)
+
+.PHONY: antenna
+antenna: $(ANTENNA_DB)
+
+$(ANTENNA_DB): $(ECO_DB) $(STAMPS)/antenna.sha
+	@mkdir -p $(REPORTS)
+	INPUT_DB=$< OUTPUT_DEF=$(ANTENNA_CHECK_DEF) $(LAYPNR) -log $(BUILD)/logs/6_2_eco_def.log flow/eco_def.tcl
+	INPUT_DEF=$(ANTENNA_CHECK_DEF) REPORT=$(ANTENNA_CHECK) taskset -c $(PIN_CPUS) openroad -exit -no_splash \
+	  flow/check_antennas.tcl > $(BUILD)/logs/6_2_antenna_check.log 2>&1 \
+	  || { tail $(BUILD)/logs/6_2_antenna_check.log; exit 1; }
+	@grep -h "ANT-000[12]" $(BUILD)/logs/6_2_antenna_check.log
+	INPUT_DB=$< OUTPUT_DB=$@ ANTENNA_REPORT=$(ANTENNA_CHECK) REPORTS=$(REPORTS) \
+	  $(LAYPNR) -log $(BUILD)/logs/6_2_antenna.log flow/antenna_diodes.tcl
+	@grep -h "^antenna:" $(BUILD)/logs/6_2_antenna.log
+
 # Final database and hand-off views
 FINAL := $(BUILD)/final
 FINAL_DB := $(FINAL)/fmeq.odb
@@ -523,7 +546,7 @@ SOURCES_final := flow/final.tcl $(FLOW_SCRIPTS)
 .PHONY: final
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ECO_DB) $(STAMPS)/final.sha
+$(FINAL_DB): $(ANTENNA_DB) $(STAMPS)/final.sha
 	@mkdir -p $(FINAL)
 	INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SDC=$(FINAL_SDC) OUTPUT_LEF=$(FINAL_LEF) \
@@ -567,10 +590,12 @@ $(ANTENNA_REPORT): $(FINAL_DB) flow/check_antennas.tcl
 	  > $(BUILD)/logs/7_antennas.log 2>&1 || { tail $(BUILD)/logs/7_antennas.log; rm -f $@; exit 1; }
 
 .PHONY: check-route
-# The last detailed route is the ECO stage's when it made a round, else the
-# routing stage's.
-LAST_ROUTE_LOG = $(shell grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null && echo $(BUILD)/logs/6_eco.log || echo $(BUILD)/logs/5_route.log)
-LAST_ROUTE_DRC = $(shell grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null && echo $(REPORTS)/eco_drc.rpt || echo $(REPORTS)/route_drc.rpt)
+# The last detailed route is the antenna stage's when it placed a diode, else
+# the ECO stage's when it made a round, else the routing stage's.
+LAST_ROUTE_LOG = $(shell if grep -q "^antenna: diode" $(BUILD)/logs/6_2_antenna.log 2>/dev/null; then echo $(BUILD)/logs/6_2_antenna.log; \
+  elif grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null; then echo $(BUILD)/logs/6_eco.log; else echo $(BUILD)/logs/5_route.log; fi)
+LAST_ROUTE_DRC = $(shell if grep -q "^antenna: diode" $(BUILD)/logs/6_2_antenna.log 2>/dev/null; then echo $(REPORTS)/antenna_drc.rpt; \
+  elif grep -q "^eco: round 1" $(BUILD)/logs/6_eco.log 2>/dev/null; then echo $(REPORTS)/eco_drc.rpt; else echo $(REPORTS)/route_drc.rpt; fi)
 
 check-route: $(FINAL_DB) $(ANTENNA_REPORT)
 	@grep -h "Number of violations" $(LAST_ROUTE_LOG) | tail -1
