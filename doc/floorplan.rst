@@ -91,14 +91,15 @@ them, and they are not scan flops, so the chains never reach them.
      - 46.0%
      - 46.1%
 
-Release 1.2 made its metal-only change (doc/spec.rst, Releases and
-metal-only changes) from six groups in the north-west quarter, between the
-read mux of the clk_dsp register page and its read-data registers. The change
+Release 1.2 made its metal-only change of release 1.1 (doc/spec.rst,
+Releases and metal-only changes) from six groups in the north-west quarter,
+between the read mux of the clk_dsp register page and its read-data
+registers. The change
 stage (flow/eco_metal.tcl) picks each cell by its distance from the cells it
 joins, and keeps every new wire within the reach of its driver. A buffer's or
 mux's reach is 140 um per unit of drive size, Manhattan, and any other gate's
-is 140 um. The read-data registers of bits 3:0 are driven by buf_1 cells that
-no spare mux lies within reach of, which is why the metal revision field sits
+is 140 um. The read-data registers of bits 3:0 were driven by buf_1 cells that
+no spare mux lay within reach of, which is why the metal revision field sits
 in bits 19:16.
 
 .. list-table::
@@ -126,47 +127,9 @@ in bits 19:16.
      - mux2_2, buf_4
      - bit 18 (low tie), select buffer of the eastern muxes
 
-Each used group's tie cell holds the spares it did not give up, and gives the
-muxes of bits 9 and 12 its high output. Spares left after release 1.2:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quarter
-     - Groups
-     - inv_2
-     - nand2_2
-     - nor2_2
-     - mux2_2
-     - buf_4
-   * - North-west
-     - 27
-     - 54
-     - 25
-     - 24
-     - 21
-     - 21
-   * - North-east
-     - 21
-     - 42
-     - 21
-     - 21
-     - 21
-     - 21
-   * - South-west
-     - 27
-     - 54
-     - 27
-     - 27
-     - 27
-     - 27
-   * - South-east
-     - 21
-     - 42
-     - 21
-     - 21
-     - 21
-     - 21
+Each used group's tie cell held the spares it did not give up, and gave the
+muxes of bits 9 and 12 its high output. Release 1.5 is laid out again from
+the RTL, with REVISION in the synthesized logic, so all 96 groups are free.
 
 Placed before the trees, the same groups made the tree builder give up its
 slew and load aims for the whole clk_dsp tree (683 clock pins over the slew
