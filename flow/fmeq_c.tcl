@@ -31,3 +31,10 @@ set channel_block_limit 130.0
 # Both register pages get groups of their own, as in fmeq_l3, whose first
 # metal-only change drew long nets to the clk_dsp page's read muxes.
 set spare_pages {u_dsp_registers u_aud_registers}
+
+# Bank gate copies of six registers
+# At eight, the latest clk_dsp sinks sat behind copies driving eight
+# registers, whose stage took 0.53 ns at ss against 0.37 ns for one, and no
+# option set kept the routed tree under the 3.2 ns ceiling (3.216 ns). With
+# six, the tree stage's best set gave 2.808 to 3.038 ns.
+set gate_fanout 6
