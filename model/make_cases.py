@@ -1233,6 +1233,7 @@ def reset_read(weight_lane=0, limit_us=600):
 GAP_WORDS = 200
 GAP_SILENT_WINDOW = 60
 GAP_SILENT_LEAST = 50
+GAP_RESUMED_WORDS = 80
 
 
 def gap_silence(control, running=40):
@@ -1250,9 +1251,11 @@ def gap_silence(control, running=40):
     return [loop.word(written) for _ in range(GAP_WORDS)]
 
 
-def gap(control=0x0000_0D64, before=800, resumed=400, limit_us=6_000):
+def gap(control=0x0000_0F44, before=800, resumed=2_800, limit_us=9_000):
     """A stream stopped for 200 audio words at strong loop gains, then resumed. Without
-    the ratio's floor the read position stops in the gap with the lead still positive."""
+    the ratio's floor the read position stops in the gap with the lead still positive,
+    and without the integral held on the floor the loop overshoots about 60 words
+    after the restart and underruns while audio arrives."""
     case = Case("gap", limit_us=limit_us)
     if not all(gap_silence(control)[-GAP_SILENT_WINDOW:]):
         raise ValueError(f"gap: the model's loop is not silent late in the gap with CONTROL {control:#06x}")
@@ -1275,8 +1278,14 @@ def gap(control=0x0000_0D64, before=800, resumed=400, limit_us=6_000):
     case.emit("SILENCE_END", data=GAP_SILENT_LEAST)
     case.emit("READ_GROWTH", CONVERTER_UNDERRUNS, GAP_SILENT_LEAST)
 
+    # Audio again within 40 words, then no silent word for 80 more. The
+    # restart itself waits for 8 + TARGET_LEAD samples, about 19 words at 15.
     case.stream(stimulus.pairs(resumed, start=before))
     case.emit("AUDIO_RETURNS", data=40)
+    case.emit("WAIT_AUDIO", data=40)
+    case.emit("READ_KEEP", CONVERTER_UNDERRUNS)
+    case.emit("WAIT_AUDIO", data=GAP_RESUMED_WORDS)
+    case.emit("READ_SAME", CONVERTER_UNDERRUNS)
     case.wait_stream()
     final_reads(case)
     return case
@@ -1315,8 +1324,8 @@ CASES = {
 # three resets, the workload has no tone fit and the host run leaves out the
 # held bb_valid that saturates DROP_COUNT. Lane loops, the last tap and the
 # lanes that are not built follow LANES in every case. The reads caught by a
-# reset take lane 2's weights, and the gap runs at TARGET_LEAD 15 with KP and
-# KI 4, so the two builds cover two settings.
+# reset take lane 2's weights, and the gap runs at TARGET_LEAD 13 with KP 4
+# and KI 6, so the two builds cover two settings.
 DERIVATIVE_CASES = {
     "workload": functools.partial(workload, count=1000, tone_start=None, lead_step=5, limit_us=2_000),
     "lanes": functools.partial(lanes, count=800, limit_us=2_000),
@@ -1329,7 +1338,7 @@ DERIVATIVE_CASES = {
     "scan": scan,
     "revision": revision,
     "reset_read": functools.partial(reset_read, weight_lane=2),
-    "gap": functools.partial(gap, control=0x0000_0F44),
+    "gap": functools.partial(gap, control=0x0000_0D64),
 }
 
 
