@@ -21,8 +21,50 @@ proc eco_measure {} {
   set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_max_transition $::design_slew_limit [current_design]
   set long_nets [llength [long_net_drivers]]
-  list $setup_slack $hold_slack [expr {$limit_misses + $long_nets}]
+  set early_leaves [expr {$::eco_pad_floor ? [dict size [early_leaves]] : 0}]
+  list $setup_slack $hold_slack [expr {$limit_misses + $long_nets + $early_leaves}]
 }
+
+# Clock sinks under the insertion window's floor
+# The tree stage pads early leaves on global-route figures, and fmeq_l3's
+# routed clk_dsp sinks came up to 0.09 ns earlier than those (2.674 ns
+# against a floor of 2.7). Plain figures on the extracted parasitics, so the
+# derates are off until the constraints are read again. Each leaf net maps
+# to its sinks under the floor. A level pads them where its settings ask.
+proc early_leaves {} {
+  unset_timing_derate
+  set found [dict create]
+  dict for {clock_name window} $::insertion_window {
+    if {[lindex $window 0] <= 0.0} continue
+    set floor [expr {[lindex $window 0] + $::insertion_margin + $::eco_floor_guard}]
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+      if {[string match */CLK_N [get_full_name $pin]] || [string match */GATE_N [get_full_name $pin]]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival < $floor} {
+        dict lappend found [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+  read_sdc $::constraints(func)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return $found
+}
+
+# One buffer ahead of the early sinks of each leaf, a small one for one or two
+proc pad_early_leaves {} {
+  set padded 0
+  dict for {net_name pins} [early_leaves] {
+    set cell [expr {[llength $pins] <= 2 ? $::floor_small_buffer : $::floor_buffer}]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -buffer_name eco_floor_$::eco_floor_count -net_name eco_floor_$::eco_floor_count
+    incr ::eco_floor_count
+    incr padded
+    puts [format "eco: %d sinks of %s under the floor, one %s" [llength $pins] $net_name $cell]
+  }
+  return $padded
+}
+set eco_floor_count 0
 
 # Long nets near the limit
 # Sign-off's extraction reads some long nets well above ours: 0.757 ns at the
@@ -118,6 +160,9 @@ proc eco_round {} {
   }
   puts "eco: $decaps decap fillers taken out"
   global_route -start_incremental
+  if {$::eco_pad_floor} {
+    puts "eco: [pad_early_leaves] early clock leaves padded"
+  }
   puts "eco: [upsize_drivers [long_net_drivers]] drivers of long nets one size up"
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -setup -setup_margin $::eco_setup_target

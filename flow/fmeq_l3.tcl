@@ -43,3 +43,9 @@ set fast_root_cells {u_latch sky130_fd_sc_hd__dlxtn_2 u_clock_nand sky130_fd_sc_
 # The latch closes on the clock net of the register that launches its
 # enable, so that the enable changes only once the latch has closed.
 set fast_root_enable_register u_dsp_clock.window*
+
+# Insertion floor on the routed tree
+# The routed clk_dsp sinks came up to 0.09 ns earlier than the tree stage's
+# global-route figures (2.674 ns for the earliest, under the kept floor of
+# 2.7 ns), so the ECO stage pads the early leaves on its extraction.
+set eco_pad_floor 1

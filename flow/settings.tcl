@@ -186,6 +186,11 @@ set eco_long_net_margin 15
 # Where a new cell finds no room among the held ones, the held cells this
 # near (um) to every new cell are set free
 set eco_free_radius 20.0
+# With eco_pad_floor, clock sinks on the extracted route that lie less than
+# eco_floor_guard (ns) above the window's floor plus its margin get a buffer
+# ahead of them
+set eco_pad_floor 0
+set eco_floor_guard 0.02
 
 # Derivative
 # A derivative's own file changes what differs from fmeq and is read last.
