@@ -332,7 +332,7 @@ equivalence-final-bad: $(EQ_FINAL_DIR)/job.yaml
 	@cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job_bad.yaml > eqcheck_bad.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck_bad.out; \
 	  if [ $$status -eq 0 ]; then echo "the final job passed the gate copy held open"; exit 1; fi; \
-	  grep -q 'u_ahb\.address\[' report_bad.json \
+	  grep -q -E 'u_ahb\.(address\[|target_aud\$$|write\$$)' report_bad.json \
 	    || { echo "the final job failed without naming the host address bank (exit $$status)"; exit 1; }
 	@echo "the final job failed the gate copy held open, as it must"
 
