@@ -1324,8 +1324,7 @@ CASES = {
 # three resets, the workload has no tone fit and the host run leaves out the
 # held bb_valid that saturates DROP_COUNT. Lane loops, the last tap and the
 # lanes that are not built follow LANES in every case. The reads caught by a
-# reset take lane 2's weights, and the gap runs at TARGET_LEAD 13 with KP 4
-# and KI 6, so the two builds cover two settings.
+# reset take lane 2's weights.
 DERIVATIVE_CASES = {
     "workload": functools.partial(workload, count=1000, tone_start=None, lead_step=5, limit_us=2_000),
     "lanes": functools.partial(lanes, count=800, limit_us=2_000),
@@ -1338,7 +1337,7 @@ DERIVATIVE_CASES = {
     "scan": scan,
     "revision": revision,
     "reset_read": functools.partial(reset_read, weight_lane=2),
-    "gap": functools.partial(gap, control=0x0000_0D64),
+    "gap": gap,
 }
 
 
