@@ -100,7 +100,7 @@ delay between 2.6 and 3.2 ns from the block pin to every sink, with a skew of
 3.5 ns to match the audio DSP. The chip's trees must bring the neighbours into
 the same windows.
 
-The insertion delays of the released layout (release 1.2, run R8, from
+The insertion delays of the released layout (release 1.5, run R17, from
 ``make insertion-report`` on the extracted parasitics) are below, from the
 clock pin to every sink, in func mode. Capture mode gives the same figures for
 clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
@@ -116,54 +116,52 @@ clk_dsp and clk_aud. Derated figures carry the 5% OCV of the constraints
      - Skew, plain (ns)
    * - clk_dsp
      - ss_100C_1v60
-     - 2.733 to 2.991
-     - 2.596 to 3.140
-     - 0.258
+     - 2.784 to 3.064
+     - 2.645 to 3.217
+     - 0.280
    * - clk_dsp
      - tt_025C_1v80
-     - 1.495 to 1.633
-     - 1.420 to 1.715
-     - 0.138
-   * - clk_dsp
-     - ff_n40C_1v95
-     - 1.007 to 1.112
-     - 0.957 to 1.168
-     - 0.105
-   * - clk_aud
-     - ss_100C_1v60
-     - 2.781 to 3.050
-     - 2.642 to 3.203
-     - 0.269
-   * - clk_aud
-     - tt_025C_1v80
-     - 1.519 to 1.682
-     - 1.443 to 1.766
+     - 1.518 to 1.680
+     - 1.442 to 1.764
      - 0.162
+   * - clk_dsp
+     - ff_n40C_1v95
+     - 1.019 to 1.133
+     - 0.968 to 1.189
+     - 0.113
+   * - clk_aud
+     - ss_100C_1v60
+     - 2.873 to 3.156
+     - 2.730 to 3.313
+     - 0.282
+   * - clk_aud
+     - tt_025C_1v80
+     - 1.552 to 1.734
+     - 1.474 to 1.821
+     - 0.182
    * - clk_aud
      - ff_n40C_1v95
-     - 1.022 to 1.141
-     - 0.970 to 1.198
-     - 0.119
+     - 1.038 to 1.178
+     - 0.986 to 1.237
+     - 0.141
    * - hclk
      - ss_100C_1v60
-     - 3.100 to 3.238
-     - 2.945 to 3.400
-     - 0.137
+     - 3.091 to 3.255
+     - 2.936 to 3.418
+     - 0.165
    * - hclk
      - tt_025C_1v80
-     - 1.718 to 1.812
-     - 1.632 to 1.903
-     - 0.094
+     - 1.723 to 1.842
+     - 1.637 to 1.934
+     - 0.120
    * - hclk
      - ff_n40C_1v95
-     - 1.134 to 1.202
-     - 1.078 to 1.262
-     - 0.067
+     - 1.142 to 1.232
+     - 1.085 to 1.293
+     - 0.090
 
-At ss_100C_1v60 the earliest clk_dsp sink keeps 0.133 ns to the 2.6 ns floor
-and the latest keeps 0.209 ns to the 3.2 ns ceiling. In release 1.1 both
-came 1 ps earlier. Release 1.2 changed no clock wire, and the difference is
-the coupling of the new wires beside them. Two thirds of the
+At ss_100C_1v60 the earliest clk_dsp sink keeps 0.184 ns to the 2.6 ns floor
+and the latest keeps 0.136 ns to the 3.2 ns ceiling. Two thirds of the
 registers sit behind a copy of their bank's clock gate (sky130_fd_sc_hd__sdlclkp_4),
 which the tree counts as its last stage.
 
@@ -186,14 +184,15 @@ at both its west and its east end, because the static IR-drop figure was
 computed with feed points there and nowhere else: 132 points on VDD and 134 on
 VSS, at x = 10.12 um and x = 2378.66 um on every strap. The grid step writes
 the list (build/flow/supply_feeds.txt), and ``make check-feeds`` holds the
-sign-off configuration to it. The block's static drop is 0.122% on VDD and
-0.126% on VSS (2.3 mV), about a twentieth of the specification's 3% per rail.
+sign-off configuration to it. The block's static drop is at most 0.127% of
+the supply (2.3 mV, R17), about a twentieth of the specification's 3% per
+rail.
 The chip grid's own drop adds to the block's, so the chip must budget the two
 together.
 
-Power is 76.4 mW at tt_025C_1v80 on the workload run in func mode (``make
-power-report`` on run T2, the released layout of release 1.1, and the same in
-run R8 of release 1.2; release 1.0 took 87.0 mW). Every power figure is an estimate, because the SRAMs have a
+Power is 77.4 mW at tt_025C_1v80 on the workload run in func mode (``make
+power-report`` on run R17, the released layout of release 1.5; release 1.2's
+layout took 76.4 mW and release 1.0's 87.0 mW). Every power figure is an estimate, because the SRAMs have a
 typical-only view and each carries a fixed 3 mW on top of it. Glitch power is
 left out.
 
@@ -207,35 +206,35 @@ left out.
      - SRAMs (mW)
      - Total (mW)
    * - clk_dsp
-     - 8.64
-     - 8.92
-     - 11.77
-     - 35.53
-     - 64.85
+     - 8.75
+     - 9.19
+     - 12.17
+     - 35.52
+     - 65.62
    * - clk_aud
-     - 0.99
+     - 1.22
      - 0.24
-     - 0.02
+     - 0.03
      - 9.79
-     - 11.04
+     - 11.27
    * - hclk
-     - 0.42
+     - 0.34
      - 0.04
      - 0.00
      - 0
-     - 0.45
+     - 0.38
    * - test logic and unassigned
      - 0
      - 0
-     - 0.06
+     - 0.09
      - 0
-     - 0.06
+     - 0.09
 
 By class, the SRAMs take 45.3 mW (24.0 mW of it the fixed estimate), the
-registers 9.2 mW, the clock network 10.0 mW (474 buffers and inverters 7.5 mW,
-994 clock gates 2.4 mW, 20 root muxes and their copies 0.1 mW) and
-combinational logic 11.9 mW. The equalizer takes 48.2 mW, the decimator
-12.7 mW and the converter 10.7 mW.
+registers 9.5 mW, the clock network 10.3 mW (541 buffers and inverters 7.8 mW,
+974 clock gates 2.3 mW, 12 root muxes and their copies 0.1 mW) and
+combinational logic 12.3 mW. The equalizer takes 48.9 mW, the decimator
+12.7 mW and the converter 10.8 mW.
 
 Scan and tester timing
 ----------------------
@@ -356,13 +355,12 @@ These matter to the chip and are listed in the README with the rest:
   rules were not run. Fill is the chip's.
 - Only nominal clock frequencies were simulated. The converter's ratio loop
   is specified for both clocks at nominal rate.
-- 3,879 of the 5,908 registers (65.7%) sit behind a bank clock gate. The
+- 3,880 of the 5,909 registers (65.7%) sit behind a bank clock gate. The
   lane pass pipelines, which load on 78% of the cycles, and the banks that
   load on every cycle stay on the root clock (specification, Test), and their
-  registers take 8.0 mW by estimate. Release 1.0 gated 514.
+  registers take 8.1 mW by estimate (R17). Release 1.0 gated 514.
 - The block keeps 96 groups of spare gates for metal fixes (doc/floorplan.rst)
-  and no spare flop. Release 1.2 used 17 gates of six groups in the
-  north-west quarter.
+  and no spare flop, all of them free in release 1.5.
 
 Three-lane derivative
 ---------------------
@@ -378,13 +376,14 @@ reads 0x0100_1200 (interface specification, clk_dsp registers).
 ``make VARIANT=fmeq_l3 views`` writes its views into build/fmeq_l3/final,
 with the same files, modes and corners as fmeq's (Views above), and ``make
 VARIANT=fmeq_l3 views-readback`` reads them back; its ``views-readback-bad``
-fails all four bad inputs. In release 1.3's run (runs/release_1_3.rst) the
-read-back found every view complete and the port budgets kept by at least
-0.026 ns in func and capture (221 ports) and 4.113 ns in shift (95 ports).
+fails all four bad inputs. In release 1.5's run R17 (runs/release_1_5.rst)
+the read-back found every view complete and the port budgets kept by at
+least 0.387 ns in func and capture (221 ports) and 4.500 ns in shift (95
+ports).
 
 Insertion delays of the routed derivative on its extracted parasitics, plain
 arrivals from the clock pin to each sink, the same in func and capture
-(build/fmeq_l3/reports/insertion.txt, release 1.3's run; ns):
+(build/fmeq_l3/reports/insertion.txt, run R17; ns):
 
 .. list-table::
    :header-rows: 1
@@ -394,25 +393,25 @@ arrivals from the clock pin to each sink, the same in func and capture
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_dsp, func and capture (6,187 sinks)
-     - 2.705 to 2.983, skew 0.278
-     - 1.486 to 1.670, skew 0.184
-     - 1.006 to 1.143, skew 0.137
-   * - clk_aud, func and capture (732 sinks)
-     - 3.124 to 3.321, skew 0.197
-     - 1.695 to 1.827, skew 0.132
-     - 1.131 to 1.237, skew 0.106
+     - 2.725 to 3.001, skew 0.276
+     - 1.470 to 1.662, skew 0.192
+     - 0.976 to 1.128, skew 0.151
+   * - clk_aud, func and capture (733 sinks)
+     - 2.975 to 3.308, skew 0.333
+     - 1.623 to 1.777, skew 0.154
+     - 1.077 to 1.188, skew 0.111
    * - hclk, func (151 registers)
-     - 3.014 to 3.147
-     - 1.679 to 1.752
-     - 1.118 to 1.173
-   * - scan_clk, shift (7,035 registers)
-     - 2.892 to 3.598
-     - 1.594 to 1.993
-     - 1.053 to 1.314
+     - 2.923 to 3.065
+     - 1.597 to 1.676
+     - 1.063 to 1.121
+   * - scan_clk, shift (7,058 sinks)
+     - 2.932 to 3.778
+     - 1.609 to 2.042
+     - 1.056 to 1.340
 
 The clk_dsp sinks lie inside the neighbours' window of 2.6 to 3.2 ns at
 ss_100C_1v60 with the 0.1 ns kept to each bound, the earliest (an SRAM clock
-pin) 5 ps above that margin.
+pin) 25 ps above that margin, after the ECO stage's 25 leaf buffers.
 
 What differs from fmeq at the root: fmeq's clk_dsp root is a clock gate
 (sdlclkp_4) and a clock mux (mux2_8). The derivative's is
@@ -425,13 +424,13 @@ The function is the same: the select changes only while scan_clk is low, and
 the capture pulses are those of fmeq. The latch is a level-sensitive
 element in the netlist, which a chip's rule against latches must allow; its
 D pin is timed in func and capture against clk_dsp, and the clock-gating
-check at the clock NAND's enable has +1.174 ns of hold at ff_n40C_1v95 and
-+2.257 ns of setup at ss_100C_1v60. clk_aud and hclk keep fmeq's root.
+check at the clock NAND's enable has +1.156 ns of hold at ff_n40C_1v95 and
++2.313 ns of setup at ss_100C_1v60 (R17). clk_aud and hclk keep fmeq's root.
 
-Power on the workload run is 95.79 mW at tt_025C_1v80 by estimate, 87.6% of
-it in clk_dsp; the ten SRAMs take 57.07 mW of it, the 3 mW each that the
-specification sets and 27.07 mW from their typical Liberty (``make
-VARIANT=fmeq_l3 power-report``, release 1.3's run).
+Power on the workload run is 94.61 mW at tt_025C_1v80 by estimate, 87.5% of
+it in clk_dsp; the ten SRAMs take 57.08 mW of it, the 3 mW each that the
+specification sets and 27.08 mW from their typical Liberty (``make
+VARIANT=fmeq_l3 power-report``, run R17).
 
 Compact-outline derivative
 --------------------------
