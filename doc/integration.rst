@@ -448,14 +448,14 @@ Compact-outline derivative). Its sign-off configuration is
 signoff/fmeq_c.toml, and ``make VARIANT=fmeq_c views`` writes its views into
 build/fmeq_c/final with the same files, modes and corners as ``fmeq``'s
 (Views above); ``make VARIANT=fmeq_c views-readback`` reads them back, and
-its ``views-readback-bad`` fails all four bad inputs. In run W4
-(runs/fmeq_c_2_first_pass.rst) the read-back found every view complete and
-the port budgets kept by at least 0.373 ns in func and capture (221 ports)
-and 3.595 ns in shift (81 ports).
+its ``views-readback-bad`` fails all four bad inputs. On release 1.5's
+layout (runs X3 and R17) the read-back found every view complete and the
+port budgets kept by at least 0.213 ns in func and capture (221 ports) and
+3.894 ns in shift (81 ports).
 
 Insertion delays of the routed derivative on its extracted parasitics, plain
 arrivals from the clock pin to each sink, the same in func and capture
-(build/fmeq_c/reports/insertion.txt, run W4; ns):
+(build/fmeq_c/reports/insertion.txt, release 1.5's layout; ns):
 
 .. list-table::
    :header-rows: 1
@@ -465,37 +465,38 @@ arrivals from the clock pin to each sink, the same in func and capture
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_dsp, func and capture (5,039 sinks)
-     - 2.711 to 2.963, skew 0.252
-     - 1.470 to 1.619, skew 0.149
-     - 0.976 to 1.094, skew 0.118
-   * - clk_aud, func and capture (732 sinks)
-     - 2.375 to 2.590, skew 0.214
-     - 1.285 to 1.397, skew 0.112
-     - 0.852 to 0.940, skew 0.088
+     - 2.800 to 3.007, skew 0.207
+     - 1.530 to 1.649, skew 0.119
+     - 1.031 to 1.119, skew 0.088
+   * - clk_aud, func and capture (733 sinks)
+     - 2.557 to 2.719, skew 0.161
+     - 1.384 to 1.499, skew 0.115
+     - 0.927 to 1.012, skew 0.085
    * - hclk, func (151 registers)
-     - 2.732 to 2.875
-     - 1.502 to 1.580
-     - 0.990 to 1.042
-   * - scan_clk, shift (5,892 registers)
-     - 2.935 to 4.074
-     - 1.622 to 2.156
-     - 1.070 to 1.397
+     - 2.947 to 3.105
+     - 1.619 to 1.719
+     - 1.068 to 1.154
+   * - scan_clk, shift (5,911 sinks)
+     - 2.905 to 3.972
+     - 1.571 to 2.263
+     - 1.035 to 1.479
 
 The clk_dsp sinks lie inside the neighbours' window of 2.6 to 3.2 ns at
-ss_100C_1v60 with the 0.1 ns kept to each bound, the earliest 11 ps above
-that margin and the latest 0.137 ns under it. clk_aud arrives 0.4 ns
-earlier than in ``fmeq`` (2.781 to 3.050 ns), so an audio DSP balanced to
-``fmeq`` sees this block's clk_aud registers earlier by that much; both are
-inside the 3.5 ns ceiling. scan_clk in shift spreads over 1.14 ns at the
-slow corner; sign-off's port skew of the scan ports' registers is 0.779 ns
-against its bound of 1.5 ns.
+ss_100C_1v60 with the 0.1 ns kept to each bound, the earliest 0.100 ns
+above that margin and the latest 0.093 ns under it. The bank gates are
+copied to at most six registers here, against eight in ``fmeq``. clk_aud
+arrives 0.3 to 0.4 ns earlier than in ``fmeq`` (2.873 to 3.156 ns), so an
+audio DSP balanced to ``fmeq`` sees this block's clk_aud registers earlier by
+that much; both are inside the 3.5 ns ceiling. scan_clk in shift spreads
+over 1.07 ns at the slow corner; sign-off's port skew of the scan ports'
+registers is 0.802 ns against its bound of 1.5 ns.
 
 Power and supply: the grid is ``fmeq``'s, fed at the west and east ends of
 every met5 strap, 122 points on VDD and 124 on VSS at x = 10.12 um and
 x = 2191.44 um (build/fmeq_c/supply_feeds.txt, checked against the sign-off
 configuration by ``make VARIANT=fmeq_c check-feeds``). The static drop is
-0.121% on VDD and 0.116% on VSS (2.18 mV), and power on the workload run is
-77.45 mW at tt_025C_1v80, 45.28 mW of it in the SRAMs (run W4). Both are
+at most 0.120% (2.15 mV), and power on the workload run is 77.53 mW at
+tt_025C_1v80, 45.30 mW of it in the SRAMs (release 1.5's layout, run X3). Both are
 estimates, as for ``fmeq``: the SRAMs have a typical-only view and each
 carries a fixed 3 mW.
 

@@ -496,6 +496,95 @@ columns. Its core is 2181.3 x 1675.5 um as built, in a die of 3,739,150 um2.
 .. _fmeq_c_1_floorplan.rst: fmeq_c_1_floorplan.rst
 .. _fmeq_c_2_first_pass.rst: fmeq_c_2_first_pass.rst
 
+Release 1.5
+-----------
+
+Runs of the repaired RTL at all three levels (repair_1_layouts.rst and
+release_1_5.rst), with the same columns. Placed figures are not listed for
+these: each level went through the flow to its final layout, and the
+figures are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS clk_dsp (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core (um), utilization
+     - Record
+   * - X1, three levels, floor at half the nominal ratio, commit 9d51c17
+     - ECO stage stopped on DPL-0036 (fmeq); after the decap fix, sign-off
+       FAIL on fmeq_l3 (bench, antenna, slew, shift hold), stopped
+     - not read
+     - not read
+     - -0.023 (fmeq_l3, shift)
+     - 0
+     - not run
+     - as below
+     - `repair_1_layouts.rst`_
+   * - X2, three levels, floor at an eighth, commit aa8e7bb
+     - routed; fmeq_l3's antenna gate and fmeq_c's insertion report failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - as below
+     - `repair_1_layouts.rst`_
+   * - X3, fmeq, ``--record``, commit a79c35a
+     - routed, SIGNOFF PASS (30), every own check PASS
+     - +1.052
+     - 0
+     - +0.116
+     - 0
+     - 0 router, 0 deck
+     - 2368.5 x 1819.7, 45.5%; 47.6% routed
+     - `repair_1_layouts.rst`_
+   * - X3, fmeq_l3, ``--record``, commit 23346eb
+     - routed, SIGNOFF PASS (30), insertion report FAIL (2.674 ns)
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0 router, 0 deck
+     - 2637.6 x 2029.1, 46.0%
+     - `repair_1_layouts.rst`_
+   * - X3, fmeq_c, gate copies of six, ``--record``, commit 5bb6569
+     - routed, SIGNOFF PASS (30)
+     - +0.692
+     - 0
+     - +0.066
+     - 0
+     - 0 router, 0 deck
+     - 2181.3 x 1675.5, 53.4%; 56.0% routed
+     - `repair_1_layouts.rst`_
+   * - X4, fmeq_l3, floor padded by the ECO stage, commit 179f6ee
+     - final, insertion report PASS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - 2637.6 x 2029.1, 46.0%
+     - `repair_1_layouts.rst`_
+   * - R17, release 1.5, commit 179f6ee, clean clone, three levels
+     - routed, SIGNOFF PASS fmeq (30) and fmeq_l3 (30); fmeq_c and two
+       checks made good after it (record)
+     - +1.052, +0.844, +0.692
+     - 0
+     - +0.116, +0.084, +0.066
+     - 0
+     - 0 router, 0 deck
+     - fmeq's, fmeq_l3's and fmeq_c's as above
+     - `release_1_5.rst`_
+
+.. _repair_1_layouts.rst: repair_1_layouts.rst
+.. _release_1_5.rst: release_1_5.rst
+
 At placement, the hold column is the removal check of the AHB registers
 against hresetn, which arrives with no delay against ideal clocks. It is
 repaired with the clock tree, where the clock latency is known. The routed
