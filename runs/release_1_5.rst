@@ -124,7 +124,8 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of commit 7f5a303 with an empty HOME passed 12
-of 12 steps in 753 s, beside the release run.
+of 12 steps in 753 s, beside the release run, and in 686 s at commit
+53c3150, which holds the record.
 
 Not checked
 -----------
